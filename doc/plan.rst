@@ -1,0 +1,361 @@
+Handsaw-DCE design plan
+=======================
+
+Handsaw-DCE compares a 32x32 test tile of 8-bit pixels with the reference die's
+spectrum of the same tile. Each of four lanes transforms the test tile, fits the
+residual subpixel shift from the phase of the cross-spectrum in the
+low-frequency band, shifts the reference spectrum by that amount, transforms it
+back and subtracts it from the held test tile. Eight 256x128 spectrum banks in
+the top hold reference spectra filled from memory and test spectra drained to
+it, and a 128-bit rotating crossbar joins them to the lanes and to the fill and
+drain ports. The kit is ASAP7 and the core clock is 1.0625 GHz (941 ps) at SS,
+0.63 V, 100 C.
+
+The ports, registers and handshakes are specified in :doc:`interface`. This
+document covers the arithmetic, the tile sequence, the memories, the clocks and
+resets, the floorplan and the budgets.
+
+Levels
+------
+
+=============== =============== ==================================================
+level           module          placed as
+=============== =============== ==================================================
+top             ``handsaw_dce`` the assembly, M1 to M7
+lane partition  ``dce_lane``    hardened once, ``u_lane0`` to ``u_lane3``, M1 to M6
+=============== =============== ==================================================
+
+The banks are ``u_bank0`` to ``u_bank7`` in the top. ``CORDIC_STAGES`` is a
+constant in ``dce_lane_pkg`` (16 planned, 8 to 16 accepted), because a hardened
+block is instantiated with no parameter override.
+
+Number formats
+--------------
+
+All spectrum values are complex numbers with signed 16-bit real and imaginary
+parts (two's complement). A bin is stored as 32 bits, real part in bits [15:0]
+and imaginary part in [31:16].
+
+``>>>`` is an arithmetic right shift (rounds toward minus infinity).
+``sat16(v)`` clamps ``v`` to [-32768, 32767]. ``bitrev5(u)`` reverses the five
+bits of ``u``. ``signed5(u)`` is ``u`` for ``u < 16`` and ``u - 32`` otherwise.
+
+The complex multiplier computes, for 16-bit ``a`` and ``b`` and a shift ``s``
+of 15 or 16::
+
+    re = sat16((a.re*b.re - a.im*b.im + 2**(s-1)) >>> s)
+    im = sat16((a.re*b.im + a.im*b.re + 2**(s-1)) >>> s)
+
+written ``cmul(a, b, s)``. ``conj(b)`` negates the imaginary part first; the
+multiplier takes a conjugate flag, and the negation is exact because it is done
+on the 17-bit product terms, not on the 16-bit input.
+
+Tile layout
+-----------
+
+A tile is 32 rows by 32 columns. Pixel ``(r, c)`` has the natural index
+``L = 32*r + c``. In the spectrum buffers and on the spectrum streams, a
+*location* ``L = 32*r' + c'`` holds frequency bin ``(v, u) = (bitrev5(r'),
+bitrev5(c'))``, which is the order in which the in-place forward transform
+leaves it. The signed frequencies are ``kx = signed5(u)`` and ``ky =
+signed5(v)``.
+
+Forward transform
+-----------------
+
+The input array is ``X[L] = (p[L] << 6, 0)``. Ten passes follow: passes 0 to 4
+work along rows (location bits [4:0]) and passes 5 to 9 along columns (bits
+[9:5]). In stage ``s`` of a pass direction (``s = 0..4``, pass ``s`` or
+``5+s``), the span is ``h = 16 >> s``. For every index ``i`` along that
+direction with ``i & h == 0`` and every position along the other direction, the
+butterfly on the pair ``(i, i+h)`` with twiddle index ``e = (i mod 2h) << s`` is
+a radix-2 decimation-in-frequency step::
+
+    a' = x[i]   >>> sh          (each part)
+    b' = x[i+h] >>> sh
+    x[i]   = a' + b'
+    x[i+h] = cmul(a' - b', W[e], 15)
+
+``W[e]`` for ``e = 0..15`` is the table below (``round(32767*cos(2*pi*e/32))``,
+``round(-32767*sin(2*pi*e/32))``, rounding half up).
+
+== ======= ======= == ======= =======
+e  re      im      e  re      im
+== ======= ======= == ======= =======
+0  32767   0       8  0       -32767
+1  32137   -6393   9  -6393   -32137
+2  30273   -12539  10 -12539  -30273
+3  27245   -18204  11 -18204  -27245
+4  23170   -23170  12 -23170  -23170
+5  18204   -27245  13 -27245  -18204
+6  12539   -30273  14 -30273  -12539
+7  6393    -32137  15 -32137  -6393
+== ======= ======= == ======= =======
+
+The shift ``sh`` of each pass is its block exponent step. Pass 0 of the forward
+transform always uses ``sh = 1``. Every later pass, and pass 0 of the inverse
+transform, takes ``sh`` from the values written by the step before it::
+
+    big13 = some written part v has v >= 8192 or v < -8192
+    big14 = some written part v has v >= 16384 or v < -16384
+    sh    = 2 if big14 else 1 if big13 else 0
+
+With this rule every part written by a butterfly lies within +-23171, so no
+butterfly output saturates. The tile's block exponent is the sum of the ten
+shifts, ``e_fwd`` for the forward transform (1 to 19).
+
+Spectrum meaning: the true two-dimensional DFT of the 8-bit tile is
+``stored * 2**e / 64``, for the test spectrum (``e = e_fwd``) and for a
+reference spectrum alike (``e = e_ref``).
+
+Band products
+-------------
+
+The band is the 81 bins with ``|kx| <= 4`` and ``|ky| <= 4``, scanned row by row
+(``ky`` from -4 to 4, then ``kx`` from -4 to 4). ``T`` is the test spectrum in
+buffer A and ``R`` the reference spectrum in buffer B, both at the bin's
+location.
+
+1. Normalization scan. ``M_T`` is the largest ``|part|`` of ``T`` over the band
+   and ``M_R`` that of ``R`` (``|-32768| = 32768``). ``n_T`` is the largest
+   ``n`` in 0 to 15 with ``M_T * 2**n <= 32767``, or 0 if ``M_T >= 32768``, or
+   15 if ``M_T = 0``; ``n_R`` likewise.
+2. Cross-spectrum of each band bin, with ``T' = T * 2**n_T`` and
+   ``R' = R * 2**n_R`` (both fit in 16 bits)::
+
+       C(kx, ky) = cmul(T', conj(R'), 16)
+
+3. Adjacent-pair products, 72 along x and 72 along y::
+
+       Px(kx, ky) = cmul(C(kx+1, ky), conj(C(kx, ky)), 16)    kx = -4..3, ky = -4..4
+       Py(kx, ky) = cmul(C(kx, ky+1), conj(C(kx, ky)), 16)    kx = -4..4, ky = -4..3
+
+The normalization keeps the precision of the pairs that carry the weight: the
+squared terms make the band's dynamic range large, and without it the pairs at
+DC kept only three or four significant bits.
+
+CORDIC
+------
+
+Angles are 16-bit binary angles, ``2**15`` standing for pi. The arctangent table
+is ``atan[i] = round(atan(2**-i) * 32768 / pi)``, rounding half up:
+
+8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0.
+
+Both modes run exactly 16 iterations ``i = 0..15``. With ``CORDIC_STAGES = 16``
+each stage does one iteration; with fewer stages the vector passes through the
+pipeline twice, which gives identical results at half the rate. Shifts are
+arithmetic, and each iteration uses the old ``x`` and ``y``.
+
+Vectoring (phase and magnitude of a pair product ``P``)::
+
+    if P.re < 0: x, y, z = -P.re, -P.im, 32768
+    else:        x, y, z =  P.re,  P.im, 0
+    for i in 0..15:
+        if y >= 0: x, y, z = x + (y >>> i), y - (x >>> i), z + atan[i]
+        else:      x, y, z = x - (y >>> i), y + (x >>> i), z - atan[i]
+    magnitude = x                                 (0 .. 76,314, 17 bits)
+    phase     = ((z + 32768) mod 65536) - 32768   (16-bit signed)
+
+Rotation (ramp phasor for an angle ``theta``, 16-bit signed), starting from the
+gain-compensated vector ``(19898, 0)``, where 19898 is ``round(32767 / K)`` and
+``K = 1.6467602578654548`` is the gain of 16 iterations::
+
+    x, y, z = 19898, 0, theta
+    if z > 16384:  x, z = -19898, z - 32768
+    if z < -16384: x, z = -19898, z + 32768
+    for i in 0..15:
+        if z >= 0: x, y, z = x - (y >>> i), y + (x >>> i), z - atan[i]
+        else:      x, y, z = x + (y >>> i), y - (x >>> i), z + atan[i]
+    phasor = (clamp(x, -32767, 32767), clamp(y, -32767, 32767))
+
+Internal widths of 19 bits for ``x`` and ``y`` and 18 bits for ``z`` hold every
+intermediate value without overflow.
+
+Shift fit
+---------
+
+Each pair product gives a weight ``w`` (the vectoring magnitude) and a phase
+``phi``. For a test tile that is the reference moved by ``d`` pixels, ``phi`` of
+an x pair is ``-2*pi*dx/32`` radians, which is ``-2048*dx`` binary units. The
+shift is therefore kept in units of 1/2048 pixel (Q11), and no scaling multiply
+is needed::
+
+    Wx = sum of w over the x pairs          (24 bits, unsigned)
+    Sx = sum of w*phi over the x pairs      (40 bits, signed)
+    q  = Sx / Wx, truncated toward zero     (sign and magnitude division)
+    dx = clamp(-q, -1024, 1024)             (at most half a pixel)
+
+``dy`` follows from the y pairs alike. The CORDIC gain is common to numerator
+and denominator, so it cancels. If ``Wx`` is below the weight floor
+(``WEIGHT_FLOOR``, latched at tile start), ``dx = 0`` and the lane's ``dx_low``
+flag is set for the tile; ``dy`` likewise. This covers blank tiles (a uniform
+tile has cross-spectrum only at DC, and every pair has zero weight) and tiles
+with lines along one axis. On noise alone the weighted mean can lie far outside
+half a pixel, so the clamp is applied before the ramp and before TUSER.
+
+Ramp
+----
+
+Every location of buffer B is multiplied by the ramp phasor of its bin::
+
+    theta = -(kx*dx + ky*dy), wrapped to 16 bits signed
+    B[L]  = cmul(B[L], rotate(theta), 15)
+
+``kx*dx + ky*dy`` is an exact integer because ``dx`` and ``dy`` are in Q11 and
+the binary angle unit is 1/65536 turn: ``-2*pi*kx*dx_pixels/32`` radians is
+``-kx*dx`` binary units.
+
+Inverse transform
+-----------------
+
+The inverse runs the same ten decimation-in-frequency passes on buffer B, rows
+first, with conjugated twiddles (``W*[e] = (W[e].re, -W[e].im)``) and
+bit-reversed addressing: the butterfly that pairs virtual indices ``i`` and
+``i+h`` along a direction reads and writes locations ``bitrev5(i)`` and
+``bitrev5(i+h)`` along it. Since B holds frequency ``v`` at location
+``bitrev5(v)``, the passes leave spatial sample ``L`` at location ``L``, in
+natural order. Pass 0 takes its shift from the ramp's written values, as above;
+``e_inv`` is the sum of the ten shifts.
+
+Difference
+----------
+
+With ``s = e_ref + e_inv - 16`` and ``re`` the real part of B at location
+``L``::
+
+    v    = re * 2**s                                  if s >= 0
+    v    = (re + 2**(-s-1)) >>> (-s)                  if s < 0
+    diff = sat16(p[L] - v)
+
+The reconstruction is exact in the model (unbounded integers); the RTL
+saturates where ``|v|`` would exceed the 16-bit range and must give the same
+``diff``. The imaginary part is not used.
+
+Tile sequence and cycle budget
+------------------------------
+
+A lane runs one tile at a time through these phases; the buffers change hands
+on release, not on a schedule.
+
+=============================================== ============ ===========
+phase                                           16 stages    8 stages
+=============================================== ============ ===========
+forward transform, P into A, 10 x 512 butterflies 5,120      5,120
+normalization scan, 81 bins, and band products  400          550
+weighted sums and two divides                   80           80
+ramp phasors and multiply, 1,024 bins           1,024        2,048
+inverse transform in B, 10 x 512                5,120        5,120
+pipeline fill and phase changes                 300          300
+total, against 14,000 and 16,000                12,044       13,218
+=============================================== ============ ===========
+
+* The reference copy (bank into B, 256 crossbar reads, one every 8 cycles,
+  2,048 cycles) runs during the forward transform. It starts only once the
+  previous tile's difference readout has left B, and the band products wait for
+  it.
+* The test write (A into a test bank, 256 crossbar writes, 2,048 cycles) runs
+  during the ramp and the inverse transform. The next tile's forward transform
+  starts only once A is written out.
+* The difference readout (B and the held pixel buffer, 256 beats) of tile n
+  overlaps the forward transform of tile n+1.
+
+Spectrum buffers
+----------------
+
+Buffers A and B are four ``fakeregfile_128x64`` each (one read and one write
+port, two bins a word, a write mask per bit). Location ``L`` is kept at::
+
+    SRAM  = {L[9], parity(L)}      parity = XOR of all ten bits
+    word  = L[8:2]
+    half  = L[1]                   (bits [31:0] or [63:32])
+
+The two locations of every butterfly, in every pass and in both addressing
+orders, differ in exactly one bit, so they always lie in different SRAMs: each
+cycle reads two bins and writes two bins with no port conflict. The four
+locations of one crossbar word (``4j`` to ``4j+3``) lie in two SRAMs, two in the
+same word of each, so a crossbar word is read or written in one cycle.
+
+The pixel buffers P0 and P1 are ``fakeram7_256x32`` (single port), four pixels a
+word in natural order, pixel ``4w`` in bits [7:0]. One s_pix beat (8 pixels)
+takes two write cycles.
+
+Crossbar and banks
+------------------
+
+In cycle ``t`` crossbar port ``p`` reaches bank ``(p + t) mod 8``. Ports 0 to 3
+are the lanes, 4 and 6 the fill, 5 and 7 the drain. Every bank is therefore
+reached by exactly one port in each cycle, and requests never meet on a bank. A
+read takes exactly 6 cycles from the lane's request register to its port
+register, for every lane and bank, through seven registers: lane request, hub
+request, bank request, SRAM, bank read, hub return, lane port.
+
+A bank word ``j`` holds spectrum locations ``4j`` to ``4j+3``, location ``4j``
+in bits [31:0].
+
+The bank manager gives every bank one owner at a time:
+
+* The fill takes a free bank for the next reference while fewer than four banks
+  hold references (filling, ready or claimed). The reference's tile number and
+  block exponent are kept with the bank.
+* A lane claims the reference of its tile once that reference is complete,
+  copies it into B and releases the bank.
+* A lane asks for a test bank after its forward transform. Test banks are
+  granted in tile order, and only from free banks. The lane writes A into it and
+  hands it over with its block exponent.
+* The drain sends test banks out on m_spec in tile order and frees them.
+
+References hold at most four banks, so at least four remain for test spectra,
+and a lane holding a test bank always finishes writing it: the pool cannot
+deadlock.
+
+Tiles are numbered from 0 after reset, modulo 256. Test tiles go to the enabled
+lanes round-robin, and differences leave in tile order.
+
+Clocks
+------
+
+============= ====================================================== ====== =======
+SDC clock     source                                                 mode   period
+============= ====================================================== ====== =======
+``clk_core``  port ``clk``                                           func   941 ps
+``clk_reg``   generated, divide by 2, at the register-clock gate's   func   1882 ps
+              output in the top, enabled by ``reg_phase``
+``clk_shift`` port ``clk``                                           shift  10 ns
+============= ====================================================== ====== =======
+
+The chip's clock generator drives ``reg_phase`` high in the core cycle that
+begins at the AXI4-Lite master's rising edge, from the same divider that clocks
+the master. The block registers ``reg_phase`` at its pin, and the clock gate
+passes the core edge after that, which is the master's next rising edge. Master
+and block therefore share every register-clock edge, and all four subsystems of
+the image computer share one phase. No reset touches the pin register or the
+gate, so the register clock runs through either reset. In test mode the gate is
+held open.
+
+Resets
+------
+
+================== ========= ================================================================
+reset              minimum   what it does alone
+================== ========= ================================================================
+``rst_n``          16 cycles Asserts asynchronously at the synchronizer's first stage, released
+                   of ``clk`` through the synchronizer and pipelined to the lanes as a
+                             synchronous reset. Clears lanes, bank states, crossbar, tile
+                             numbers and stream ports. All four streams are aborted: their
+                             ready and valid outputs are low while it acts, partial tiles are
+                             discarded, and after it both sources must restart at beat 0 of
+                             one and the same tile. The register domain keeps running and keeps
+                             its contents. While the core is in reset, AXI4-Lite accesses to
+                             core-side registers complete with SLVERR and have no effect.
+``s_axil_aresetn`` 16 cycles Synchronized into ``clk_reg``. Clears the AXI4-Lite slave and the
+                   of        register file to defaults (all lanes disabled) and holds the
+                   ``clk_reg`` AXI4-Lite valid and ready outputs low while it acts. Lanes finish
+                             every tile they have taken, with the configuration latched when
+                             it was taken, and the dispatcher starts no new tile.
+================== ========= ================================================================
+
+Each minimum covers its synchronizer, the reset pipeline to the lanes and the
+longest handshake that the reset must clear. All functional registers use
+synchronous resets or none; only the reset synchronizers' first stages are
+asynchronous, and they are the only registers left out of scan.
