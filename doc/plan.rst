@@ -71,10 +71,17 @@ direction with ``i & h == 0`` and every position along the other direction, the
 butterfly on the pair ``(i, i+h)`` with twiddle index ``e = (i mod 2h) << s`` is
 a radix-2 decimation-in-frequency step::
 
-    a' = x[i]   >>> sh          (each part)
-    b' = x[i+h] >>> sh
+    a' = rne(x[i],   sh)        (each part)
+    b' = rne(x[i+h], sh)
     x[i]   = a' + b'
     x[i+h] = cmul(a' - b', W[e], 15)
+
+``rne(v, sh)`` divides by ``2**sh`` and rounds half to even: with
+``q = v >>> sh`` and ``r = v - q * 2**sh``, the result is ``q + 1`` if
+``r > 2**(sh-1)``, or if ``r = 2**(sh-1)`` and ``q`` is odd, and ``q`` otherwise
+(``rne(v, 0) = v``). A plain arithmetic shift would round every scaled part
+down, and the inverse transform gathers that bias into pixel 0, which then
+showed differences of 8 to 18 grey levels in every tile.
 
 ``W[e]`` for ``e = 0..15`` is the table below (``round(32767*cos(2*pi*e/32))``,
 ``round(-32767*sin(2*pi*e/32))``, rounding half up).
@@ -125,14 +132,24 @@ location.
 
        C(kx, ky) = cmul(T', conj(R'), 16)
 
-3. Adjacent-pair products, 72 along x and 72 along y::
+3. Each ``C`` is vectored by the CORDIC, giving a magnitude ``m(kx, ky)`` and a
+   phase ``phi(kx, ky)`` (section CORDIC).
+4. Adjacent pairs, 72 along x and 72 along y, each with a phase difference and
+   a weight::
 
-       Px(kx, ky) = cmul(C(kx+1, ky), conj(C(kx, ky)), 16)    kx = -4..3, ky = -4..4
-       Py(kx, ky) = cmul(C(kx, ky+1), conj(C(kx, ky)), 16)    kx = -4..4, ky = -4..3
+       x pair (kx-1, kx) at ky, kx = -3..4:  dphi = wrap16(phi(kx, ky) - phi(kx-1, ky))
+                                             w    = min(m(kx, ky), m(kx-1, ky))
+       y pair (ky-1, ky) at kx, ky = -3..4:  dphi = wrap16(phi(kx, ky) - phi(kx, ky-1))
+                                             w    = min(m(kx, ky), m(kx, ky-1))
 
-The normalization keeps the precision of the pairs that carry the weight: the
-squared terms make the band's dynamic range large, and without it the pairs at
-DC kept only three or four significant bits.
+   ``wrap16`` keeps the low 16 bits as a signed value. Pairs are formed as the
+   vectored bins come out, in scan order: for each bin its x pair (if ``kx >
+   -4``), then its y pair (if ``ky > -4``).
+
+The normalization and the choice of phase differences over pair products keep
+the precision of the pairs that carry the weight. An earlier form multiplied
+neighbouring cross-spectrum values, which squares the band's dynamic range
+again, and in 16 bits nearly every pair product then rounded to zero.
 
 CORDIC
 ------
@@ -147,7 +164,7 @@ each stage does one iteration; with fewer stages the vector passes through the
 pipeline twice, which gives identical results at half the rate. Shifts are
 arithmetic, and each iteration uses the old ``x`` and ``y``.
 
-Vectoring (phase and magnitude of a pair product ``P``)::
+Vectoring (magnitude and phase of a cross-spectrum value ``P``)::
 
     if P.re < 0: x, y, z = -P.re, -P.im, 32768
     else:        x, y, z =  P.re,  P.im, 0
@@ -175,21 +192,21 @@ intermediate value without overflow.
 Shift fit
 ---------
 
-Each pair product gives a weight ``w`` (the vectoring magnitude) and a phase
-``phi``. For a test tile that is the reference moved by ``d`` pixels, ``phi`` of
-an x pair is ``-2*pi*dx/32`` radians, which is ``-2048*dx`` binary units. The
+Each pair gives a weight ``w`` and a phase difference ``dphi``. For a test tile
+that is the reference moved by ``d`` pixels, ``dphi`` of an x pair is
+``-2*pi*dx/32`` radians, which is ``-2048*dx`` binary units. The
 shift is therefore kept in units of 1/2048 pixel (Q11), and no scaling multiply
 is needed::
 
     Wx = sum of w over the x pairs          (24 bits, unsigned)
-    Sx = sum of w*phi over the x pairs      (40 bits, signed)
+    Sx = sum of w*dphi over the x pairs     (40 bits, signed)
     q  = Sx / Wx, truncated toward zero     (sign and magnitude division)
     dx = clamp(-q, -1024, 1024)             (at most half a pixel)
 
 ``dy`` follows from the y pairs alike. The CORDIC gain is common to numerator
-and denominator, so it cancels. If ``Wx`` is below the weight floor
-(``WEIGHT_FLOOR``, latched at tile start), ``dx = 0`` and the lane's ``dx_low``
-flag is set for the tile; ``dy`` likewise. This covers blank tiles (a uniform
+and denominator, so it cancels. If ``Wx`` is zero or below the weight
+floor (``WEIGHT_FLOOR``, latched at tile start), ``dx = 0`` and the lane's
+``dx_low`` flag is set for the tile; ``dy`` likewise. This covers blank tiles (a uniform
 tile has cross-spectrum only at DC, and every pair has zero weight) and tiles
 with lines along one axis. On noise alone the weighted mean can lie far outside
 half a pixel, so the clamp is applied before the ramp and before TUSER.
@@ -242,7 +259,7 @@ on release, not on a schedule.
 phase                                           16 stages    8 stages
 =============================================== ============ ===========
 forward transform, P into A, 10 x 512 butterflies 5,120      5,120
-normalization scan, 81 bins, and band products  400          550
+normalization scan, cross-spectrum, vectoring  400          550
 weighted sums and two divides                   80           80
 ramp phasors and multiply, 1,024 bins           1,024        2,048
 inverse transform in B, 10 x 512                5,120        5,120

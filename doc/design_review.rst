@@ -1,0 +1,87 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by reviewers who had no part in
+it, working concrete cases through it. Each row gives the failing case that was
+shown, its severity, the fix now in :doc:`plan` and :doc:`interface`, and the
+testbench run (``+test=NAME`` of the top-level testbench) or flow run that
+covers it. The status of each run is kept in the README's results table and in
+``tb/pending`` and ``signoff/pending``.
+
+First round
+-----------
+
+===== ======== ================================================== ================================================ ===========================
+id    severity failing case                                       fix                                              covered by
+===== ======== ================================================== ================================================ ===========================
+DR-1  high     Buffer B reused on a schedule: with m_diff TREADY  B changes hands on release. The reference copy   bench ``dr1`` (TREADY low
+               low for 100 cycles, 12 reference words land in B   starts once the readout has left B, and the band 2,048 cycles at the start
+               before a pixel is read, and the bit-reversed       products wait for the copy.                      of a readout, every beat
+               layout reaches bins 0 to 3 only after cycle 64.                                                     checked)
+DR-2  high     With m_spec held for 15,000 cycles, four test      The next forward transform starts only once A is bench ``dr2`` (m_spec
+               banks and four unclaimed references fill the       written to its test bank. References, claimed or TREADY low 15,000 cycles
+               pool, and the next forward transform overwrote an  not, hold at most four banks. Test banks are     while s_ref fills)
+               undrained test spectrum in A.                      granted in tile order.
+DR-3  high     The register clock's phase followed the release of ``reg_phase`` from the chip's divider enables the bench ``dr3``; timing in
+               rst_n: on the wrong phase an AXI4-Lite input has   register-clock gate, registered at its pin, with func mode with the
+               941 - 940 - 28 = -27 ps, and four subsystems can   no reset and a 380 ps budget.                    ``reg_phase`` budget
+               pick different phases.
+DR-4  high     rst_n alone stopped the register clock while the   The register clock runs through either reset.    bench ``reset_core``,
+               master ran, so a write was lost with no BVALID;    Only s_axil_aresetn resets the register domain.  ``reset_reg``,
+               with both resets the clear never acted.            Core-side registers answer SLVERR during a core  ``reset_both``
+                                                                  reset. Each reset has a minimum length.
+DR-5  medium   A uniform tile gives zero weight on every pair,    Below the weight floor an axis's shift is 0 and  bench ``dr5`` (model cases
+               so the fit divided by zero; on noise the mean can  a flag is set. Both shifts are clamped to half a uniform 0 and 255, lines
+               reach 16 pixels.                                   pixel before the ramp and TUSER.                 along x and y, noise)
+DR-6  low      Eight-bit differences clipped: a black defect on   Four signed 16-bit differences a beat, 256 beats bench ``dr6_dr7``
+               white (-255) saturated to -128.                    a tile.
+DR-7  low      Block exponents had no storage, so a reference     One exponent register a bank, passed on ``job_`` bench ``dr6_dr7`` (reference
+               exponent of 3 was lost and m_spec TUSER had no     at claim and returned at completion.             exponents other than the
+               source.                                                                                             natural one, m_spec TUSER)
+DR-8  low      Lane request to bank request was about 190 um      The spare register moved to the request side;    ``scripts/crossbar_wires.py``
+               (lane 3 to bank 0), over the 150 um rule.          still six cycles for all 32 pairs.               on the placed top; bench
+                                                                                                                   ``workload`` latency figures
+===== ======== ================================================== ================================================ ===========================
+
+Second round
+------------
+
+===== ======== ================================================== ================================================ ===========================
+id    severity failing case                                       fix                                              covered by
+===== ======== ================================================== ================================================ ===========================
+R2-1  high     ``reg_phase`` did not say which core edge is the   ``reg_phase`` is high in the core cycle that     bench ``dr3`` (master clock
+               master's. Driven as an ordinary enable, the master begins at the master's rising edge, so the gate  and ``reg_phase`` from one
+               runs on odd edges and the block on even ones, with passes the master's next edge.                   divider model, independent
+               1 ps left for an input.                                                                             of the design)
+R2-2  high     A tile preloaded into a lane that is then disabled A tile is taken at its first accepted beat, with bench ``lanes``, and
+               blocked all output, since later tiles wait for it  the configuration latched then. A disabled lane  ``reset_reg``
+               in tile order.                                     finishes every taken tile, and the dispatcher
+                                                                  starts no further tile in it.
+R2-3  high     The top's IR-drop run had no load for the lanes,   The top's drop analysis loads each lane's supply not run yet: the top is
+               about 40 mW of SRAM alone plus their logic, so the pins with that lane's own power from its         placed, not routed
+               top could pass 2% while the real drop is larger.   sign-off run under the sustained workload.
+R2-4  high     After a core reset alone, sources that continue    rst_n aborts all four streams. After it both     bench ``reset_core``
+               mid-tile leave pixels and references mispaired for sources restart at beat 0 of one tile, and the  (reset with 40 of 128 beats
+               good, with no error reported.                      sinks discard partial tiles.                     of a prefetched tile taken)
+===== ======== ================================================== ================================================ ===========================
+
+Changes after the review
+------------------------
+
+The reference model showed two faults in the reviewed arithmetic, which were
+fixed in the plan before the lane's datapath was finished. Neither change has
+had a review round of its own yet.
+
+===== ======== ================================================== ================================================ ===========================
+id    severity failing case                                       fix                                              covered by
+===== ======== ================================================== ================================================ ===========================
+M-1   high     On a blurred structured tile the cross-spectrum is Vector each of the 81 cross-spectrum values and  model test
+               10,558 at DC and 19 to 142 next to it, so products take each pair's phase difference, weighted by   ``test_known_subpixel_shift``
+               of neighbouring values rounded to zero: Wx = 38,   the smaller of the two magnitudes.               and every bench case
+               both axes below the floor, a true shift of
+               (+0.30, -0.20) px fitted as (0, 0).
+M-2   medium   The butterfly's pre-shift rounded every scaled     Round the pre-shift half to even.                model test
+               part down, and the inverse transform gathered the                                                   ``test_inverse_recovers_tile``
+               bias into pixel 0: differences of 8 to 18 grey                                                      and every bench case
+               levels at pixel 0 of every tile.
+===== ======== ================================================== ================================================ ===========================
