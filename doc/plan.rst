@@ -123,14 +123,17 @@ The band is the 81 bins with ``|kx| <= 4`` and ``|ky| <= 4``, scanned row by row
 buffer A and ``R`` the reference spectrum in buffer B, both at the bin's
 location.
 
-1. Normalization scan. ``M_T`` is the largest ``|part|`` of ``T`` over the band
-   and ``M_R`` that of ``R`` (``|-32768| = 32768``). ``n_T`` is the largest
-   ``n`` in 0 to 15 with ``M_T * 2**n <= 32767``, or 0 if ``M_T >= 32768``, or
-   15 if ``M_T = 0``; ``n_R`` likewise.
-2. Cross-spectrum of each band bin, with ``T' = T * 2**n_T`` and
-   ``R' = R * 2**n_R`` (both fit in 16 bits)::
+1. Normalization scan. ``M_T`` is the largest ``|part|`` of ``T`` over the 80
+   band bins other than DC, and ``M_R`` that of ``R`` (``|-32768| = 32768``).
+   ``n_T`` is the largest ``n`` in 0 to 15 with ``M_T * 2**n <= 32767``, or 0 if
+   ``M_T >= 32768``, or 15 if ``M_T = 0``; ``n_R`` likewise.
+2. Cross-spectrum of each band bin, with ``T' = sat16(T * 2**n_T)`` and
+   ``R' = sat16(R * 2**n_R)`` part by part::
 
        C(kx, ky) = cmul(T', conj(R'), 16)
+
+   Only the DC bin can saturate. Its parts are real for a real tile, so the
+   saturation changes its weight and not its phase.
 
 3. Each ``C`` is vectored by the CORDIC, giving a magnitude ``m(kx, ky)`` and a
    phase ``phi(kx, ky)`` (section CORDIC).
@@ -146,10 +149,11 @@ location.
    vectored bins come out, in scan order: for each bin its x pair (if ``kx >
    -4``), then its y pair (if ``ky > -4``).
 
-The normalization and the choice of phase differences over pair products keep
-the precision of the pairs that carry the weight. An earlier form multiplied
-neighbouring cross-spectrum values, which squares the band's dynamic range
-again, and in 16 bits nearly every pair product then rounded to zero.
+The normalization leaves DC out because DC is by far the largest bin: scaled to
+it, every other cross-spectrum value kept only 1 to 42 LSB, and the phase noise
+pulled a true shift of (+0.30, -0.20) px to (+0.11, +0.04). Phase differences
+take the place of products of neighbouring values, which square the band's
+dynamic range again and in 16 bits rounded to zero.
 
 CORDIC
 ------
