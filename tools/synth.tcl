@@ -1,0 +1,33 @@
+# Synthesis of one block with gatesyn, driven by tools/tools.mk
+
+set top       $::env(SYNTH_TOP)
+set out       $::env(SYNTH_OUT)
+set rtl_files $::env(SYNTH_RTL)
+
+set_thread_count $::env(THREADS)
+
+# Cell libraries first (the first sets the units), macros last
+read_liberty -dont_use $::env(SYNTH_DONT_USE) {*}$::env(SYNTH_CELL_LIBS)
+read_liberty {*}$::env(SYNTH_MACRO_LIBS)
+
+# Registers stay as the RTL names them, at the polarity it gives
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+if {$::env(SYNTH_CLOCK_GATE) ne ""} {
+  set_clock_gating -cells $::env(SYNTH_CLOCK_GATE) -min_bits 8
+}
+
+read_rtl -top $top -include rtl {*}$rtl_files
+link_design $top
+read_sdc -read_dir $::env(SDC_INCLUDE_DIR) $::env(SYNTH_SDC)
+
+synthesize -stages $out/stages
+write_hints $out/hints
+write_netlist $out/$top.v
+
+report_cell_usage -flat > $out/cell_usage.rpt
+report_checks -path_count 20 > $out/timing.rpt
+report_wns > $out/wns.rpt
+report_tns >> $out/wns.rpt
