@@ -1,0 +1,162 @@
+# Scan insertion on the database: flop swap, stitching by location, enable tree
+
+# The twin has two more pins than the flop, so it takes the flop's place and name
+# as a new instance, with SE on scan_en
+proc scan_replace {inst twin} {
+  set block [ord::get_db_block]
+  set name [$inst getName]
+  set twin_inst [odb::dbInst_create $block $twin "${name}_scan"]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+      [$twin_inst findITerm [[$iterm getMTerm] getName]] connect $net
+    }
+  }
+  [$twin_inst findITerm SE] connect [$block findNet scan_en]
+  odb::dbInst_destroy $inst
+  $twin_inst rename $name
+}
+
+# Every flop becomes its scan twin. DFFHQNxN and SDFHxN share CLK, D and QN, and
+# SDFH stores the complement of SI, so each chain inverts at every stage.
+proc scan_swap_flops {} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set swapped 0
+  set clock_gates 0
+  set test_mode [$block findNet test_mode]
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} $name -> drive vt]} {
+      set twin [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+      if {$twin eq "NULL"} {
+        error "scan: no twin for [$inst getName] ($name)"
+      }
+      scan_replace $inst $twin
+      incr swapped
+    } elseif {[regexp {^(DFF|SDF|DHL|DLL)} $name]} {
+      error "scan: [$inst getName] is a $name, which has no scan twin"
+    } elseif {[regexp {^ICG} $name]} {
+      # Inferred clock gates are held open in test mode
+      set se [$inst findITerm SE]
+      $se disconnect
+      $se connect $test_mode
+      incr clock_gates
+    }
+  }
+  puts "scan: $swapped flops swapped, $clock_gates clock gates on test_mode"
+  return $swapped
+}
+
+proc scan_center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Flops in serpentine order over horizontal strips of the core
+proc scan_order {strip_um} {
+  set block [ord::get_db_block]
+  set strip [expr {round($strip_um * [$block getDbUnitsPerMicron])}]
+  set keyed {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    lassign [scan_center $inst] x y
+    set band [expr {$y / $strip}]
+    set along [expr {$band % 2 ? -$x : $x}]
+    lappend keyed [list $band $along [$inst getName] $inst]
+  }
+  lmap item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] { lindex $item 3 }
+}
+
+proc scan_net_of {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set block [ord::get_db_block]
+    set inst [$iterm getInst]
+    set net [odb::dbNet_create $block "scan_[$inst getName]_[[$iterm getMTerm] getName]"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Cut the ordered flops into chains of equal length, scan_in[k] to scan_out[k]
+proc scan_stitch {chains strip_um} {
+  set block [ord::get_db_block]
+  set flops [scan_order $strip_um]
+  set count [llength $flops]
+  set buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set first [expr {$chain * $count / $chains}]
+    set last [expr {($chain + 1) * $count / $chains - 1}]
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    for {set i $first} {$i <= $last} {incr i} {
+      set inst [lindex $flops $i]
+      set si [$inst findITerm SI]
+      $si disconnect
+      $si connect $net
+      set net [scan_net_of [$inst findITerm QN]]
+    }
+
+    # The port's own buffer now repeats the last flop
+    set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    set driver ""
+    foreach iterm [$port_net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      set port [$block findBTerm "scan_out\[$chain\]"]
+      set port_net [odb::dbNet_create $block "scan_out_${chain}_port"]
+      $port disconnect
+      $port connect $port_net
+      set driver [odb::dbInst_create $block $buffer "scan_out_buffer_$chain"]
+      [$driver findITerm Y] connect $port_net
+    }
+    set input [$driver findITerm A]
+    $input disconnect
+    $input connect $net
+    puts "scan: chain $chain has [expr {$last - $first + 1}] flops"
+  }
+}
+
+# scan_en drives every SE pin through a tree of buffers, each of at most fanout
+# loads, grouped in the chain order so that each group is compact
+proc scan_enable_tree {fanout strip_um} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set master [$db findMaster BUFx4_ASAP7_75t_R]
+  set sinks {}
+  foreach inst [scan_order $strip_um] {
+    lappend sinks [$inst findITerm SE]
+  }
+  set level 0
+  while {[llength $sinks] > $fanout} {
+    set drivers {}
+    for {set i 0} {$i < [llength $sinks]} {incr i $fanout} {
+      set group [lrange $sinks $i [expr {$i + $fanout - 1}]]
+      set name "scan_enable_${level}_[expr {$i / $fanout}]"
+      set inst [odb::dbInst_create $block $master $name]
+      set net [odb::dbNet_create $block "${name}_net"]
+      [$inst findITerm Y] connect $net
+      set xs 0
+      set ys 0
+      foreach sink $group {
+        $sink disconnect
+        $sink connect $net
+        lassign [scan_center [$sink getInst]] x y
+        incr xs $x
+        incr ys $y
+      }
+      $inst setLocation [expr {$xs / [llength $group]}] [expr {$ys / [llength $group]}]
+      $inst setPlacementStatus PLACED
+      lappend drivers [$inst findITerm A]
+    }
+    set sinks $drivers
+    incr level
+  }
+  set root [$block findNet scan_en]
+  foreach sink $sinks {
+    $sink disconnect
+    $sink connect $root
+  }
+  puts "scan: scan_en tree of $level levels"
+}

@@ -1,0 +1,17 @@
+# Lane global placement, with the scan chains stitched by location between two passes
+
+source $::env(FLOW_COMMON)/setup.tcl
+source $::env(FLOW_COMMON)/scan.tcl
+load_stage $::env(STAGE_IN)
+
+global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+
+scan_stitch $::env(SCAN_CHAINS) $::env(SCAN_STRIP)
+scan_enable_tree $::env(SCAN_ENABLE_FANOUT) $::env(SCAN_STRIP)
+global_connect
+
+global_placement -incremental -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+
+estimate_parasitics -placement
+report_stage 4_global_place
+save_stage 4_global_place

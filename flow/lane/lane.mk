@@ -1,0 +1,104 @@
+# Lane partition dce_lane: synthesis, floorplan, grid, scan and placement
+
+LANE       := dce_lane
+LANE_BUILD := build/$(LANE)
+LANE_RTL   := $(sort $(wildcard rtl/lane/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/lane/*.sv)))
+LANE_SDC   := constraints/dce_lane.func.sdc
+LANE_SHIFT_SDC := constraints/dce_lane.shift.sdc
+
+# Floorplan
+LANE_CORE_UTILIZATION := 0.54
+LANE_CORE_ASPECT      := 1.26
+LANE_CORE_MARGIN      := 1.08
+LANE_MACRO_HALO_Y     := 2.16
+LANE_TAP_DISTANCE     := 25
+LANE_PIN_LAYER        := M5
+LANE_MIN_ROUTING_LAYER := M1
+LANE_MAX_ROUTING_LAYER := M6
+
+# Scan and placement
+LANE_SCAN_CHAINS        := 4
+LANE_SCAN_STRIP         := 5.0
+LANE_SCAN_ENABLE_FANOUT := 24
+LANE_PLACE_DENSITY      := 0.62
+
+lane_views := PLATFORM_DIR=$(PLATFORM_DIR) FLOW_COMMON=flow/common \
+  TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(LANE_MACRO_LEFS)' \
+  CELL_LIBS='$(CELL_LIBS_SS)' MACRO_LIBS='$(LANE_MACRO_LIBS)' DONT_USE='$(DONT_USE)' \
+  DESIGN=$(LANE) SDC=$(LANE_SDC) PLACE_SITE=$(PLACE_SITE) TAP_CELL=$(TAP_CELL) \
+  MIN_ROUTING_LAYER=$(LANE_MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(LANE_MAX_ROUTING_LAYER)
+lane_floorplan_settings := CORE_UTILIZATION=$(LANE_CORE_UTILIZATION) CORE_ASPECT=$(LANE_CORE_ASPECT) \
+  CORE_MARGIN=$(LANE_CORE_MARGIN) MACRO_HALO_Y=$(LANE_MACRO_HALO_Y) TAP_DISTANCE=$(LANE_TAP_DISTANCE) \
+  PIN_LAYER=$(LANE_PIN_LAYER)
+lane_place_settings := PLACE_DENSITY=$(LANE_PLACE_DENSITY) SCAN_CHAINS=$(LANE_SCAN_CHAINS) \
+  SCAN_STRIP=$(LANE_SCAN_STRIP) SCAN_ENABLE_FANOUT=$(LANE_SCAN_ENABLE_FANOUT)
+lane_common := flow/common/setup.tcl $(LANE_SDC)
+
+.PHONY: lane-synth lane-floorplan lane-pdn lane-scan lane-global-place lane-place \
+  lane-check lane-equivalence lane-floorplan-check lane-early ci-lane
+
+lane-synth: $(LANE_BUILD)/synth/$(LANE).v
+lane-floorplan: $(LANE_BUILD)/floorplan/1_floorplan.odb
+lane-pdn: $(LANE_BUILD)/pdn/2_pdn.odb
+lane-scan: $(LANE_BUILD)/scan/3_scan.odb
+lane-global-place: $(LANE_BUILD)/global_place/4_global_place.odb
+lane-place: $(LANE_BUILD)/place/5_place.odb
+
+# Synthesis
+$(LANE_BUILD)/synth/inputs.sha: FORCE
+	$(call hash_inputs,$(LANE_RTL) $(LANE_SDC) tools/synth.tcl tools/tools.mk,$(CELL_LIBS_SS) $(LANE_MACRO_LIBS) $(DONT_USE) $(CLOCK_GATE))
+$(LANE_BUILD)/synth/$(LANE).v: $(LANE_BUILD)/synth/inputs.sha
+	$(call run_synthesis,$(@D),$(LANE),$(LANE_RTL),$(LANE_SDC),$(CELL_LIBS_SS),$(LANE_MACRO_LIBS))
+	python3 scripts/cell_counts.py $@ $(addprefix --macro ,$(LANE_MACROS)) --out $(@D)/cell_counts.txt
+
+# Floorplan
+$(LANE_BUILD)/floorplan/inputs.sha: $(LANE_BUILD)/synth/$(LANE).v FORCE
+	$(call hash_inputs,$< flow/lane/floorplan.tcl $(lane_common),$(lane_views) $(lane_floorplan_settings))
+$(LANE_BUILD)/floorplan/1_floorplan.odb: $(LANE_BUILD)/floorplan/inputs.sha
+	$(call run_stage,flow/lane/floorplan.tcl,$(@D),$(lane_views) $(lane_floorplan_settings) NETLIST=$(LANE_BUILD)/synth/$(LANE).v)
+	$(call check_unmatched,$(@D)/log)
+
+# Power grid
+$(LANE_BUILD)/pdn/inputs.sha: $(LANE_BUILD)/floorplan/1_floorplan.odb FORCE
+	$(call hash_inputs,$(<:.odb=.def) flow/lane/pdn.tcl $(lane_common),$(lane_views))
+$(LANE_BUILD)/pdn/2_pdn.odb: $(LANE_BUILD)/pdn/inputs.sha
+	$(call run_stage,flow/lane/pdn.tcl,$(@D),$(lane_views) STAGE_IN=$(LANE_BUILD)/floorplan/1_floorplan.odb)
+
+# Scan flops
+$(LANE_BUILD)/scan/inputs.sha: $(LANE_BUILD)/pdn/2_pdn.odb FORCE
+	$(call hash_inputs,$(<:.odb=.def) flow/lane/scan.tcl flow/common/scan.tcl $(lane_common),$(lane_views))
+$(LANE_BUILD)/scan/3_scan.odb: $(LANE_BUILD)/scan/inputs.sha
+	$(call run_stage,flow/lane/scan.tcl,$(@D),$(lane_views) STAGE_IN=$(LANE_BUILD)/pdn/2_pdn.odb)
+
+# Global placement and scan stitching
+$(LANE_BUILD)/global_place/inputs.sha: $(LANE_BUILD)/scan/3_scan.odb FORCE
+	$(call hash_inputs,$(<:.odb=.def) flow/lane/global_place.tcl flow/common/scan.tcl $(lane_common),$(lane_views) $(lane_place_settings))
+$(LANE_BUILD)/global_place/4_global_place.odb: $(LANE_BUILD)/global_place/inputs.sha
+	$(call run_stage,flow/lane/global_place.tcl,$(@D),$(lane_views) $(lane_place_settings) STAGE_IN=$(LANE_BUILD)/scan/3_scan.odb)
+
+# Repair and detailed placement
+$(LANE_BUILD)/place/inputs.sha: $(LANE_BUILD)/global_place/4_global_place.odb FORCE
+	$(call hash_inputs,$(<:.odb=.def) flow/lane/place.tcl $(lane_common),$(lane_views))
+$(LANE_BUILD)/place/5_place.odb: $(LANE_BUILD)/place/inputs.sha
+	$(call run_stage,flow/lane/place.tcl,$(@D),$(lane_views) STAGE_IN=$(LANE_BUILD)/global_place/4_global_place.odb)
+	cat $(@D)/reports/5_place.wns.rpt
+
+# Checks for CI on the globally placed lane
+lane-check: $(LANE_BUILD)/global_place/4_global_place.odb
+	$(call run_stage,flow/lane/check.tcl,$(LANE_BUILD)/check,$(lane_views) STAGE_IN=$<)
+	$(call check_unmatched,$(LANE_BUILD)/check/log)
+	grep 'CHECK PASS' $(LANE_BUILD)/check/log
+
+lane-floorplan-check: $(LANE_BUILD)/place/5_place.odb
+	python3 scripts/check_floorplan.py --def $(<:.odb=.def) --settings flow/lane/lane.mk \
+	  --netlist $(LANE_BUILD)/synth/$(LANE).v $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(LANE_MACRO_LEFS))
+
+lane-equivalence: $(LANE_BUILD)/global_place/4_global_place.odb
+	$(call run_equivalence,$(realpath $(LANE_BUILD))/equivalence,$(LANE),$(LANE_RTL),$(<:.odb=.v),$(LANE_BUILD)/synth/hints,$(CELL_LIBS_SS) $(LANE_MACRO_LIBS),scan_out)
+
+# LANE_SIGNOFF_ARGS can point at another design description (-D design_json=FILE)
+LANE_SIGNOFF_ARGS ?=
+lane-early: $(LANE_BUILD)/global_place/4_global_place.odb
+	signoff run signoff/$(LANE).toml $(LANE_SIGNOFF_ARGS) -j $(THREADS) --early $(<:.odb=.def)
+
+ci-lane: lane-check lane-floorplan-check lane-equivalence lane-early
