@@ -1,0 +1,61 @@
+# Top level handsaw_dce: implementation files, modes, macros, scan and crossings
+include = "signoff/handsaw_dce.limits.toml"
+design = "$design_json"
+patience = 2
+
+[vars]
+design_json = "designs/handsaw_dce.json"
+lane_views = "build/dce_lane/abstract"
+
+[files]
+synth = "build/handsaw_dce/synth/handsaw_dce.v"
+def = "build/handsaw_dce/final/handsaw_dce.def"
+gds = "build/handsaw_dce/final/handsaw_dce.gds"
+
+# Bank SRAM: the kit's abstract with only a typical timing view
+[[macro]]
+name = "fakeram_256x128"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib" }
+model = ["models/fakeram_256x128.sv"]
+
+# The hardened lane, with a timing view for each corner from the lane flow
+[[macro]]
+name = "dce_lane"
+lef = "$lane_views/dce_lane.lef"
+gds = "build/dce_lane/final/dce_lane.gds"
+lib = { slow = "$lane_views/dce_lane_SS.lib", typical = "$lane_views/dce_lane_TT.lib", fast = "$lane_views/dce_lane_FF.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/handsaw_dce.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/handsaw_dce.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's four chains are swapped in after the floorplan and stitched after global placement; the lanes' chains come with the lane"
+
+# In test mode rst_n and s_axil_aresetn bypass their synchronizers, so the
+# test modes take the bypass as it stands.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "s_axil_aresetn"]
+modes = ["shift"]
+reason = "test_mode routes both resets around their synchronizers, which the scan test controls directly"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset from outside, asserted at the synchronizer's first stage and released through it into clk_core"
+
+[[crossing]]
+scheme = "reset"
+from = ["s_axil_aresetn"]
+modes = ["func"]
+reason = "register-domain reset from outside, synchronized into clk_reg"
