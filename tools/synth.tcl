@@ -16,12 +16,21 @@ set_register_policy keep
 set_keep_registers
 
 if {$::env(SYNTH_CLOCK_GATE) ne ""} {
-  set_clock_gating -cells $::env(SYNTH_CLOCK_GATE) -min_bits 8
+  set_clock_gating -cells $::env(SYNTH_CLOCK_GATE) -min_bits $::env(SYNTH_CLOCK_GATE_MIN_BITS)
 }
 
 read_rtl -top $top -include rtl {*}$rtl_files
 link_design $top
 read_sdc -read_dir $::env(SDC_INCLUDE_DIR) $::env(SYNTH_SDC)
+
+# Synthesis margin. Every clock is defined again at SYNTH_PERIOD, which keeps the
+# uncertainty, derates and port delays of the SDC but leaves room for the placement
+# wires that the estimate does not see. Later stages time the SDC as written.
+if {$::env(SYNTH_PERIOD) ne ""} {
+  foreach clock [get_clocks *] {
+    create_clock -name [get_name $clock] -period $::env(SYNTH_PERIOD) [get_property $clock sources]
+  }
+}
 
 synthesize -stages $out/stages
 write_hints $out/hints

@@ -9,13 +9,15 @@ empty :=
 space := $(empty) $(empty)
 yaml_list = $(subst $(space),$(comma)$(space),$(patsubst %,'%',$(strip $(1))))
 
-# Synthesis: $(1) output folder, $(2) top, $(3) RTL, $(4) SDC, $(5) cell Liberty, $(6) macro Liberty
+# Synthesis: $(1) output folder, $(2) top, $(3) RTL, $(4) SDC, $(5) cell Liberty, $(6) macro Liberty,
+# $(7) period in ps to synthesize at (empty for that of the SDC)
 define run_synthesis
 	rm -rf $(1)/stages $(1)/hints
 	mkdir -p $(1)
 	SYNTH_OUT=$(1) SYNTH_TOP=$(2) SYNTH_RTL='$(3)' SYNTH_SDC=$(4) \
 	  SYNTH_CELL_LIBS='$(5)' SYNTH_MACRO_LIBS='$(6)' \
 	  SYNTH_DONT_USE='$(DONT_USE)' SYNTH_CLOCK_GATE='$(CLOCK_GATE)' \
+	  SYNTH_CLOCK_GATE_MIN_BITS=$(CLOCK_GATE_MIN_BITS) SYNTH_PERIOD='$(strip $(7))' \
 	  THREADS=$(THREADS) SDC_INCLUDE_DIR=/opt/signoff \
 	  gatesyn tools/synth.tcl > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
 	! grep -E 'SDC-002|FLOW-042' $(1)/synth.log
