@@ -90,7 +90,7 @@ def read_def(path):
 
 
 def trace_chains(design, chains):
-    """Follow each chain from scan_in[k] over SI and QN, through buffers, to scan_out[k]."""
+    """Follow each chain from scan_in[k] over SI and QN to scan_out[k]."""
     loads, outputs, port_net = {}, {}, {}
     for net, terms in design["nets"].items():
         for inst, pin in terms:
@@ -101,25 +101,36 @@ def trace_chains(design, chains):
             else:
                 loads.setdefault(net, []).append((inst, pin))
 
-    def is_buffer(inst):
+    def inversion(inst):
+        """0 for a buffer, 1 for an inverter, None for any other cell."""
         master = design["components"].get(inst, {}).get("master", "")
-        return master.startswith(("BUF", "HB"))
+        if master.startswith(("BUF", "HB")):
+            return 0
+        if master.startswith("INV"):
+            return 1
+        return None
 
     def reach(net, goal):
-        """The next scan input behind net, or goal, through buffers only."""
-        todo, seen = [net], set()
+        """The next scan input behind net, or goal, through buffers and inverter pairs.
+
+        Repair may move a scan input behind inverters that it shares with the
+        functional loads, so inverters are followed too, but only an even count of
+        them keeps the shifted value and ends a step.
+        """
+        todo, seen = [(net, 0)], set()
         while todo:
-            current = todo.pop()
-            if current in seen:
+            current, parity = todo.pop()
+            if (current, parity) in seen:
                 continue
-            seen.add(current)
-            if current == goal:
+            seen.add((current, parity))
+            if current == goal and parity == 0:
                 return "end"
             for inst, pin in loads.get(current, []):
-                if pin == "SI":
+                if pin == "SI" and parity == 0:
                     return inst
-                if pin == "A" and is_buffer(inst) and (inst, "Y") in outputs:
-                    todo.append(outputs[(inst, "Y")])
+                flip = inversion(inst)
+                if pin == "A" and flip is not None and (inst, "Y") in outputs:
+                    todo.append((outputs[(inst, "Y")], parity ^ flip))
         return None
 
     lengths, faults = [], []

@@ -26,8 +26,10 @@ CELL_LEFS := $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \
 # Flops are held to DFFHQNx1..x3, whose scan twins SDFHx1..x3 keep the same QN.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DFFASR* DHL* DLL* ICGx1* ICGx2p67* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
 
-# Inferred clock gate, passed to synthesis by name
-CLOCK_GATE := ICGx2_ASAP7_75t_R
+# Inferred clock gate, passed to synthesis by name. Enables of fewer than 16 bits keep
+# their multiplexer, so the tree builder sees fewer small gated branches.
+CLOCK_GATE          := ICGx2_ASAP7_75t_R
+CLOCK_GATE_MIN_BITS := 16
 
 TAP_CELL   := TAPCELL_ASAP7_75t_R
 PLACE_SITE := asap7sc7p5t

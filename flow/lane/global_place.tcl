@@ -4,7 +4,10 @@ source $::env(FLOW_COMMON)/setup.tcl
 source $::env(FLOW_COMMON)/scan.tcl
 load_stage $::env(STAGE_IN)
 
-global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+# Timing-driven on the first pass only, where the placer may still drop and rebuild
+# the buffers of synthesis. The incremental pass after stitching keeps them.
+set timing_driven [expr {$::env(PLACE_TIMING_DRIVEN) ? "-timing_driven" : ""}]
+global_placement {*}$timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 
 scan_stitch $::env(SCAN_CHAINS) $::env(SCAN_STRIP)
 scan_enable_tree $::env(SCAN_ENABLE_FANOUT) $::env(SCAN_STRIP)

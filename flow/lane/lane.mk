@@ -6,6 +6,10 @@ LANE_RTL   := $(sort $(wildcard rtl/lane/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort
 LANE_SDC   := constraints/dce_lane.func.sdc
 LANE_SHIFT_SDC := constraints/dce_lane.shift.sdc
 
+# Synthesis runs against a clock about 90 ps shorter than the 941 ps of the SDC,
+# because placement wires add 60 to 100 ps that the estimate does not see.
+LANE_SYNTH_PERIOD := 850
+
 # Floorplan
 LANE_CORE_UTILIZATION := 0.54
 LANE_CORE_ASPECT      := 1.26
@@ -21,6 +25,14 @@ LANE_SCAN_CHAINS        := 4
 LANE_SCAN_STRIP         := 5.0
 LANE_SCAN_ENABLE_FANOUT := 24
 LANE_PLACE_DENSITY      := 0.62
+LANE_PLACE_TIMING_DRIVEN := 1
+
+# Repair after global placement. Slew and capacitance keep 10% of their limits
+# and setup 20 ps in hand for the detours of routes over the placement estimate.
+LANE_SIGNAL_LAYERS  := M2 M3
+LANE_MAX_FANOUT     := 32
+LANE_REPAIR_MARGIN  := 10
+LANE_SETUP_MARGIN   := 20
 
 lane_views := PLATFORM_DIR=$(PLATFORM_DIR) FLOW_COMMON=flow/common \
   TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(LANE_MACRO_LEFS)' \
@@ -30,8 +42,10 @@ lane_views := PLATFORM_DIR=$(PLATFORM_DIR) FLOW_COMMON=flow/common \
 lane_floorplan_settings := CORE_UTILIZATION=$(LANE_CORE_UTILIZATION) CORE_ASPECT=$(LANE_CORE_ASPECT) \
   CORE_MARGIN=$(LANE_CORE_MARGIN) MACRO_HALO_Y=$(LANE_MACRO_HALO_Y) TAP_DISTANCE=$(LANE_TAP_DISTANCE) \
   PIN_LAYER=$(LANE_PIN_LAYER)
-lane_place_settings := PLACE_DENSITY=$(LANE_PLACE_DENSITY) SCAN_CHAINS=$(LANE_SCAN_CHAINS) \
-  SCAN_STRIP=$(LANE_SCAN_STRIP) SCAN_ENABLE_FANOUT=$(LANE_SCAN_ENABLE_FANOUT)
+lane_place_settings := PLACE_DENSITY=$(LANE_PLACE_DENSITY) PLACE_TIMING_DRIVEN=$(LANE_PLACE_TIMING_DRIVEN) \
+  SCAN_CHAINS=$(LANE_SCAN_CHAINS) SCAN_STRIP=$(LANE_SCAN_STRIP) SCAN_ENABLE_FANOUT=$(LANE_SCAN_ENABLE_FANOUT)
+lane_repair_settings := SIGNAL_LAYERS='$(LANE_SIGNAL_LAYERS)' MAX_FANOUT=$(LANE_MAX_FANOUT) \
+  REPAIR_MARGIN=$(LANE_REPAIR_MARGIN) SETUP_MARGIN=$(LANE_SETUP_MARGIN)
 lane_common := flow/common/setup.tcl $(LANE_SDC)
 
 .PHONY: lane-synth lane-floorplan lane-pdn lane-scan lane-global-place lane-place \
@@ -46,9 +60,9 @@ lane-place: $(LANE_BUILD)/place/5_place.odb
 
 # Synthesis
 $(LANE_BUILD)/synth/inputs.sha: FORCE
-	$(call hash_inputs,$(LANE_RTL) $(LANE_SDC) tools/synth.tcl tools/tools.mk,$(CELL_LIBS_SS) $(LANE_MACRO_LIBS) $(DONT_USE) $(CLOCK_GATE))
+	$(call hash_inputs,$(LANE_RTL) $(LANE_SDC) tools/synth.tcl tools/tools.mk,$(CELL_LIBS_SS) $(LANE_MACRO_LIBS) $(DONT_USE) $(CLOCK_GATE) $(CLOCK_GATE_MIN_BITS) $(LANE_SYNTH_PERIOD))
 $(LANE_BUILD)/synth/$(LANE).v: $(LANE_BUILD)/synth/inputs.sha
-	$(call run_synthesis,$(@D),$(LANE),$(LANE_RTL),$(LANE_SDC),$(CELL_LIBS_SS),$(LANE_MACRO_LIBS))
+	$(call run_synthesis,$(@D),$(LANE),$(LANE_RTL),$(LANE_SDC),$(CELL_LIBS_SS),$(LANE_MACRO_LIBS),$(LANE_SYNTH_PERIOD))
 	python3 scripts/cell_counts.py $@ $(addprefix --macro ,$(LANE_MACROS)) --out $(@D)/cell_counts.txt
 
 # Floorplan
@@ -78,9 +92,9 @@ $(LANE_BUILD)/global_place/4_global_place.odb: $(LANE_BUILD)/global_place/inputs
 
 # Repair and detailed placement
 $(LANE_BUILD)/place/inputs.sha: $(LANE_BUILD)/global_place/4_global_place.odb FORCE
-	$(call hash_inputs,$(<:.odb=.def) flow/lane/place.tcl $(lane_common),$(lane_views))
+	$(call hash_inputs,$(<:.odb=.def) flow/lane/place.tcl $(lane_common),$(lane_views) $(lane_repair_settings))
 $(LANE_BUILD)/place/5_place.odb: $(LANE_BUILD)/place/inputs.sha
-	$(call run_stage,flow/lane/place.tcl,$(@D),$(lane_views) STAGE_IN=$(LANE_BUILD)/global_place/4_global_place.odb)
+	$(call run_stage,flow/lane/place.tcl,$(@D),$(lane_views) $(lane_repair_settings) STAGE_IN=$(LANE_BUILD)/global_place/4_global_place.odb)
 	cat $(@D)/reports/5_place.wns.rpt
 
 # Checks for CI on the globally placed lane
@@ -96,8 +110,10 @@ lane-floorplan-check: $(LANE_BUILD)/place/5_place.odb
 lane-equivalence: $(LANE_BUILD)/global_place/4_global_place.odb
 	$(call run_equivalence,$(realpath $(LANE_BUILD))/equivalence,$(LANE),$(LANE_RTL),$(<:.odb=.v),$(LANE_BUILD)/synth/hints,$(CELL_LIBS_SS) $(LANE_MACRO_LIBS),scan_out)
 
-# LANE_SIGNOFF_ARGS can point at another design description (-D design_json=FILE)
-LANE_SIGNOFF_ARGS ?=
+# The design description for early sign-off, until designs/ holds the lane's own.
+# LANE_SIGNOFF_ARGS can point at another one.
+LANE_DESIGN_JSON  := $(firstword $(wildcard designs/$(LANE).json) build/f1/$(LANE).json)
+LANE_SIGNOFF_ARGS ?= -D design_json=$(LANE_DESIGN_JSON)
 lane-early: $(LANE_BUILD)/global_place/4_global_place.odb
 	signoff run signoff/$(LANE).toml $(LANE_SIGNOFF_ARGS) -j $(THREADS) --early $(<:.odb=.def)
 
