@@ -13,6 +13,7 @@ module dce_pixel_dispatch (
   output logic        s_pix_tready,
 
   input  logic [3:0]  lane_enable,
+  input  logic [3:0]  lane_tile_done,
   input  logic [3:0]  pix_ready,
   output logic [3:0]  pix_valid,
   output logic [63:0] pix_data,
@@ -47,6 +48,8 @@ module dce_pixel_dispatch (
   logic [7:0]  pin_seq;
   logic [7:0]  current_seq;
 
+  logic [1:0]  buffers_used [4];
+  logic [3:0]  lane_has_buffer;
   logic [3:0]  eligible;
   logic        start_ok;
   logic [1:0]  start_pick;
@@ -57,8 +60,24 @@ module dce_pixel_dispatch (
   logic        output_busy;
   logic        pop;
 
+  // Pixel buffers in use, a tile from its first beat to its last difference
+  // A lane's pix_ready only tells whether the next beat fits, so a lane still
+  // filling one buffer looked free for a third tile. Counting tiles per lane
+  // starts a tile only in a lane with a buffer to spare.
+  for (genvar l = 0; l < 4; l++) begin : g_buffers
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        buffers_used[l] <= 2'd0;
+      end else begin
+        buffers_used[l] <= buffers_used[l] + 2'(accept && first_beat && (start_lane == 2'(l))) - 2'(lane_tile_done[l]);
+      end
+    end
+
+    assign lane_has_buffer[l] = (buffers_used[l] != 2'd2);
+  end
+
   // Lane for the next tile, round-robin after the lane that took the last one
-  assign eligible = lane_enable & pix_ready;
+  assign eligible = lane_enable & lane_has_buffer;
   assign start_ok = (eligible != 4'd0) && !lane_queue_full;
 
   always_comb begin

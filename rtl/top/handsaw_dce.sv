@@ -122,6 +122,7 @@ module handsaw_dce (
   logic [3:0][63:0]    diff_data;
   logic [3:0][31:0]    diff_user;
   logic [3:0]          diff_last;
+  logic [3:0]          lane_tile_done;
   logic                tile_start;
   logic [1:0]          tile_lane;
   logic                lane_queue_full;
@@ -357,6 +358,8 @@ module handsaw_dce (
     .m_spec_tready (m_spec_tready)
   );
 
+  assign lane_tile_done = diff_valid & diff_ready & diff_last;
+
   dce_pixel_dispatch u_pixel_dispatch (
     .clk             (clk),
     .rst_n           (core_rst_n),
@@ -365,6 +368,7 @@ module handsaw_dce (
     .s_pix_tlast     (s_pix_tlast),
     .s_pix_tready    (s_pix_tready),
     .lane_enable     (lane_enable),
+    .lane_tile_done  (lane_tile_done),
     .pix_ready       (pix_ready),
     .pix_valid       (pix_valid),
     .pix_data        (pix_data),
