@@ -144,17 +144,13 @@ module dce_bank_manager (
   // Fill bank; a test grant wins a tie for the same bank
   assign fill_hit = !fill_busy && (ref_count < 3'd4) && fill_candidate_found && free[fill_candidate] && !(test_hit && (test_pick == fill_candidate));
 
-  // Next fill candidate, the first free bank after the last one filled
-  always_comb begin
-    next_candidate = fill_candidate;
-    next_candidate_found = 1'b0;
-    for (int step = 8; step >= 1; step--) begin
-      if (free[3'(fill_bank + 3'(step))]) begin
-        next_candidate = fill_bank + 3'(step);
-        next_candidate_found = 1'b1;
-      end
-    end
-  end
+  // Fill bank for the next reference
+  // Reference t goes to bank (t + t/4) mod 8, and the fill waits until that
+  // bank is free. Lanes take tiles round-robin, so each lane then reads every
+  // bank once in eight of its tiles. A rotation over whichever banks were free
+  // settled into a fixed pattern that left four lane-bank pairs unread.
+  assign next_candidate = ref_tile[2:0] + ref_tile[4:2];
+  assign next_candidate_found = free[next_candidate];
 
   // Drain bank, the next tile in order
   always_comb begin
