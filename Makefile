@@ -8,6 +8,8 @@ include flow/common/kit.mk
 include flow/common/stages.mk
 include flow/lane/lane.mk
 -include flow/top/top.mk
+-include tools/sim.mk
+include flow/common/checks.mk
 
 .PHONY: help
 help:
