@@ -66,10 +66,22 @@ else. TUSER of s_ref is taken from the first beat of each reference.
 m_diff carries the same TUSER on every beat of a tile. m_spec TUSER is the test
 tile's ``e_fwd``, on every beat.
 
-s_pix_tready is low while no enabled lane can take a tile. A tile counts as
-taken by a lane at its first accepted beat: the lane latches its configuration
-then and finishes the tile even if it is disabled later. The dispatcher starts
-no further tile in a disabled lane.
+A tile counts as taken by a lane at its first accepted beat: the lane latches
+its configuration then and finishes the tile even if it is disabled later. The
+dispatcher gives each new tile to the next enabled lane after the one that took
+the last tile, skipping lanes that hold two tiles already (a tile is held from
+its first pixel beat until its last difference beat leaves the lane). At a tile
+boundary s_pix_tready stays low while no lane qualifies, or while 16 tiles are
+waiting to leave on m_diff. The dispatcher starts no further tile in a disabled
+lane.
+
+Reference ``t`` (counted from 0 after the core reset) is written into bank
+``(t + t/4) mod 8``, and the fill waits until that bank is free. With four lanes
+taking tiles in turn, every lane then reads every bank within 32 tiles. Test
+banks are the lowest-numbered free bank, and a test grant wins a bank that the
+fill wants in the same cycle. The bank manager looks at one lane in each cycle,
+in turn, for both kinds of request, so a request waits at most three cycles for
+its turn once its bank is ready.
 
 Register interface
 ------------------
@@ -104,20 +116,31 @@ address    name             access domain meaning
 32l+4b                                    read from that bank, [8] at least one read seen
 ========== ================ ====== ====== ===========================================================
 
-Write strobes apply per byte to RW registers. A write to a RO register
-completes OKAY and changes nothing. ``ERRORS`` clears the bits written as 1.
+Write strobes apply per byte to RW registers: ``CONTROL`` takes byte 0 and
+``WEIGHT_FLOOR`` bytes 0 to 2. A write to a RO register completes OKAY and
+changes nothing. ``ERRORS`` clears the bits written as 1 under strobe 0, and an
+error in the same cycle as its clear stays set. A read that arrives while a
+write waits for its data is served first and returns the old value. The
+counters ``TILES_IN`` and ``TILES_OUT`` show a handshake two core cycles after
+it.
 
 Resets
 ------
 
 Reset actions and minimum lengths are in :doc:`plan`. At the ports:
 
-* While ``rst_n`` acts, ``s_pix_tready``, ``s_ref_tready``, ``m_diff_tvalid``
-  and ``m_spec_tvalid`` are low. In the first cycle after its release the block
-  may accept the first beat of a new tile (tile 0) on s_pix and s_ref.
-* While ``s_axil_aresetn`` acts, ``s_axil_awready``, ``_wready``, ``_arready``,
-  ``_bvalid`` and ``_rvalid`` are low. An access may start in the first
-  ``clk_reg`` cycle after its release.
+* ``rst_n`` reaches the core logic through a synchronizer and a pipeline, so
+  ``s_pix_tready``, ``s_ref_tready``, ``m_diff_tvalid`` and ``m_spec_tvalid``
+  fall within four core cycles of its assertion and stay low until at most
+  five core cycles after its release. Core-side registers answer SLVERR from
+  the second core cycle of the reset until one cycle after the core logic is
+  released. A source may offer the first beat of tile 0 in the first cycle
+  after the release; it is taken when TREADY rises.
+* ``s_axil_aresetn`` reaches the register domain through a synchronizer, so
+  ``s_axil_awready``, ``_wready``, ``_arready``, ``_bvalid`` and ``_rvalid``
+  fall at the second register-clock edge of the reset and stay low until it is
+  released. An access offered in the first ``clk_reg`` cycle after the release
+  is accepted from the third edge on.
 * ``fe_out`` follows ``fe_in`` through either reset.
 
 Lane ports
@@ -169,13 +192,23 @@ port                      dir  width meaning
 ``scan_in``, ``scan_out`` in/out 4   four chains
 ========================= ==== ===== ================================================================
 
-Crossbar timing at the lane: the lane loads its request register at the edge
-that ends a cycle in which ``xbar_slot`` shows bank ``b``; that request reaches
-bank ``b``. A read's data is in the lane's port register six edges after the
+Crossbar timing at the lane: ``xbar_slot`` at the pin in cycle ``t`` names the
+bank that a request loaded into the lane's request register at the end of cycle
+``t+1`` will reach. The lane registers the slot once, so the registered value
+names the bank for the request it loads in that cycle. A read's data is in the lane's port register six edges after the
 request register was loaded. The latency monitor measures that distance for
 every read and keeps the last value for each bank.
 
 Request and release order at the lane: a lane claims the reference of a tile
 only after its difference readout of the previous tile has left B, and it asks
 for a test bank only after its forward transform. The bank manager grants
-references when they are complete and test banks in tile order.
+references when they are complete and test banks in tile order. A grant passes
+the lane's input register, so ``job_ref_req`` and ``job_test_req`` stay high for
+one cycle after their grant pulse, and the bank manager must not grant the same
+lane again in that cycle. ``job_test_done`` follows the last write request by
+eight cycles, which covers the hub and bank registers behind it.
+
+``pix_ready`` tells only whether the next beat fits. The lane writes a beat into
+its single-port pixel SRAM in two cycles, so it takes at most one beat every
+other cycle. The ``stat_`` outputs of a tile change when its last difference
+beat leaves the lane.

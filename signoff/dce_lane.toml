@@ -22,6 +22,11 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_256x32.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x32.lib" }
 model = ["models/fakeram7_256x32.sv"]
 
+# The bank SRAM of the top, which the top-level testbench needs
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/dce_lane.func.sdc"]

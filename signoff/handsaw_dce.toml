@@ -19,6 +19,19 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib" }
 model = ["models/fakeram_256x128.sv"]
 
+# The lane's SRAMs, needed at both levels
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_256x32.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x32.lib" }
+model = ["models/fakeram7_256x32.sv"]
+
 # The hardened lane, with a timing view for each corner from the lane flow
 [[macro]]
 name = "dce_lane"
