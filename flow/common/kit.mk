@@ -13,6 +13,11 @@ kit_libs      = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
                 $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_SS_nldm_211120.lib.gz
 CELL_LIBS_SS := $(foreach vt,$(VT_ORDER),$(call kit_libs,$(vt)))
 
+# Typical (TT, 0.7 V, 25 C) and fast (FF, 0.77 V, 0 C) views, for hold repair and the block's timing views
+kit_corner_libs = $(subst _SS_,_$(2)_,$(call kit_libs,$(1)))
+CELL_LIBS_TT := $(foreach vt,$(VT_ORDER),$(call kit_corner_libs,$(vt),TT))
+CELL_LIBS_FF := $(foreach vt,$(VT_ORDER),$(call kit_corner_libs,$(vt),FF))
+
 LANE_MACROS     := fakeregfile_128x64 fakeram7_256x32
 LANE_MACRO_LIBS := $(foreach m,$(LANE_MACROS),$(LIB_DIR)/$(m).lib)
 LANE_MACRO_LEFS := $(foreach m,$(LANE_MACROS),$(LEF_DIR)/$(m).lef)
@@ -33,3 +38,12 @@ CLOCK_GATE_MIN_BITS := 16
 
 TAP_CELL   := TAPCELL_ASAP7_75t_R
 PLACE_SITE := asap7sc7p5t
+
+# Filler cells of each Vt, widest first, and the cell layouts for the GDS merge. The SRAMs
+# have no layout and stay empty cells in the GDS.
+FILL_CELLS    := $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+CELL_GDS      := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
+                 $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+                 $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+KLAYOUT_TECH  := $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_EMPTY_CELLS := fake.*

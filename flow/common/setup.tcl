@@ -6,8 +6,20 @@ read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef
 }
-foreach lib [concat $::env(CELL_LIBS) $::env(MACRO_LIBS)] {
-  read_liberty $lib
+# Stages after the clock tree time several corners at once. CORNERS names them
+# (ss ff), and CELL_LIBS_SS, CELL_LIBS_FF and so on give each corner's cells.
+# The macros have one view, which every corner reads.
+if {[info exists ::env(CORNERS)]} {
+  define_corners {*}$::env(CORNERS)
+  foreach corner $::env(CORNERS) {
+    foreach lib [concat $::env(CELL_LIBS_[string toupper $corner]) $::env(MACRO_LIBS)] {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  foreach lib [concat $::env(CELL_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty $lib
+  }
 }
 
 proc load_stage {db} {
@@ -36,4 +48,17 @@ proc report_stage {name} {
   report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/$name.hold.rpt
   check_setup -verbose > $reports/$name.check_setup.rpt
   report_design_area > $reports/$name.area.rpt
+}
+
+# Worst setup and hold slack and total negative slack at each corner
+proc report_corners {name} {
+  set out [open $::env(STAGE_DIR)/reports/$name.corners.rpt w]
+  puts $out "corner\tsetup_wns\tsetup_tns\thold_wns\thold_tns"
+  foreach scene [sta::scenes] {
+    set corner [$scene name]
+    puts $out [format "%s\t%.1f\t%.1f\t%.1f\t%.1f" $corner \
+      [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
+      [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
+  }
+  close $out
 }

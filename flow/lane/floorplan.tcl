@@ -72,6 +72,47 @@ set core_top [expr {$margin + $core_height}]
 set x [expr {$margin + floor($spare / 2 / $site_width) * $site_width}]
 set halo_y $::env(MACRO_HALO_Y)
 set pair_boxes {}
+
+# The SRAM pins are M4 shapes exactly one track wide, so the router reaches them
+# only if they lie on M4 tracks. Each macro therefore moves down onto that grid.
+set m4 [$tech findLayer M4]
+set m4_rows [[$block findTrackGrid $m4] getGridY]
+set m4_origin [expr {[lindex $m4_rows 0] / double($dbu)}]
+set m4_pitch [expr {([lindex $m4_rows 1] - [lindex $m4_rows 0]) / double($dbu)}]
+proc on_pin_track {master y} {
+  upvar m4_origin origin m4_pitch pitch dbu dbu
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    return [expr {floor(($y + $pin_y - $origin) / $pitch + 1e-6) * $pitch + $origin - $pin_y}]
+  }
+  return $y
+}
+
+# Along x, the pin column must also hold a point of the M4 grid a few nm inside
+# the pins' centre. SRAMs whose grid point fell just outside the centre were left
+# with via access only, straight onto their own supply rails, and routed with
+# hundreds of spacing faults. Each macro therefore moves by less than a pitch, the
+# west one of a pair east and the east one west, so that pairs still abut.
+set m4_columns [[$block findTrackGrid $m4] getGridX]
+set m4_column_origin [expr {[lindex $m4_columns 0] / double($dbu)}]
+set m4_column_pitch [expr {([lindex $m4_columns 1] - [lindex $m4_columns 0]) / double($dbu)}]
+set pin_inset 0.006
+proc on_pin_column {master orient x direction} {
+  upvar m4_column_origin origin m4_column_pitch pitch dbu dbu pin_inset inset
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+    set centre [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    if {$orient eq "MY"} { set centre [expr {[$master getWidth] / double($dbu) - $centre}] }
+    set phase [expr {fmod($x + $centre - $origin, $pitch)}]
+    set shift [expr {fmod($phase - $inset + $pitch, $pitch)}]
+    if {$direction eq "east"} { set shift [expr {$shift - $pitch}] }
+    return [expr {round(($x - $shift) * $dbu) / double($dbu)}]
+  }
+  return $x
+}
 foreach {west east} $row {
   set west_master [$west getMaster]
   set east_master [$east getMaster]
@@ -79,15 +120,17 @@ foreach {west east} $row {
   set east_width [expr {[$east_master getWidth] / double($dbu)}]
   set west_height [expr {[$west_master getHeight] / double($dbu)}]
   set east_height [expr {[$east_master getHeight] / double($dbu)}]
+  set x [on_pin_column $west_master MY $x east]
   set pair_left $x
 
   # Pins on the LEF's west edge: MY turns them east, R0 keeps them west
-  place_macro -macro_name [$west getName] -location [list $x [expr {$core_top - $west_height}]] -orientation MY -exact
-  set x [expr {$x + $west_width + $channel}]
-  place_macro -macro_name [$east getName] -location [list $x [expr {$core_top - $east_height}]] -orientation R0 -exact
+  place_macro -macro_name [$west getName] -location [list $x [on_pin_track $west_master [expr {$core_top - $west_height}]]] -orientation MY -exact
+  set x [on_pin_column $east_master R0 [expr {$x + $west_width + $channel}] west]
+  place_macro -macro_name [$east getName] -location [list $x [on_pin_track $east_master [expr {$core_top - $east_height}]]] -orientation R0 -exact
   set x [expr {$x + $east_width}]
 
-  set low [expr {$core_top - max($west_height, $east_height) - $halo_y}]
+  set low [expr {[on_pin_track $west_master [expr {$core_top - $west_height}]] - $halo_y}]
+  set low [expr {min($low, [on_pin_track $east_master [expr {$core_top - $east_height}]] - $halo_y)}]
   lappend pair_boxes [list $pair_left $low $x $core_top]
 }
 foreach inst $row {

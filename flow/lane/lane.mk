@@ -118,3 +118,100 @@ lane-early: $(LANE_BUILD)/global_place/4_global_place.odb
 	signoff run signoff/$(LANE).toml $(LANE_SIGNOFF_ARGS) -j $(THREADS) --early $(<:.odb=.def)
 
 ci-lane: lane-check lane-floorplan-check lane-equivalence lane-early
+
+# Clock tree. Trunks are estimated on M5 and built from LVT buffers, which keep the
+# insertion delay and its share of the 5% derate small. The slew aim at SS leaves
+# the 60 ps limit at TT with room, and the skew bound keeps the port registers
+# within 30 ps of the mean.
+LANE_CORNERS         := ss ff
+LANE_CLOCK_LAYER     := M5
+LANE_CTS_BUFFERS     := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+LANE_CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_L
+LANE_CTS_MAX_SLEW    := 55
+LANE_CTS_MAX_SKEW    := 15
+LANE_MACRO_CLOCK_PINS := clk wclk rclk
+LANE_MACRO_CLOCK_BUFFER := BUFx12f_ASAP7_75t_L
+LANE_MACRO_CLOCK_DEPTH  := 1
+LANE_HOLD_MARGIN     := 10
+LANE_PORT_OFFSET     := 30
+
+lane_corner_views := CORNERS='$(LANE_CORNERS)' CELL_LIBS_SS='$(CELL_LIBS_SS)' \
+  CELL_LIBS_TT='$(CELL_LIBS_TT)' CELL_LIBS_FF='$(CELL_LIBS_FF)'
+lane_cts_settings := CLOCK_LAYER=$(LANE_CLOCK_LAYER) CTS_BUFFERS='$(LANE_CTS_BUFFERS)' \
+  CTS_ROOT_BUFFER=$(LANE_CTS_ROOT_BUFFER) CTS_MAX_SLEW=$(LANE_CTS_MAX_SLEW) \
+  CTS_MAX_SKEW=$(LANE_CTS_MAX_SKEW) MACRO_CLOCK_PINS='$(LANE_MACRO_CLOCK_PINS)' MACRO_CLOCK_BUFFER=$(LANE_MACRO_CLOCK_BUFFER) \
+  MACRO_CLOCK_DEPTH=$(LANE_MACRO_CLOCK_DEPTH) \
+  HOLD_MARGIN=$(LANE_HOLD_MARGIN) $(lane_repair_settings)
+
+.PHONY: lane-cts lane-route lane-final lane-views lane-signoff
+lane-cts: $(LANE_BUILD)/cts/6_cts.odb
+
+$(LANE_BUILD)/cts/inputs.sha: $(LANE_BUILD)/place/5_place.odb FORCE
+	$(call hash_inputs,$(<:.odb=.def) flow/lane/cts.tcl flow/common/clock.tcl $(lane_common),$(lane_views) $(lane_corner_views) $(lane_cts_settings))
+$(LANE_BUILD)/cts/6_cts.odb: $(LANE_BUILD)/cts/inputs.sha
+	$(call run_stage,flow/lane/cts.tcl,$(@D),$(lane_views) $(lane_corner_views) $(lane_cts_settings) STAGE_IN=$(LANE_BUILD)/place/5_place.odb)
+	$(call check_unmatched,$(@D)/log)
+	python3 scripts/clock_tree.py $(@D)/reports/6_cts.clock_arrivals.tsv --max-offset $(LANE_PORT_OFFSET) \
+	  > $(@D)/reports/6_cts.clock_summary.txt || { cat $(@D)/reports/6_cts.clock_summary.txt; exit 1; }
+	cat $(@D)/reports/6_cts.clock_summary.txt
+	cat $(@D)/reports/6_cts.corners.rpt
+
+# Routing. Clock nets keep to M4 and up, where the estimate of the tree stage put them.
+LANE_CLOCK_LAYERS     := M4-M6
+LANE_ROUTE_ADJUSTMENT := 0.25
+lane_route_settings := CLOCK_LAYERS=$(LANE_CLOCK_LAYERS) ROUTE_ADJUSTMENT=$(LANE_ROUTE_ADJUSTMENT) \
+  FILL_CELLS='$(FILL_CELLS)' CLOCK_LAYER=$(LANE_CLOCK_LAYER) HOLD_MARGIN=$(LANE_HOLD_MARGIN) $(lane_repair_settings)
+
+lane-route: $(LANE_BUILD)/route/7_route.odb
+
+$(LANE_BUILD)/route/inputs.sha: $(LANE_BUILD)/cts/6_cts.odb FORCE
+	$(call hash_inputs,$(<:.odb=.def) flow/lane/route.tcl $(lane_common),$(lane_views) $(lane_corner_views) $(lane_route_settings))
+$(LANE_BUILD)/route/7_route.odb: $(LANE_BUILD)/route/inputs.sha
+	$(call run_stage,flow/lane/route.tcl,$(@D),$(lane_views) $(lane_corner_views) $(lane_route_settings) STAGE_IN=$(LANE_BUILD)/cts/6_cts.odb)
+	$(call check_unmatched,$(@D)/log)
+	cat $(@D)/reports/7_global_route.corners.rpt $(@D)/reports/7_global_route_repaired.corners.rpt
+	grep -E 'DRT-0199' $(@D)/log | tail -1
+
+# Final database, DEF and netlist ahead of extraction, then the GDS and a picture
+LANE_FINAL_CORNERS := ss tt ff
+LANE_PICTURE_WIDTH := 800
+lane_final := $(LANE_BUILD)/final/$(LANE)
+
+lane-final: $(lane_final).gds $(lane_final).png
+
+$(LANE_BUILD)/final/inputs.sha: $(LANE_BUILD)/route/7_route.odb FORCE
+	$(call hash_inputs,$(<:.odb=.def) flow/lane/finish.tcl flow/common/clock.tcl $(lane_common),$(lane_views) $(LANE_FINAL_CORNERS))
+$(lane_final).odb: $(LANE_BUILD)/final/inputs.sha
+	$(call run_stage,flow/lane/finish.tcl,$(@D),$(lane_views) $(lane_corner_views) CORNERS='$(LANE_FINAL_CORNERS)' \
+	  CLOCK_LAYER=$(LANE_CLOCK_LAYER) STAGE_IN=$(LANE_BUILD)/route/7_route.odb)
+	$(call check_unmatched,$(@D)/log)
+	cat $(@D)/reports/8_final.corners.rpt
+$(lane_final).def $(lane_final).v: $(lane_final).odb
+
+$(lane_final).gds: $(lane_final).def flow/common/gds_merge.py
+	klayout -zz -rd tech_file=$(KLAYOUT_TECH) -rd def_file=$< -rd design=$(LANE) \
+	  -rd lefs='$(TECH_LEF) $(CELL_LEFS) $(LANE_MACRO_LEFS)' -rd gds='$(CELL_GDS)' \
+	  -rd empty='$(GDS_EMPTY_CELLS)' -rd out=$@ -r flow/common/gds_merge.py > $(@D)/gds.log 2>&1 || { tail $(@D)/gds.log; exit 1; }
+	tail -1 $(@D)/gds.log
+
+$(lane_final).png: $(lane_final).def flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(LANE_MACRO_LEFS)' \
+	  DEF=$< WIDTH=$(LANE_PICTURE_WIDTH) PICTURE=$@ \
+	  openroad -exit -no_splash -threads $(THREADS) flow/common/picture.tcl > $(@D)/picture.log 2>&1 || { tail $(@D)/picture.log; exit 1; }
+
+# Hand-off views: abstract LEF, and Liberty at each corner from a session of its own
+lane_views_dir := $(LANE_BUILD)/views
+lane-views: $(foreach c,SS TT FF,$(lane_views_dir)/$(LANE)_$(c).lib) $(lane_views_dir)/$(LANE).lef
+
+$(lane_views_dir)/$(LANE).views.sdc: $(LANE_SDC)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+$(lane_views_dir)/$(LANE)_%.lib: $(lane_final).odb $(lane_views_dir)/$(LANE).views.sdc flow/lane/views.tcl
+	$(call run_stage,flow/lane/views.tcl,$(@D)/$*,$(lane_views) CELL_LIBS='$(CELL_LIBS_$*)' \
+	  VIEW_SDC=$(lane_views_dir)/$(LANE).views.sdc VIEW_CORNER=$* WRITE_LEF=$(if $(filter SS,$*),1,0) STAGE_IN=$<)
+	mv $(@D)/$*/$(@F) $@
+	$(if $(filter SS,$*),mv $(@D)/$*/$(LANE).lef $(@D)/$(LANE).lef)
+$(lane_views_dir)/$(LANE).lef: $(lane_views_dir)/$(LANE)_SS.lib
+
+lane-signoff: $(lane_final).gds
+	signoff run signoff/$(LANE).toml $(LANE_SIGNOFF_ARGS) -j $(THREADS)

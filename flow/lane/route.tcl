@@ -1,0 +1,47 @@
+# Lane routing on M1 to M6: global route, antenna check, detailed route, fill
+
+source $::env(FLOW_COMMON)/setup.tcl
+set ::clock_tree_built 1
+load_stage $::env(STAGE_IN)
+set_propagated_clock [all_clocks]
+set_routing_layers -clock $::env(CLOCK_LAYERS)
+set reports $::env(STAGE_DIR)/reports
+file mkdir $reports
+
+# Global route. The platform's 25% capacity cut on every layer leaves room for
+# the detailed router's pin access on the crowded M1 to M3.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
+global_route -congestion_iterations 100 -congestion_report_file $reports/7_route.congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_corners 7_global_route
+
+# Setup at SS and hold over both corners on the routed estimate. The nets that
+# the repair touches are routed again at the end of the incremental session.
+global_route -start_incremental
+repair_design -slew_margin $::env(REPAIR_MARGIN) -cap_margin $::env(REPAIR_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/7_route.congestion_repair.rpt
+estimate_parasitics -global_routing
+report_stage 7_global_route
+report_corners 7_global_route_repaired
+
+# ASAP7's LEF has no antenna rules, so this normally finds nothing. Anything it
+# does find is bridged in metal, since the kit has no diode cell.
+if {[check_antennas -report_file $reports/7_route.antenna_global.rpt] > 0} {
+  repair_antennas -jumper_only
+}
+
+detailed_route -output_drc $reports/7_route.drc.rpt \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -droute_end_iter 64 -verbose 1
+set antennas [check_antennas -report_file $reports/7_route.antenna.rpt]
+puts "route: $antennas antenna violations after detailed route"
+
+# Fillers have only supply pins, so they go in after the signal wires
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+save_stage 7_route
