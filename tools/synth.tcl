@@ -19,7 +19,15 @@ if {$::env(SYNTH_CLOCK_GATE) ne ""} {
   set_clock_gating -cells $::env(SYNTH_CLOCK_GATE) -min_bits $::env(SYNTH_CLOCK_GATE_MIN_BITS)
 }
 
-read_rtl -top $top -include rtl {*}$rtl_files
+# Hardened blocks without a timing view yet stay black boxes
+set box_options {}
+if {[info exists ::env(SYNTH_BLACKBOXES)]} {
+  foreach box $::env(SYNTH_BLACKBOXES) {
+    lappend box_options -blackbox $box
+  }
+}
+
+read_rtl -top $top -include rtl {*}$box_options {*}$rtl_files
 link_design $top
 read_sdc -read_dir $::env(SDC_INCLUDE_DIR) $::env(SYNTH_SDC)
 
