@@ -69,16 +69,24 @@ module dce_crossbar_port (
   end
 
   // Latency monitor
-  // Two reads can be in flight if the latency ever reaches a bank period.
+  // Two reads can be in flight if the latency ever reaches a bank period. The
+  // two stamps are plain registers rather than an array, because a synthesis
+  // front end may order the writes of one array element differently.
   logic [3:0] now;
   logic [1:0] pending;
-  logic [3:0] stamp [0:1];
-  logic [2:0] bank  [0:1];
+  logic [3:0] stamp_head;
+  logic [3:0] stamp_tail;
+  logic [2:0] bank_head;
+  logic [2:0] bank_tail;
+  logic       load_head;
+  logic       load_tail;
   logic [3:0] latency;
   logic       measure;
 
   assign measure = response_valid && (pending != 2'd0);
-  assign latency = now - stamp[0];
+  assign latency = now - stamp_head;
+  assign load_head = read_accept && ((pending == 2'd0) || ((pending == 2'd1) && measure));
+  assign load_tail = read_accept && !load_head;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -93,18 +101,16 @@ module dce_crossbar_port (
   // A read loaded at the edge that ends cycle t is in the port register from
   // cycle t + latency + 1, so the stamp is taken one ahead.
   always_ff @(posedge clk) begin
-    if (measure) begin
-      stamp[0] <= stamp[1];
-      bank[0] <= bank[1];
+    if (load_head) begin
+      stamp_head <= now + 4'd1;
+      bank_head <= read_bank;
+    end else if (measure) begin
+      stamp_head <= stamp_tail;
+      bank_head <= bank_tail;
     end
-    if (read_accept) begin
-      if (pending == 2'd0 || (pending == 2'd1 && measure)) begin
-        stamp[0] <= now + 4'd1;
-        bank[0] <= read_bank;
-      end else begin
-        stamp[1] <= now + 4'd1;
-        bank[1] <= read_bank;
-      end
+    if (load_tail) begin
+      stamp_tail <= now + 4'd1;
+      bank_tail <= read_bank;
     end
   end
 
@@ -113,8 +119,12 @@ module dce_crossbar_port (
       stat_latency <= '0;
       stat_latency_seen <= '0;
     end else if (measure) begin
-      stat_latency[4*bank[0] +: 4] <= latency;
-      stat_latency_seen[bank[0]] <= 1'b1;
+      for (int b = 0; b < 8; b++) begin
+        if (bank_head == 3'(b)) begin
+          stat_latency[4*b +: 4] <= latency;
+          stat_latency_seen[b] <= 1'b1;
+        end
+      end
     end
   end
 
