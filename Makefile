@@ -16,3 +16,27 @@ help:
 	@echo "lane:  lane-synth lane-floorplan lane-pdn lane-scan lane-global-place lane-place"
 	@echo "       lane-check lane-floorplan-check lane-equivalence lane-early ci-lane"
 	@echo "THREADS=$(THREADS) caps every tool run"
+
+# Continuous integration: the function checks of both levels, the lane's flow
+# through placement with its checks, the early constraint runs of both levels
+# and the project's own quick checks. .ci/run calls the steps one by one.
+CI_STEPS := model-test function-top function-lane ci-lane top-synth top-early-synth check-xprop check-scan-lane
+
+.PHONY: ci model-test function-top function-lane top-early-synth
+ci: $(CI_STEPS)
+
+model-test:
+	python3 -m pytest -q model
+
+function-top:
+	signoff run signoff/handsaw_dce.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/ci_handsaw_dce
+
+function-lane:
+	signoff run signoff/dce_lane.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci_dce_lane
+
+top-early-synth: $(TOP_BUILD)/synth/$(TOP).v
+	signoff run signoff/$(TOP).toml --early $< -j $(THREADS) --out $(TOP_BUILD)/early_synth
+
+.PHONY: print-ci-steps
+print-ci-steps:
+	@echo $(CI_STEPS)
