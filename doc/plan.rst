@@ -380,3 +380,85 @@ Each minimum covers its synchronizer, the reset pipeline to the lanes and the
 longest handshake that the reset must clear. All functional registers use
 synchronous resets or none; only the reset synchronizers' first stages are
 asynchronous, and they are the only registers left out of scan.
+
+Floorplan
+---------
+
+North is up. The bank band runs east to west through the middle of the die,
+with the lanes above and below it, so that every lane's pins face the band and
+its crossbar pins face the hub in the centre.
+
+.. code-block:: text
+
+   +----------------------+--+----------------------+   north: fe_in
+   |  u_lane0 (R0)        |ch|  u_lane1 (MY)        |
+   +----------------------+--+----------------------+
+   | W  [B0|B1] [B2|B3]  hub, fe  [B4|B5] [B6|B7]  E|   bank band
+   +----------------------+--+----------------------+
+   |  u_lane2 (MX)        |ch|  u_lane3 (R180)      |
+   +----------------------+--+----------------------+   south: fe_out, AXI4-Lite, clk, resets, scan
+
+Lane outline. The core area is the synthesized standard-cell area plus the
+macro area, divided by the starting utilization of 54%. The ten SRAMs take
+8 x (8.36 x 33.6) + 2 x (8.36 x 42.0) = 2,949 um2. With the 850 ps synthesis
+netlist of 23,357 cells (about 3,640 um2 of cells), the core is
+6,588 / 0.54 = 12,185 um2. At an aspect of 1.26 that gives a core of
+123.2 x 97.7 um and, with a 1.08 um margin, a die of 125.3 x 99.9 um, against
+the planned 120 x 95 um. The SRAMs stand upright in mirrored pairs along the
+north edge, buffers A and B at the east (crossbar) end and the pixel buffers at
+the west (stream) end, each pair's pins facing a shared channel that opens
+south onto the logic. All signal pins are on M5 along the south edge, xbar_ at
+the east end and pix_ at the west end. The supply pins are on M6.
+
+Top outline. Two lanes side by side with a 12 um channel give a width of
+2 x 125.3 + 12 = 262.7 um. The band is 113.2 um tall: the 84 um banks, a
+13 um register strip above and below them for the lane-side crossbar
+registers, and the margins. Two lanes and the band give 2 x 99.9 + 113.2 =
+313.0 um. The die is therefore about 262.7 x 313.2 um, against the planned
+252 x 300 um, because the lane grew with its synthesis margin. The eight banks
+stand in four mirrored pairs with a 10 um register channel between the two
+banks of a pair, and the 48 um hub lies between the second and third pair.
+
+Crossbar stages. Each stage carries at most about 150 um of buffered wire.
+The worst case is a lane request register in a far lane corner reaching a hub
+register in the middle of the band, about 145 um after the hub and bank
+registers were fenced beside their pins (see the run records). No stage has
+more than one 8:1 multiplexer.
+
+Port budgets
+------------
+
+The top's budgets are the specification's, against the 941 ps period and the
+mean clock arrival at the port registers. Each port is registered at the pin,
+so the internal share is the period less the budget and the 28 ps setup
+uncertainty: 493 ps for ``s_pix``, 413 ps for ``s_ref`` and ``m_spec``, 533 ps
+for ``m_diff``, ``fe_in``, ``fe_out`` and ``reg_phase``. AXI4-Lite gets 940 ps of
+the 1,882 ps register-clock period.
+
+Lane budgets are derived from the top's stages. Every lane port is a register
+at the lane side, and the top's side of each crossing is a register within
+about 150 um. The outside share of such a stage is the top register's
+clock-to-output (about 60 ps at SS), up to 150 um of buffered wire (about
+250 ps) and the clock skew between the levels, so each lane input and output
+gets 470 ps outside the lane, leaving the lane 941 - 470 - 28 = 443 ps. The
+lane's ``scan_out`` in functional mode leaves the top through a long wire to
+the south edge, so the lane keeps only about 200 ps of that path and the top
+the rest of its 470 ps scan-port budget.
+
+Power and IR drop
+-----------------
+
+The 3% static drop of each rail is shared between the levels, because their
+drops add: 1% inside the lane, from its M6 supply pins inward, and 2% in the
+top, from the top's straps to the lanes' pins and its own cells. The analysis
+takes 2 mW for each bank and 1 mW for each lane SRAM. In the top's analysis
+each lane is loaded with its own power, logic and SRAMs, from the lane's
+sign-off run under the sustained workload, so the top's grid carries the
+current of the whole subsystem.
+
+SLVT
+----
+
+At most 28% of the cells of each level may be SLVT, counted on the synthesized
+and the final netlist by ``scripts/cell_counts.py``. Synthesis maps with RVT
+first, which also gives the flops and clock buffers.

@@ -1,0 +1,105 @@
+Verification
+============
+
+The reference model (``model/dce_model.py``) is a fixed-point model of the
+lane in Python integers, bit-exact with :doc:`plan`. It writes the expected
+streams of five cases into ``tests/cases/`` (``model/make_cases.py``), and the
+top-level testbench compares every m_diff and m_spec beat with them. The
+testbench was written from :doc:`plan` and :doc:`interface` without reading the
+RTL.
+
+Model
+-----
+
+``python3 -m pytest -q model`` checks the forward transform against
+``numpy.fft.fft2``, the round trip through the inverse, both CORDIC modes
+against floating point, the fit on a tile with a known shift of
+(+0.30, -0.20) px (fitted as (+0.301, -0.201)), the weight floor on a blank
+tile, the band's scan order, and that a corrupted case file is caught.
+
+Testbench runs
+--------------
+
+Each run is ``+test=NAME +seed=1`` of ``handsaw_dce_tb``, in Verilator, as the
+sign-off command runs it. Together they take about 6 s.
+
+=============== ================================================================
+run             what it shows
+=============== ================================================================
+``workload``    the sustained run over all four lanes, three passes of the
+                32-tile case; prints ``FIGURE tile_cycles``, ``cordic_stages``,
+                ``read_latency_min`` and ``read_latency_max`` (all 32 lane-bank
+                pairs must have been read)
+``dr1``         m_diff TREADY low for 2,048 cycles at the start of a readout
+``dr2``         m_spec TREADY low for 15,000 cycles while s_ref keeps filling
+``dr3``         master clock and ``reg_phase`` from one divider model; AXI4-Lite
+                outputs change only in step with the master's edges
+``reset_core``  rst_n alone in mid-traffic and during a prefetch with 40 of 128
+                beats taken; SLVERR on core-side registers; restart at a tile
+``reset_reg``   s_axil_aresetn alone, also in the middle of a write; lanes finish
+                their tiles and take no new one until enabled again
+``reset_both``  both resets at their minimum lengths after random traffic, and
+                released in each core cycle of a register-clock period
+``dr5``         uniform 0 and 255, lines along x and y, noise; low flags
+``dr6_dr7``     full-scale defects of both signs; reference exponents other than
+                the natural one, up to 31, where every difference saturates
+``malformed``   TLAST early, late and missing on both inputs; framing bits and
+                their clear
+``registers``   register map, strobes, DECERR, write before read, AW and W order
+``lanes``       a lane disabled while it holds a taken and a preloaded tile
+=============== ================================================================
+
+Mutants
+-------
+
+The sign-off command's mutants check passes its bars. Four mutants survive,
+and each changes a register that no output can observe while the design keeps
+its own protocol, so no test can catch them:
+
+* ``dce_ramp`` loading ``minus_dx`` in every cycle but the start. The fit holds
+  ``dx`` constant from its done pulse to the next tile, so the loaded value is
+  the same.
+* ``dce_crossbar_port`` with a stuck bit in the second latency stamp. A lane
+  reads at most one bank word in eight cycles and a read takes six, so the
+  second stamp is never used.
+* ``dce_bank_manager`` loading the reference exponent in every cycle. Lanes
+  sample it only with their grant pulse.
+* ``dce_phase_fit`` loading the x operands in the idle state instead of the load
+  state. The sums are final one cycle before the load state, so the divider
+  starts from the same values.
+
+Coverage
+--------
+
+The testbench runs reach the sign-off command's 90% of lines and branches of
+the RTL.
+
+Project checks
+--------------
+
+These cover what the sign-off command does not:
+
+=========================== ==================================================
+check                       make target
+=========================== ==================================================
+scan shift through every    ``check-scan-lane``, ``check-scan-top``,
+chain, on the netlist       ``check-scan-chip``
+no unknown control output   ``check-xprop`` (four-state simulation)
+after either reset
+flat timing of both levels  ``check-flat-timing``
+floorplan and scan targets  ``lane-floorplan-check``, ``top-floorplan-check``
+crossbar stage wire length  ``top-crossbar``
+SLVT share                  ``scripts/cell_counts.py`` after synthesis
+clock tree insertion and    ``scripts/clock_tree.py``
+skew
+=========================== ==================================================
+
+Each was seen to fail once on a bad input (``make check-selftest`` repeats the
+scan, four-state and flat timing cases).
+
+Unit testbenches
+----------------
+
+``tests/unit/`` holds self-checking Verilator testbenches of the complex
+multiplier, the CORDIC (at 8 to 16 stages), the shift fit, the subtractor and
+the lane on its own with a behavioural crossbar. They are not part of CI.

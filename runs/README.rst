@@ -1,0 +1,25 @@
+Runs
+====
+
+One row for each run that decided something. Setup WNS and TNS are at SS with
+5% OCV and 28 ps uncertainty, hold at FF; "placed" figures use ideal clocks
+and estimated wires, "routed" figures extracted wires. Areas are placed cells
+and utilization of the core. A dash means the stage did not produce the
+figure. The records beside this file give the paths, the cause and the fix.
+
+==== ========================== ============ ========== ========= ========= ======== ======== =====================
+run  level and change           stage        WNS (ps)   TNS (ps)  hold (ps) overflow router   area
+                                                                                      markers
+==== ========================== ============ ========== ========= ========= ======== ======== =====================
+r01  lane, first flow           placed       -109.8     -24,856   -6.6      -        -        23,927 cells, 54.9%
+r02  lane, synthesis margin,    placed       +54.2      0         -6.8      -        -        25,442 cells, 55.5%
+     16-bit clock gates, repair
+r03  top, first flow with       placed       +27.6      0         -6.8      -        -        21,469 cells, 55.8%
+     register fences
+r04  lane, clock tree and       routed       +49.9      0         +8.6      9 edges  8        28,525 cells, 60.8%
+     routing
+==== ========================== ============ ========== ========= ========= ======== ======== =====================
+
+Function runs that decided something are recorded too: ``m01_model_fit.rst``
+(the fit and the rounding of the plan) and ``b01_sustained_run.rst`` (the
+dispatcher and the bank rotation).
