@@ -38,3 +38,10 @@ set_output_delay {*}$outside -min 0 [all_outputs]
 # keeps 520 ps of the period for it and the top gets the other 421 ps
 set_input_delay {*}$outside -max 421 [get_ports diff_ready]
 set_input_delay {*}$outside -min 0 [get_ports diff_ready]
+
+# scan_out crosses the top to the die edge, where the chip's own port takes 470 ps
+# of the period. The lane keeps 200 ps of the other 471 ps for the chain's last flop
+# and its port buffer (172 ps after uncertainty), and the top keeps 271 ps for its
+# wire to the pad. The lane's output delay is then 941 - 200 = 741 ps.
+set_output_delay {*}$outside -max 741 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -214,6 +214,10 @@ def main():
     for (_, west), (_, east) in zip(row[0::2], row[1::2]):
         gap = east["x"] - (west["x"] + round(sizes[west["master"]][0] * dbu))
         check(gap >= round(1.0 * dbu), f"pin channel of {gap / dbu:.3f} um between a pair")
+    # Neighbouring pairs abut on their supply sides, where a gap of a few nm breaks spacing
+    for (east_name, east), (west_name, west) in zip(row[1:-1:2], row[2::2]):
+        gap = west["x"] - (east["x"] + round(sizes[east["master"]][0] * dbu))
+        check(gap == 0, f"{east_name} and {west_name} {gap / dbu:.3f} um apart, not abutting")
 
     # Keep-outs: no cell under an SRAM, its pin channel or the strip below it
     pairs = []

@@ -49,6 +49,12 @@ name = "diff_ready"
 modes = ["func"]
 input_ns = [0.0, 0.421]
 
+# scan_out runs on through the top to the die edge, so the lane keeps only 200 ps
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.741]
+
 [[timing.port]]
 name = "*"
 modes = ["func"]

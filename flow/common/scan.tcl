@@ -79,18 +79,53 @@ proc scan_net_of {iterm} {
   return $net
 }
 
-# Cut the ordered flops into chains of equal length, scan_in[k] to scan_out[k]
-proc scan_stitch {chains strip_um} {
+# Flops nearest each scan_out[k] pin, one a chain, taken out of the order
+proc scan_port_ends {chains flops_name} {
+  upvar $flops_name flops
+  set block [ord::get_db_block]
+  set ends {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set pin [lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0]
+    set box [$pin getBBox]
+    set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best -1
+    set best_distance 0
+    for {set i 0} {$i < [llength $flops]} {incr i} {
+      lassign [scan_center [lindex $flops $i]] x y
+      set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+      if {$best < 0 || $distance < $best_distance} {
+        set best $i
+        set best_distance $distance
+      }
+    }
+    lappend ends [lindex $flops $best]
+    set flops [lreplace $flops $best $best]
+  }
+  return $ends
+}
+
+# Cut the ordered flops into chains of equal length, scan_in[k] to scan_out[k].
+# With ends_at_ports, each chain ends on the flop nearest its scan_out pin, so
+# that the functional-mode path to the port is short.
+proc scan_stitch {chains strip_um {ends_at_ports 0}} {
   set block [ord::get_db_block]
   set flops [scan_order $strip_um]
+  set ends {}
+  if {$ends_at_ports} {
+    set ends [scan_port_ends $chains flops]
+  }
   set count [llength $flops]
   set buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
   for {set chain 0} {$chain < $chains} {incr chain} {
     set first [expr {$chain * $count / $chains}]
     set last [expr {($chain + 1) * $count / $chains - 1}]
+    set members [lrange $flops $first $last]
+    if {$ends_at_ports} {
+      lappend members [lindex $ends $chain]
+    }
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    for {set i $first} {$i <= $last} {incr i} {
-      set inst [lindex $flops $i]
+    foreach inst $members {
       set si [$inst findITerm SI]
       $si disconnect
       $si connect $net
@@ -114,7 +149,7 @@ proc scan_stitch {chains strip_um} {
     set input [$driver findITerm A]
     $input disconnect
     $input connect $net
-    puts "scan: chain $chain has [expr {$last - $first + 1}] flops"
+    puts "scan: chain $chain has [llength $members] flops, the last [[lindex $members end] getName]"
   }
 }
 

@@ -66,10 +66,7 @@ set macro_width 0.0
 foreach inst $row {
   set macro_width [expr {$macro_width + [[$inst getMaster] getWidth] / double($dbu)}]
 }
-set channel [expr {floor(($core_width - $macro_width) / 5 / $site_width) * $site_width}]
-set spare [expr {$core_width - $macro_width - 5 * $channel}]
 set core_top [expr {$margin + $core_height}]
-set x [expr {$margin + floor($spare / 2 / $site_width) * $site_width}]
 set halo_y $::env(MACRO_HALO_Y)
 set pair_boxes {}
 
@@ -90,29 +87,63 @@ proc on_pin_track {master y} {
   return $y
 }
 
-# Along x, the pin column must also hold a point of the M4 grid a few nm inside
-# the pins' centre. SRAMs whose grid point fell just outside the centre were left
-# with via access only, straight onto their own supply rails, and routed with
-# hundreds of spacing faults. Each macro therefore moves by less than a pitch, the
-# west one of a pair east and the east one west, so that pairs still abut.
-set m4_columns [[$block findTrackGrid $m4] getGridX]
-set m4_column_origin [expr {[lindex $m4_columns 0] / double($dbu)}]
-set m4_column_pitch [expr {([lindex $m4_columns 1] - [lindex $m4_columns 0]) / double($dbu)}]
-set pin_inset 0.006
-proc on_pin_column {master orient x direction} {
-  upvar m4_column_origin origin m4_column_pitch pitch dbu dbu pin_inset inset
+# Along x, the pin column must hold a point of the M4 grid, and the router is
+# sensitive to where it and the M5 tracks fall. In trials, SRAMs whose pins had an
+# M5 track within about 10 nm of their centre, or the M4 grid point on the far
+# side of the centre, were entered by a V4 via whose M4 landing reaches the
+# supply rail 24 nm behind the pin, and routed with hundreds of spacing faults.
+# Pairs must also abut exactly, because a gap of a few nm between their supply
+# sides breaks metal spacing on M1 to M3. So the channel is cut to make the pair
+# pitch a whole number of 144 nm, the common period of the M4 (36 nm) and M5
+# (48 nm) columns, and only the first macro moves onto the grid. Every west pin
+# then has its M4 grid point 2 nm and its M5 track 11 nm west of its centre, and
+# every east pin 10 and 19 nm, as on the SRAMs that routed clean.
+proc column_grid {layer} {
+  upvar #0 block block dbu dbu
+  set columns [[$block findTrackGrid $layer] getGridX]
+  list [lindex $columns 0] [expr {[lindex $columns 1] - [lindex $columns 0]}]
+}
+lassign [column_grid $m4] m4_column_origin m4_column_pitch
+lassign [column_grid [$tech findLayer M5]] m5_column_origin m5_column_pitch
+proc gcd {a b} { expr {$b == 0 ? $a : [gcd $b [expr {$a % $b}]]} }
+set period [expr {$m4_column_pitch * $m5_column_pitch / [gcd $m4_column_pitch $m5_column_pitch]}]
+set west_m4_offset 2
+set west_m5_offset 11
+
+# Pin centre in dbu, and its distance east of the nearest column at or west of it
+proc pin_centre {master orient x} {
   foreach mterm [$master getMTerms] {
     if {[$mterm getSigType] ne "SIGNAL"} continue
     set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
-    set centre [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    if {$orient eq "MY"} { set centre [expr {[$master getWidth] / double($dbu) - $centre}] }
-    set phase [expr {fmod($x + $centre - $origin, $pitch)}]
-    set shift [expr {fmod($phase - $inset + $pitch, $pitch)}]
-    if {$direction eq "east"} { set shift [expr {$shift - $pitch}] }
-    return [expr {round(($x - $shift) * $dbu) / double($dbu)}]
+    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {$orient eq "MY"} { set centre [expr {[$master getWidth] - $centre}] }
+    return [expr {$x + $centre}]
   }
-  return $x
+  error "[$master getName] has no signal pin"
 }
+proc column_offset {centre origin pitch} {
+  expr {($centre - $origin) % $pitch}
+}
+
+set pair_width [expr {round(($macro_width / 5) * $dbu)}]
+set room [expr {round(($core_width - $macro_width) / 5 * $dbu)}]
+set pair_pitch [expr {($pair_width + $room) / $period * $period}]
+set channel_dbu [expr {$pair_pitch - $pair_width}]
+set channel [expr {$channel_dbu / double($dbu)}]
+
+set first_master [[lindex $row 0] getMaster]
+set x_dbu [expr {round($margin * $dbu)}]
+for {set step 0} {$step < $period} {incr step} {
+  set centre [pin_centre $first_master MY [expr {$x_dbu + $step}]]
+  if {[column_offset $centre $m4_column_origin $m4_column_pitch] == $west_m4_offset &&
+      [column_offset $centre $m5_column_origin $m5_column_pitch] == $west_m5_offset} break
+}
+if {$step == $period} {
+  error "no position puts the first SRAM's pins on both column grids"
+}
+set x [expr {($x_dbu + $step) / double($dbu)}]
+
+set offsets {}
 foreach {west east} $row {
   set west_master [$west getMaster]
   set east_master [$east getMaster]
@@ -120,19 +151,28 @@ foreach {west east} $row {
   set east_width [expr {[$east_master getWidth] / double($dbu)}]
   set west_height [expr {[$west_master getHeight] / double($dbu)}]
   set east_height [expr {[$east_master getHeight] / double($dbu)}]
-  set x [on_pin_column $west_master MY $x east]
   set pair_left $x
 
   # Pins on the LEF's west edge: MY turns them east, R0 keeps them west
   place_macro -macro_name [$west getName] -location [list $x [on_pin_track $west_master [expr {$core_top - $west_height}]]] -orientation MY -exact
-  set x [on_pin_column $east_master R0 [expr {$x + $west_width + $channel}] west]
+  set west_centre [pin_centre $west_master MY [expr {round($x * $dbu)}]]
+  set x [expr {$x + $west_width + $channel}]
   place_macro -macro_name [$east getName] -location [list $x [on_pin_track $east_master [expr {$core_top - $east_height}]]] -orientation R0 -exact
+  set east_centre [pin_centre $east_master R0 [expr {round($x * $dbu)}]]
   set x [expr {$x + $east_width}]
+  foreach centre [list $west_centre $east_centre] {
+    lappend offsets [column_offset $centre $m4_column_origin $m4_column_pitch]/[column_offset $centre $m5_column_origin $m5_column_pitch]
+  }
 
   set low [expr {[on_pin_track $west_master [expr {$core_top - $west_height}]] - $halo_y}]
   set low [expr {min($low, [on_pin_track $east_master [expr {$core_top - $east_height}]] - $halo_y)}]
   lappend pair_boxes [list $pair_left $low $x $core_top]
 }
+if {$x > $margin + $core_width + 1e-6} {
+  error [format "SRAM row ends at %.3f um, past the core edge at %.3f um" $x [expr {$margin + $core_width}]]
+}
+puts [format "floorplan: SRAM channels %.3f um, row ends at %.3f um, pin offsets from M4/M5 columns (nm) %s" \
+  $channel $x $offsets]
 foreach inst $row {
   $inst setPlacementStatus FIRM
 }

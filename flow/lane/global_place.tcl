@@ -6,10 +6,12 @@ load_stage $::env(STAGE_IN)
 
 # Timing-driven on the first pass only, where the placer may still drop and rebuild
 # the buffers of synthesis. The incremental pass after stitching keeps them.
+# Routability-driven as well, because the read multiplexers under the SRAM row
+# (AO32 and AO221 fed from two channels) left M4 over capacity there.
 set timing_driven [expr {$::env(PLACE_TIMING_DRIVEN) ? "-timing_driven" : ""}]
-global_placement {*}$timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+global_placement {*}$timing_driven -routability_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 
-scan_stitch $::env(SCAN_CHAINS) $::env(SCAN_STRIP)
+scan_stitch $::env(SCAN_CHAINS) $::env(SCAN_STRIP) 1
 scan_enable_tree $::env(SCAN_ENABLE_FANOUT) $::env(SCAN_STRIP)
 global_connect
 

@@ -33,6 +33,7 @@ LANE_SIGNAL_LAYERS  := M2 M3
 LANE_MAX_FANOUT     := 32
 LANE_REPAIR_MARGIN  := 10
 LANE_SETUP_MARGIN   := 20
+LANE_PORT_BUFFER    := BUFx4_ASAP7_75t_R
 
 lane_views := PLATFORM_DIR=$(PLATFORM_DIR) FLOW_COMMON=flow/common \
   TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(LANE_MACRO_LEFS)' \
@@ -45,7 +46,7 @@ lane_floorplan_settings := CORE_UTILIZATION=$(LANE_CORE_UTILIZATION) CORE_ASPECT
 lane_place_settings := PLACE_DENSITY=$(LANE_PLACE_DENSITY) PLACE_TIMING_DRIVEN=$(LANE_PLACE_TIMING_DRIVEN) \
   SCAN_CHAINS=$(LANE_SCAN_CHAINS) SCAN_STRIP=$(LANE_SCAN_STRIP) SCAN_ENABLE_FANOUT=$(LANE_SCAN_ENABLE_FANOUT)
 lane_repair_settings := SIGNAL_LAYERS='$(LANE_SIGNAL_LAYERS)' MAX_FANOUT=$(LANE_MAX_FANOUT) \
-  REPAIR_MARGIN=$(LANE_REPAIR_MARGIN) SETUP_MARGIN=$(LANE_SETUP_MARGIN)
+  REPAIR_MARGIN=$(LANE_REPAIR_MARGIN) SETUP_MARGIN=$(LANE_SETUP_MARGIN) PORT_BUFFER=$(LANE_PORT_BUFFER)
 lane_common := flow/common/setup.tcl $(LANE_SDC)
 
 .PHONY: lane-synth lane-floorplan lane-pdn lane-scan lane-global-place lane-place \
@@ -186,7 +187,7 @@ $(lane_final).odb: $(LANE_BUILD)/final/inputs.sha
 	  CLOCK_LAYER=$(LANE_CLOCK_LAYER) STAGE_IN=$(LANE_BUILD)/route/7_route.odb)
 	$(call check_unmatched,$(@D)/log)
 	cat $(@D)/reports/8_final.corners.rpt
-$(lane_final).def $(lane_final).v: $(lane_final).odb
+$(lane_final).def $(lane_final).v: $(lane_final).odb ;
 
 $(lane_final).gds: $(lane_final).def flow/common/gds_merge.py
 	klayout -zz -rd tech_file=$(KLAYOUT_TECH) -rd def_file=$< -rd design=$(LANE) \
@@ -214,4 +215,4 @@ $(lane_views_dir)/$(LANE)_%.lib: $(lane_final).odb $(lane_views_dir)/$(LANE).vie
 $(lane_views_dir)/$(LANE).lef: $(lane_views_dir)/$(LANE)_SS.lib
 
 lane-signoff: $(lane_final).gds
-	signoff run signoff/$(LANE).toml $(LANE_SIGNOFF_ARGS) -j $(THREADS)
+	signoff run signoff/$(LANE).toml $(LANE_SIGNOFF_ARGS) -j $(THREADS) --out build/signoff/$(LANE)
