@@ -4,7 +4,8 @@
 Targets: starting utilization (synthesized cells plus macros over the core), outline
 aspect, the SRAM row along the north edge with its orientations and keep-outs, every
 signal pin on the south edge in interface order, supply pins on the top layer, four
-stitched scan chains of about equal length, and routing on M1 to M6 only.
+stitched scan chains of about equal length, and signal routing on M2 to M6
+(M1 holds the cells' pins and rails), within the M1 to M6 stack.
 """
 import argparse
 import re
@@ -175,7 +176,7 @@ def main():
 
     # Routing layers
     low, high = settings["LANE_MIN_ROUTING_LAYER"], settings["LANE_MAX_ROUTING_LAYER"]
-    check((low, high) == ("M1", "M6"), f"routing layers {low}..{high}, expected M1..M6")
+    check((low, high) == ("M2", "M6"), f"signal routing layers {low}..{high}, expected M2..M6 in the M1 to M6 stack")
     allowed = {f"M{i}" for i in range(1, 7)}
     check(design["special_layers"] <= allowed,
           f"grid on {sorted(design['special_layers'] - allowed)}, above M6")

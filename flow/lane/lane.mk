@@ -17,7 +17,11 @@ LANE_CORE_MARGIN      := 1.08
 LANE_MACRO_HALO_Y     := 2.16
 LANE_TAP_DISTANCE     := 25
 LANE_PIN_LAYER        := M5
-LANE_MIN_ROUTING_LAYER := M1
+# The lane occupies M1 to M6. M1 carries the cells' pins and rails, so signal
+# routing starts on M2, as on the top: with M1 signal routing the router left an
+# M1 patch over a V0 that the deck's V0.M1.AUX.3 rule rejects and the router's
+# own check does not see.
+LANE_MIN_ROUTING_LAYER := M2
 LANE_MAX_ROUTING_LAYER := M6
 
 # Scan and placement
