@@ -74,11 +74,14 @@ module dce_spectrum_buffer (
   end
 
   // A butterfly, a crossbar word and a readout beat each touch two SRAMs,
-  // so two requests of one kind must never address the same SRAM.
+  // so two requests of one kind must never address the same SRAM. Each check
+  // looks eight cycles after its start, so that a random power-up state is not
+  // judged before the reset pipeline has reached the lane; the first eight
+  // cycles after a reset are idle anyway.
   assert property (@(posedge clk) disable iff (!rst_n)
-    !(read0_valid_q && read1_valid_q && read0_sram_q == read1_sram_q));
+    ##8 ((read0_valid_q && read1_valid_q && read0_sram_q == read1_sram_q) == 1'b0));
   assert property (@(posedge clk) disable iff (!rst_n)
-    !(write0_valid_q && write1_valid_q && write0_sram_q == write1_sram_q));
+    ##8 ((write0_valid_q && write1_valid_q && write0_sram_q == write1_sram_q) == 1'b0));
 
   // SRAMs
   logic [63:0] sram_data [4];

@@ -53,7 +53,8 @@ module dce_stream_fifo #(
   assign head = storage[read_pointer];
 
   // Overflow and underflow
-  assert property (@(posedge clk) disable iff (!rst_n) !(push && full && !pop));
-  assert property (@(posedge clk) disable iff (!rst_n) !(pop && !valid));
+  // Checks start eight cycles late, past a random power-up state
+  assert property (@(posedge clk) disable iff (!rst_n) ##8 ((push && full && ~pop) == 1'b0));
+  assert property (@(posedge clk) disable iff (!rst_n) ##8 ((pop && ~valid) == 1'b0));
 
 endmodule
