@@ -40,3 +40,25 @@ top-early-synth: $(TOP_BUILD)/synth/$(TOP).v
 .PHONY: print-ci-steps
 print-ci-steps:
 	@echo $(CI_STEPS)
+
+# Sign-off: both levels from the checkout to GDS, the sign-off command at each
+# level, then the project's own checks. Every step runs; the target fails if
+# any did, and the failures are listed at the end.
+SIGNOFF_STEPS := lane-final lane-views lane-signoff-full top-final top-signoff-full \
+  check-scan check-xprop check-flat-timing lane-floorplan-check top-floorplan-check top-final-crossbar
+
+.PHONY: signoff lane-signoff-full top-signoff-full
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "=== $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
+
+lane-signoff-full:
+	signoff run signoff/dce_lane.toml --out build/signoff/dce_lane -j $(THREADS)
+
+top-signoff-full:
+	signoff run signoff/handsaw_dce.toml --out build/signoff/handsaw_dce -j $(THREADS)

@@ -5,7 +5,7 @@ patience = 2
 
 [vars]
 design_json = "designs/handsaw_dce.json"
-lane_views = "build/dce_lane/abstract"
+lane_views = "build/dce_lane/views"
 
 [files]
 synth = "build/handsaw_dce/synth/handsaw_dce.v"
@@ -52,6 +52,12 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's four chains are swapped in after the floorplan and stitched after global placement; the lanes' chains come with the lane"
+
+# Register port bits that no register reads
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[3]"]
+reason = "the register map is word-addressed, so address bits 1:0 are not read, and no register is wider than 24 bits, so synthesis drops the top byte of write data and its strobe"
 
 # In test mode rst_n and s_axil_aresetn bypass their synchronizers, so the
 # test modes take the bypass as it stands.

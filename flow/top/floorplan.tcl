@@ -63,6 +63,21 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 set core [$block getCoreArea]
 set upper_y [expr {[microns [$core yMax]] - $lane_height}]
 set east_x [expr {$lane_width + $channel}]
+
+# The lane's pins sit on M5 tracks of its own outline. Mirrored in x, they
+# land on the top's tracks only if the east lanes' origin is snapped against
+# the mirror, so east_x moves down to that grid (the channel stays at most
+# CHANNEL wide). Off the grid the router found no access to 1216 pins.
+set m5_grid [$block findTrackGrid [$tech findLayer M5]]
+set m5_pitch [expr {[lindex [$m5_grid getGridX] 1] - [lindex [$m5_grid getGridX] 0]}]
+set m5_offset [lindex [$m5_grid getGridX] 0]
+set clock_pin [lindex [[$lane_master findMTerm clk] getMPins] 0]
+set pin_box [lindex [$clock_pin getGeometry] 0]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set mirror_x [expr {$m5_offset + $pin_x - [$lane_master getWidth]}]
+set east_dbu [expr {round($east_x * $dbu)}]
+set east_dbu [expr {$east_dbu - (($east_dbu - $mirror_x) % $m5_pitch + $m5_pitch) % $m5_pitch}]
+set east_x [microns $east_dbu]
 if {$east_x + $lane_width > [microns [$core xMax]] + 0.0005} {
   error "east lanes overrun the core"
 }

@@ -109,7 +109,16 @@ foreach pair {0 1 2 3} {
   fence pair${pair}_request $x1 $read_top $x2 [expr {[$left yMax] + $halo}] [dict get $pair_cells $pair.request]
 }
 
-# First global placement
+# First global placement. The crossbar's cells keep HUB_PADDING free sites on
+# each side, which leaves the hub room for its own wires.
+set crossbar_cells {}
+foreach inst [$block getInsts] {
+  if {[string match u_crossbar.* [$inst getName]]} { lappend crossbar_cells [$inst getName] }
+}
+if {$::env(HUB_PADDING) > 0} {
+  set_placement_padding -instances [get_cells $crossbar_cells] \
+    -left $::env(HUB_PADDING) -right $::env(HUB_PADDING)
+}
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 
 # Register-clock flops: everything clocked behind the register-clock gate,
@@ -172,10 +181,21 @@ proc stitch_chain {chain flops} {
     set net [scan_net_of [$inst findITerm QN]]
   }
 
-  # The port leaves its tie-off for the last flop of the chain
+  # The port leaves its tie-off for the last flop of the chain. The tie-off's
+  # buffer then drives a net of the port's name and nothing else, which the
+  # netlist written from the DEF joins to the port as a second driver, so the
+  # buffer and its net go too.
   set port [$block findBTerm "scan_out\[$chain\]"]
+  set old_net [$port getNet]
   $port disconnect
   $port connect $net
+  if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
+    set drivers [$old_net getITerms]
+    if {[llength $drivers] == 1 && [[lindex $drivers 0] isOutputSignal]} {
+      odb::dbInst_destroy [[lindex $drivers 0] getInst]
+    }
+    if {![llength [$old_net getITerms]]} { odb::dbNet_destroy $old_net }
+  }
   puts "scan: chain $chain has [llength $flops] flops"
 }
 stitch_chain 0 $ordered_register

@@ -8,8 +8,8 @@ TOP_SDC   := constraints/handsaw_dce.func.sdc
 # The lane as a macro: the abstract and slow timing view that the lane flow
 # writes. Until the view exists, synthesis keeps the lane as a black box with
 # its RTL ports.
-TOP_LANE_LEF ?= $(LANE_BUILD)/abstract/dce_lane.lef
-TOP_LANE_LIB ?= $(wildcard $(LANE_BUILD)/abstract/dce_lane_SS.lib)
+TOP_LANE_LEF ?= $(LANE_BUILD)/views/dce_lane.lef
+TOP_LANE_LIB ?= $(wildcard $(LANE_BUILD)/views/dce_lane_SS.lib)
 TOP_BANK_LEF := $(LEF_DIR)/fakeram_256x128.lef
 TOP_BANK_LIB := $(LIB_DIR)/fakeram_256x128.lib
 TOP_MACRO_LEFS := $(TOP_BANK_LEF) $(TOP_LANE_LEF)
@@ -28,8 +28,12 @@ TOP_DONT_USE := $(filter-out DFFASR*,$(DONT_USE))
 
 # Floorplan. The die follows from the lane's outline, the 12 um channels and
 # the band, whose strips above and below the banks hold the lane-side registers.
+# Every wire between the hub and the banks or the west and east lanes runs east
+# to west in the band, and over a bank only M6 is free. With 13 um strips the
+# global router counted 3508 tracks out of the hub's column for 4757 nets, so
+# the strips are 26 um, which brings the demand to about 80% of the tracks.
 TOP_LANE_CHANNEL := 12
-TOP_BAND_STRIP   := 13
+TOP_BAND_STRIP   := 26
 TOP_BANK_CHANNEL := 10
 TOP_PAIR_GAP     := 2.16
 TOP_HUB_WIDTH    := 48
@@ -45,13 +49,16 @@ TOP_M7_STRAP_OFFSET := 2.7
 TOP_V6_CUT_PITCH    := 0.078
 
 # Scan and placement. The hub's fences keep to the middle HUB_HEIGHT um of
-# the band, which holds every crossbar stage under 150 um.
+# the band, which holds every crossbar stage near 150 um. The crossbar's cells
+# keep a free site on each side: packed, the hub overflowed its global routes
+# by 421 tracks, and with the padding by 63.
 TOP_SCAN_STRIP         := 10.8
 TOP_SCAN_ENABLE_FANOUT := 16
 TOP_PLACE_DENSITY      := 0.55
 TOP_FENCE_HALO         := 0.54
 TOP_HUB_HEIGHT         := 40
 TOP_PLACE_SEED         := 1
+TOP_HUB_PADDING        := 1
 
 top_views := PLATFORM_DIR=$(PLATFORM_DIR) FLOW_COMMON=flow/common \
   TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(TOP_MACRO_LEFS)' \
@@ -64,6 +71,7 @@ top_floorplan_settings := LANE_CHANNEL=$(TOP_LANE_CHANNEL) BAND_STRIP=$(TOP_BAND
   BANK_CHANNEL=$(TOP_BANK_CHANNEL) PAIR_GAP=$(TOP_PAIR_GAP) HUB_WIDTH=$(TOP_HUB_WIDTH) \
   MACRO_HALO=$(TOP_MACRO_HALO) TAP_DISTANCE=$(TOP_TAP_DISTANCE) $(top_grid_settings)
 top_place_settings := PLACE_DENSITY=$(TOP_PLACE_DENSITY) PLACE_SEED=$(TOP_PLACE_SEED) \
+  HUB_PADDING=$(TOP_HUB_PADDING) \
   FENCE_HALO=$(TOP_FENCE_HALO) HUB_HEIGHT=$(TOP_HUB_HEIGHT) \
   SCAN_STRIP=$(TOP_SCAN_STRIP) SCAN_ENABLE_FANOUT=$(TOP_SCAN_ENABLE_FANOUT)
 top_common := flow/common/setup.tcl $(TOP_SDC) $(TOP_MACRO_LEFS) $(TOP_LANE_LIB)
@@ -136,3 +144,122 @@ top-crossbar: $(TOP_BUILD)/place/5_place.odb
 
 top-early: $(TOP_BUILD)/place/5_place.odb
 	signoff run signoff/$(TOP).toml --early $(<:.odb=.def) --out $(TOP_BUILD)/early
+
+# Timing views of every corner. The lane has a view for each, so its Liberty
+# goes with the cells of that corner, and only the banks' single view is read
+# at every corner.
+TOP_CORNERS       := ss ff
+TOP_FINAL_CORNERS := ss tt ff
+TOP_LANE_VIEWS    := $(LANE_BUILD)/views
+TOP_LANE_CLOCKS   := $(LANE_BUILD)/final/reports/8_final.clock_arrivals.tsv
+top_corner_views := CORNERS='$(TOP_CORNERS)' MACRO_LIBS='$(TOP_BANK_LIB)' LANE_MASTER=dce_lane \
+  $(foreach c,SS TT FF,CELL_LIBS_$(c)='$(CELL_LIBS_$(c)) $(TOP_LANE_VIEWS)/dce_lane_$(c).lib')
+top_lane_files := $(foreach c,SS TT FF,$(TOP_LANE_VIEWS)/dce_lane_$(c).lib) $(TOP_LANE_CLOCKS) flow/top/common.tcl
+
+# Clock tree and port buffers. The trunks are estimated on M5 and built from
+# LVT buffers, as in the lane. Each bank's and lane's clock pin gets a buffer
+# of its own, fed from the tree net that brings it BANK_CLOCK_LEAD or the
+# lane's insertion delay ahead of the top's registers.
+TOP_SIGNAL_LAYERS  := M3 M4
+TOP_CLOCK_LAYER    := M5
+TOP_CTS_BUFFERS    := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+TOP_CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_L
+TOP_CTS_MAX_SLEW   := 55
+TOP_CTS_MAX_SKEW   := 20
+TOP_MACRO_CLOCK_BUFFER := BUFx12f_ASAP7_75t_L
+TOP_MACRO_CLOCK_WIRE_DELAY := 0.3
+TOP_BANK_CLOCK_LEAD := 50
+TOP_PORT_BUFFER    := BUFx4_ASAP7_75t_L
+# Slew and capacitance keep 20% of their limits in hand. At 10% the sign-off
+# extraction read two nets 2% over the 320 ps limit at SS.
+TOP_REPAIR_MARGIN  := 20
+TOP_SETUP_MARGIN   := 20
+TOP_HOLD_MARGIN    := 10
+TOP_ROUTE_HOLD_MARGIN := 20
+
+# Router settings that keep to this design, see tools/hooks
+TOP_STAGE_HOOKS := tools/hooks/noise_cures_off.tcl
+TOP_ROUTED_HOOKS := tools/hooks/routed_repair.tcl
+
+top_cts_settings := SIGNAL_LAYERS='$(TOP_SIGNAL_LAYERS)' CLOCK_LAYER=$(TOP_CLOCK_LAYER) \
+  CTS_BUFFERS='$(TOP_CTS_BUFFERS)' CTS_ROOT_BUFFER=$(TOP_CTS_ROOT_BUFFER) \
+  CTS_MAX_SLEW=$(TOP_CTS_MAX_SLEW) CTS_MAX_SKEW=$(TOP_CTS_MAX_SKEW) \
+  MACRO_CLOCK_BUFFER=$(TOP_MACRO_CLOCK_BUFFER) MACRO_CLOCK_WIRE_DELAY=$(TOP_MACRO_CLOCK_WIRE_DELAY) \
+  BANK_MASTER=fakeram_256x128 BANK_CLOCK_LEAD=$(TOP_BANK_CLOCK_LEAD) \
+  PORT_BUFFER=$(TOP_PORT_BUFFER) REPAIR_MARGIN=$(TOP_REPAIR_MARGIN) \
+  SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) ROUTE_HOLD_MARGIN=$(TOP_ROUTE_HOLD_MARGIN) \
+  LANE_CLOCK_ARRIVALS=$(TOP_LANE_CLOCKS) STAGE_HOOKS='$(TOP_STAGE_HOOKS)'
+
+.PHONY: top-cts top-route top-final
+top-cts: $(TOP_BUILD)/cts/6_cts.odb
+
+$(TOP_BUILD)/cts/inputs.sha: $(TOP_BUILD)/place/5_place.odb FORCE
+	$(call hash_inputs,$(<:.odb=.def) flow/top/cts.tcl flow/common/clock.tcl $(top_common) $(top_lane_files) $(TOP_STAGE_HOOKS),$(top_views) $(top_corner_views) $(top_cts_settings))
+$(TOP_BUILD)/cts/6_cts.odb: $(TOP_BUILD)/cts/inputs.sha
+	$(call run_stage,flow/top/cts.tcl,$(@D),$(top_views) $(top_corner_views) $(top_cts_settings) STAGE_IN=$(TOP_BUILD)/place/5_place.odb)
+	$(call check_unmatched,$(@D)/log)
+	python3 scripts/clock_tree.py $(@D)/reports/6_cts.clock_arrivals.tsv > $(@D)/reports/6_cts.clock_summary.txt
+	cat $(@D)/reports/6_cts.clock_summary.txt $(@D)/reports/6_cts.lane_clocks.rpt $(@D)/reports/6_cts.corners.rpt
+
+# Routing. Clock nets keep to M4 and up, as the tree's estimate assumed, and
+# the lanes' abstracts close M1 to M6 over them, so only M7 crosses a lane.
+TOP_CLOCK_LAYERS     := M4-M7
+# M2 and M3 keep a quarter of their tracks for pin access, as in the lane. M4
+# to M7 carry only long wires between the hub, banks and lanes, so they keep a
+# tenth.
+TOP_PIN_LAYERS        := M2-M3
+TOP_PIN_ADJUSTMENT    := 0.25
+TOP_UPPER_LAYERS      := M4-M7
+TOP_UPPER_ADJUSTMENT  := 0.10
+top_route_settings := CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) ROUTED_HOOKS='$(TOP_ROUTED_HOOKS)' \
+  PIN_LAYERS=$(TOP_PIN_LAYERS) PIN_ADJUSTMENT=$(TOP_PIN_ADJUSTMENT) \
+  UPPER_LAYERS=$(TOP_UPPER_LAYERS) UPPER_ADJUSTMENT=$(TOP_UPPER_ADJUSTMENT) \
+  FILL_CELLS='$(FILL_CELLS)' $(top_cts_settings)
+
+top-route: $(TOP_BUILD)/route/7_route.odb
+
+$(TOP_BUILD)/route/inputs.sha: $(TOP_BUILD)/cts/6_cts.odb FORCE
+	$(call hash_inputs,$(<:.odb=.def) flow/top/route.tcl $(top_common) $(top_lane_files) $(TOP_STAGE_HOOKS) $(TOP_ROUTED_HOOKS),$(top_views) $(top_corner_views) $(top_route_settings))
+$(TOP_BUILD)/route/7_route.odb: $(TOP_BUILD)/route/inputs.sha
+	$(call run_stage,flow/top/route.tcl,$(@D),$(top_views) $(top_corner_views) $(top_route_settings) STAGE_IN=$(TOP_BUILD)/cts/6_cts.odb)
+	$(call check_unmatched,$(@D)/log)
+	cat $(@D)/reports/7_global_route.corners.rpt $(@D)/reports/7_global_route_repaired.corners.rpt
+	grep -E 'DRT-0199' $(@D)/log | tail -1
+
+# Final database, DEF and netlist ahead of extraction, then the GDS with the
+# kit's cells and the lane's own layout, and a picture
+TOP_PICTURE_WIDTH := 800
+top_final := $(TOP_BUILD)/final/$(TOP)
+
+top-final: $(top_final).gds $(top_final).png
+
+$(TOP_BUILD)/final/inputs.sha: $(TOP_BUILD)/route/7_route.odb FORCE
+	$(call hash_inputs,$(<:.odb=.def) flow/top/finish.tcl flow/common/clock.tcl $(top_common) $(top_lane_files),$(top_views) $(top_corner_views) $(TOP_FINAL_CORNERS))
+$(top_final).odb: $(TOP_BUILD)/final/inputs.sha
+	$(call run_stage,flow/top/finish.tcl,$(@D),$(top_views) $(top_corner_views) CORNERS='$(TOP_FINAL_CORNERS)' \
+	  LANE_CLOCK_ARRIVALS=$(TOP_LANE_CLOCKS) STAGE_IN=$(TOP_BUILD)/route/7_route.odb)
+	$(call check_unmatched,$(@D)/log)
+	cat $(@D)/reports/8_final.corners.rpt $(@D)/reports/8_final.lane_clocks.rpt
+$(top_final).def $(top_final).v: $(top_final).odb
+
+.PHONY: top-final-crossbar
+top-final-crossbar: $(top_final).def
+	python3 scripts/crossbar_wires.py --def $< --lef $(CELL_LEFS) $(TOP_MACRO_LEFS) \
+	  --report $(TOP_BUILD)/final/reports/crossbar_wires.rpt
+
+# The lane's GDS is hashed with the DEF, so a rerouted lane gives a new merge.
+# The LEF paths are absolute because the technology file looks for relative
+# ones beside the DEF: the lane's LEF went missing, and the mirrored lanes
+# landed off their places in the GDS.
+$(TOP_BUILD)/final/gds_inputs.sha: $(top_final).def FORCE
+	$(call hash_inputs,$< $(LANE_BUILD)/final/$(LANE).gds flow/common/gds_merge.py,$(CELL_GDS) $(GDS_EMPTY_CELLS))
+$(top_final).gds: $(TOP_BUILD)/final/gds_inputs.sha
+	klayout -zz -rd tech_file=$(KLAYOUT_TECH) -rd def_file=$(top_final).def -rd design=$(TOP) \
+	  -rd lefs='$(abspath $(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS))' -rd gds='$(CELL_GDS) $(LANE_BUILD)/final/$(LANE).gds' \
+	  -rd empty='$(GDS_EMPTY_CELLS)' -rd out=$@ -r flow/common/gds_merge.py > $(@D)/gds.log 2>&1 || { tail $(@D)/gds.log; exit 1; }
+	tail -1 $(@D)/gds.log
+
+$(top_final).png: $(top_final).def flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(TOP_MACRO_LEFS)' \
+	  DEF=$< WIDTH=$(TOP_PICTURE_WIDTH) PICTURE=$@ \
+	  openroad -exit -no_splash -threads $(THREADS) flow/common/picture.tcl > $(@D)/picture.log 2>&1 || { tail $(@D)/picture.log; exit 1; }
