@@ -22,6 +22,21 @@ module dce_reset_sync (
     settled <= capture;
   end
 
-  assign sync_rst_n = test_mode ? async_rst_n : settled;
+  // Test bypass
+  // The bypass is a kit AND-OR cell rather than a multiplexer in RTL, because
+  // synthesis built the multiplexer with a consensus term (async_rst_n |
+  // settled) that let the raw reset reach the flops behind the synchronizer in
+  // functional mode. With test_mode at 0 the cell blocks the raw reset.
+  logic functional_mode;
+
+  assign functional_mode = ~test_mode;
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (async_rst_n),
+    .B1 (functional_mode),
+    .B2 (settled),
+    .Y  (sync_rst_n)
+  );
 
 endmodule
