@@ -43,17 +43,27 @@ foreach inst [$block getInsts] {
 }
 if {!$read_count} { error "fences: u_bank0 has no rd_out pin" }
 
-proc fence {name x1 y1 x2 y2 insts} {
+proc fence {name boxes insts} {
   set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   if {![llength $insts]} { error "fence $name: no cells" }
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region $x1 $y1 $x2 $y2
+  set room 0.0
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    odb::dbBox_create $region $x1 $y1 $x2 $y2
+    set room [expr {$room + double($x2 - $x1) * ($y2 - $y1) / $dbu / $dbu}]
+  }
   set group [odb::dbGroup_create $region $name]
+  set used 0.0
   foreach inst $insts {
     $group addInst $inst
+    set master [$inst getMaster]
+    set used [expr {$used + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   }
-  puts "fence $name: [llength $insts] cells"
+  puts [format "fence %s: %d cells, %.0f of %.0f um2 (%.0f%%)" $name [llength $insts] $used $room \
+    [expr {100.0 * $used / $room}]]
 }
 
 # Instance names keep the RTL's bit indexes, escaped. The hub's west part
@@ -63,8 +73,6 @@ proc fence {name x1 y1 x2 y2 insts} {
 # band, which halves the longest vertical run to a lane or a bank.
 set band_middle [expr {([[dict get $lanes 2] yMax] + [[dict get $lanes 0] yMin]) / 2}]
 set hub_half_height [expr {round($::env(HUB_HEIGHT) * $dbu / 2)}]
-set band_low [expr {$band_middle - $hub_half_height}]
-set band_high [expr {$band_middle + $hub_half_height}]
 set hub_west [expr {[[dict get $banks 3] xMax] + $halo}]
 set hub_east [expr {[[dict get $banks 4] xMin] - $halo}]
 set column_west [[dict get $lanes 0] xMax]
@@ -87,15 +95,58 @@ foreach inst [$block getInsts] {
   }
   dict lappend hub_cells $part $inst
 }
-fence hub_west $hub_west $band_low $column_west $band_high [dict get $hub_cells west]
+
+# The request pins of all four lanes, as x limits and the rows they lie on
+set request_pins {}
+foreach index {0 1 2 3} {
+  set lane [$block findInst u_lane$index]
+  foreach iterm [$lane getITerms] {
+    if {[string match xbar_req_* [[$iterm getMTerm] getName]]} {
+      lappend request_pins [lrange [$iterm getAvgXY] 1 2]
+    }
+  }
+}
+set pin_xs [lsort -integer [lmap pin $request_pins { lindex $pin 0 }]]
+set pin_ys [lsort -integer [lmap pin $request_pins { lindex $pin 1 }]]
+set pin_west [lindex $pin_xs 0]
+set pin_east [lindex $pin_xs end]
+set pin_rise [expr {[lindex $pin_ys end] - $band_middle}]
+set pin_fall [expr {$band_middle - [lindex $pin_ys 0]}]
+
+# Every lane drives every hub request register, so a register at (x, y)
+# is max(x - pin_west, pin_east - x) + pin_rise + |y - band_middle| from
+# its farthest lane pin. The hub's request fences keep that under
+# HUB_REACH: they are cut into HUB_STEPS slices, each as tall as its outer
+# edge allows and never taller than HUB_HEIGHT.
+set reach [expr {round($::env(HUB_REACH) * $dbu) - max($pin_rise, $pin_fall)}]
+proc hub_half_height {x reach pin_west pin_east cap} {
+  set height [expr {$reach - max($x - $pin_west, $pin_east - $x)}]
+  if {$height <= 0} { error "fences: no room within reach of every lane at x = $x" }
+  expr {min($height, $cap)}
+}
+proc hub_steps {x_outer x_inner steps reach pin_west pin_east cap middle} {
+  set boxes {}
+  for {set step 0} {$step < $steps} {incr step} {
+    set a [expr {$x_outer + ($x_inner - $x_outer) * $step / $steps}]
+    set b [expr {$x_outer + ($x_inner - $x_outer) * ($step + 1) / $steps}]
+    set half [hub_half_height $a $reach $pin_west $pin_east $cap]
+    lappend boxes [list [expr {min($a, $b)}] [expr {$middle - $half}] [expr {max($a, $b)}] [expr {$middle + $half}]]
+  }
+  return $boxes
+}
 
 # The return registers centre on the banks' read pins, which sit low on the
 # bank edge, so the read side of the hub stays short as well.
 set read_middle [expr {$read_sum / $read_count}]
 set return_low [expr {max([[dict get $lanes 2] yMax] + $halo, $read_middle - $hub_half_height)}]
-fence hub_middle $column_west $return_low $column_east [expr {$return_low + 2 * $hub_half_height}] \
+fence hub_middle [list [list $column_west $return_low $column_east [expr {$return_low + 2 * $hub_half_height}]]] \
   [dict get $hub_cells middle]
-fence hub_east $column_east $band_low $hub_east $band_high [dict get $hub_cells east]
+
+set steps $::env(HUB_STEPS)
+set west_boxes [hub_steps $hub_west $column_west $steps $reach $pin_west $pin_east $hub_half_height $band_middle]
+set east_boxes [hub_steps $hub_east $column_east $steps $reach $pin_west $pin_east $hub_half_height $band_middle]
+fence hub_west $west_boxes [dict get $hub_cells west]
+fence hub_east $east_boxes [dict get $hub_cells east]
 
 # Each pair channel is split where the read pins end: the read registers take
 # the lower part beside the SRAMs' outputs, the request registers the upper
@@ -105,8 +156,9 @@ foreach pair {0 1 2 3} {
   set right [dict get $banks [expr {2 * $pair + 1}]]
   set x1 [expr {[$left xMax] + $halo}]
   set x2 [expr {[$right xMin] - $halo}]
-  fence pair${pair}_read $x1 [expr {[$left yMin] - $halo}] $x2 $read_top [dict get $pair_cells $pair.read]
-  fence pair${pair}_request $x1 $read_top $x2 [expr {[$left yMax] + $halo}] [dict get $pair_cells $pair.request]
+  fence pair${pair}_read [list [list $x1 [expr {[$left yMin] - $halo}] $x2 $read_top]] [dict get $pair_cells $pair.read]
+  fence pair${pair}_request [list [list $x1 $read_top $x2 [expr {[$left yMax] + $halo}]]] \
+    [dict get $pair_cells $pair.request]
 }
 
 # First global placement. The crossbar's cells keep HUB_PADDING free sites on

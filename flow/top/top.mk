@@ -52,11 +52,21 @@ TOP_V6_CUT_PITCH    := 0.078
 # the band, which holds every crossbar stage near 150 um. The crossbar's cells
 # keep a free site on each side: packed, the hub overflowed its global routes
 # by 421 tracks, and with the padding by 63.
+# With the 26 um strips the lane pins lie 69 um above and below the band's
+# middle, and a request register at the hub's outer corner was 157 um from
+# the farthest lane. The request fences are therefore stepped: each of
+# HUB_STEPS slices is only as tall as keeps its outer edge within HUB_REACH
+# of every lane pin, 2 um inside the 150 um stage for legalization. The
+# smaller fences cost global routing: the hub overflowed by 877 tracks
+# after repair, against 324 with the rectangles, and the router still
+# finished without markers.
 TOP_SCAN_STRIP         := 10.8
 TOP_SCAN_ENABLE_FANOUT := 16
 TOP_PLACE_DENSITY      := 0.55
 TOP_FENCE_HALO         := 0.54
 TOP_HUB_HEIGHT         := 40
+TOP_HUB_REACH          := 148
+TOP_HUB_STEPS          := 3
 TOP_PLACE_SEED         := 1
 TOP_HUB_PADDING        := 1
 
@@ -71,7 +81,7 @@ top_floorplan_settings := LANE_CHANNEL=$(TOP_LANE_CHANNEL) BAND_STRIP=$(TOP_BAND
   BANK_CHANNEL=$(TOP_BANK_CHANNEL) PAIR_GAP=$(TOP_PAIR_GAP) HUB_WIDTH=$(TOP_HUB_WIDTH) \
   MACRO_HALO=$(TOP_MACRO_HALO) TAP_DISTANCE=$(TOP_TAP_DISTANCE) $(top_grid_settings)
 top_place_settings := PLACE_DENSITY=$(TOP_PLACE_DENSITY) PLACE_SEED=$(TOP_PLACE_SEED) \
-  HUB_PADDING=$(TOP_HUB_PADDING) \
+  HUB_PADDING=$(TOP_HUB_PADDING) HUB_REACH=$(TOP_HUB_REACH) HUB_STEPS=$(TOP_HUB_STEPS) \
   FENCE_HALO=$(TOP_FENCE_HALO) HUB_HEIGHT=$(TOP_HUB_HEIGHT) \
   SCAN_STRIP=$(TOP_SCAN_STRIP) SCAN_ENABLE_FANOUT=$(TOP_SCAN_ENABLE_FANOUT)
 top_common := flow/common/setup.tcl $(TOP_SDC) $(TOP_MACRO_LEFS) $(TOP_LANE_LIB)
@@ -251,11 +261,21 @@ top-final-crossbar: $(top_final).def
 # The LEF paths are absolute because the technology file looks for relative
 # ones beside the DEF: the lane's LEF went missing, and the mirrored lanes
 # landed off their places in the GDS.
+# The merge takes a copy of the lane's GDS without the kit's cells and the
+# vias that the top holds too. Merged whole, it doubled every shape of
+# those cells in the top, and with them the sign-off deck's markers.
+top_lefs := $(abspath $(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS))
+top_lane_gds := $(TOP_BUILD)/final/$(LANE).gds
+
 $(TOP_BUILD)/final/gds_inputs.sha: $(top_final).def FORCE
-	$(call hash_inputs,$< $(LANE_BUILD)/final/$(LANE).gds flow/common/gds_merge.py,$(CELL_GDS) $(GDS_EMPTY_CELLS))
+	$(call hash_inputs,$< $(LANE_BUILD)/final/$(LANE).gds flow/common/gds_merge.py flow/top/lane_gds.py,$(CELL_GDS) $(GDS_EMPTY_CELLS))
 $(top_final).gds: $(TOP_BUILD)/final/gds_inputs.sha
+	klayout -zz -rd tech_file=$(KLAYOUT_TECH) -rd def_file=$(top_final).def -rd lefs='$(top_lefs)' \
+	  -rd kit='$(CELL_GDS)' -rd lane=$(LANE_BUILD)/final/$(LANE).gds -rd design=$(LANE) \
+	  -rd out=$(top_lane_gds) -r flow/top/lane_gds.py > $(@D)/lane_gds.log 2>&1 || { tail $(@D)/lane_gds.log; exit 1; }
+	tail -1 $(@D)/lane_gds.log
 	klayout -zz -rd tech_file=$(KLAYOUT_TECH) -rd def_file=$(top_final).def -rd design=$(TOP) \
-	  -rd lefs='$(abspath $(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS))' -rd gds='$(CELL_GDS) $(LANE_BUILD)/final/$(LANE).gds' \
+	  -rd lefs='$(top_lefs)' -rd gds='$(CELL_GDS) $(top_lane_gds)' \
 	  -rd empty='$(GDS_EMPTY_CELLS)' -rd out=$@ -r flow/common/gds_merge.py > $(@D)/gds.log 2>&1 || { tail $(@D)/gds.log; exit 1; }
 	tail -1 $(@D)/gds.log
 
