@@ -22,6 +22,11 @@ r05  lane, pin-grid SRAM pairs, routed       +54.4      0         +8.7      3 ed
      port buffers, full sign-off
 r06  top, clock tree and        routed       +51.4      0         +13.4     296      0        37,473 cells, 75%
      routing                                                                 edges
+r07  lane, signals from M2      sign-off     +41.4      0         +6.7      3 edges  0        SIGNOFF PASS,
+                                                                                               4,573 um2 of cells
+r08  top, stepped hub fences,   routed       +60.7      0         +14.0     855      0        35,768 cells, 75%
+     GDS merge without                                                       edges
+     duplicate cells
 ==== ========================== ============ ========== ========= ========= ======== ======== =====================
 
 Function runs that decided something are recorded too: ``m01_model_fit.rst``
