@@ -401,28 +401,35 @@ its crossbar pins face the hub in the centre.
 Lane outline. The core area is the synthesized standard-cell area plus the
 macro area, divided by the starting utilization of 54%. The ten SRAMs take
 8 x (8.36 x 33.6) + 2 x (8.36 x 42.0) = 2,949 um2. With the 850 ps synthesis
-netlist of 23,357 cells (about 3,640 um2 of cells), the core is
-6,588 / 0.54 = 12,185 um2. At an aspect of 1.26 that gives a core of
-123.2 x 97.7 um and, with a 1.08 um margin, a die of 125.3 x 99.9 um, against
-the planned 120 x 95 um. The SRAMs stand upright in mirrored pairs along the
-north edge, buffers A and B at the east (crossbar) end and the pixel buffers at
-the west (stream) end, each pair's pins facing a shared channel that opens
-south onto the logic. All signal pins are on M5 along the south edge, xbar_ at
-the east end and pix_ at the west end. The supply pins are on M6.
+netlist of 23,357 cells (3,639 um2 of cells), the core is 6,588 / 0.54 =
+12,185 um2. At an aspect of 1.26 the core is 123.98 x 98.28 um and, with a
+1.08 um margin, the die is 126.14 x 100.44 um (12,670 um2), against the
+planned 120 x 95 um. The SRAMs stand upright in mirrored pairs along the north
+edge, buffers A and B at the east (crossbar) end and the pixel buffers at the
+west (stream) end, each pair's pins facing a shared channel that opens south
+onto the logic. The pair pitch is a whole number of 144 nm, the common period
+of the M4 and M5 track columns, so that every SRAM pin keeps the same offset
+from both grids and the pairs abut. All signal pins are on M5 along the south
+edge, xbar_ at the east end and pix_ at the west end. The supply pins are on
+M6. Signals route on M2 to M6; M1 carries the cells' pins and rails.
 
 Top outline. Two lanes side by side with a 12 um channel give a width of
-2 x 125.3 + 12 = 262.7 um. The band is 113.2 um tall: the 84 um banks, a
-13 um register strip above and below them for the lane-side crossbar
-registers, and the margins. Two lanes and the band give 2 x 99.9 + 113.2 =
-313.0 um. The die is therefore about 262.7 x 313.2 um, against the planned
-252 x 300 um, because the lane grew with its synthesis margin. The eight banks
-stand in four mirrored pairs with a 10 um register channel between the two
-banks of a pair, and the 48 um hub lies between the second and third pair.
+2 x 126.14 + 12 = 264.33 um. The band is 138.0 um tall: the 84 um banks and a
+26 um register strip above and below them for the lane-side crossbar
+registers. Global routing needed the strips at 26 um rather than the 13 um
+first planned, because over a bank only M6 runs east to west and some 4,700
+nets cross the hub. Two lanes and the band give 2 x 100.44 + 138.0 =
+338.9 um, so the die is 264.33 x 339.12 um (89,640 um2), against the planned
+252 x 300 um. The eight banks stand in four mirrored pairs with a 10 um
+register channel between the two banks of a pair, and the 48 um hub lies
+between the second and third pair.
 
 Crossbar stages. Each stage carries at most about 150 um of buffered wire.
 The worst case is a lane request register in a far lane corner reaching a hub
-register in the middle of the band, about 145 um after the hub and bank
-registers were fenced beside their pins (see the run records). No stage has
+request register in the middle of the band. The hub registers are fenced in
+the middle of the band, the request fences cut in steps whose outer edges lie
+within 148 um of every lane pin, and each bank's registers are fenced beside
+its pins; the longest stage is then 146.7 um. No stage has
 more than one 8:1 multiplexer.
 
 Port budgets
@@ -462,3 +469,19 @@ SLVT
 At most 28% of the cells of each level may be SLVT, counted on the synthesized
 and the final netlist by ``scripts/cell_counts.py``. Synthesis maps with RVT
 first, which also gives the flops and clock buffers.
+
+RTL freeze
+----------
+
+The RTL is frozen. The testbench runs reach the sign-off command's 90% of the
+RTL's lines and branches, and the outlines below are those of the layouts that
+were signed off (lane) or routed (top). A later change to the RTL needs a
+reason from a report, a review finding or a failing test, and is recorded in
+``runs/``.
+
+======== ============================ ============================
+level    die (width x height, area)   core (width x height, area)
+======== ============================ ============================
+lane     126.14 x 100.44 um, 12,670   123.98 x 98.28 um, 12,185
+top      264.33 x 339.12 um, 89,640   264.33 x 339.12 um, 89,640
+======== ============================ ============================
