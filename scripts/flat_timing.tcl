@@ -91,8 +91,13 @@ foreach lane $lanes {
 read_spef [need_file [env_list TOP_SPEF]]
 puts "FLAT spef top"
 
+# Routed data carry the clock trees; placed data time ideal clocks. With the
+# trees built the SDC takes its port delays from the mean clock arrival at the
+# port registers, as sign-off reads it.
+if {[env_list PROPAGATED_CLOCKS]} {
+  set ::clock_tree_built 1
+}
 read_sdc [need_file [env_list SDC]]
-# Routed data carry the clock trees; placed data time ideal clocks
 if {[env_list PROPAGATED_CLOCKS]} {
   set_propagated_clock [all_clocks]
 }

@@ -57,10 +57,12 @@ check-xprop: $(XPROP_RTL) $(XPROP_TB)
 # corner a session. The real run takes the routed netlists and each level's
 # SPEF. The dry run takes the placed netlists with SPEF estimated from the
 # placed DEFs and ideal clocks, until routed data exist.
-FLAT_LANE_NETLIST ?= $(LANE_BUILD)/final/6_final.v
-FLAT_LANE_SPEF    ?= $(LANE_BUILD)/final/6_final.spef
-FLAT_TOP_NETLIST  ?= $(TOP_BUILD)/final/6_final.v
-FLAT_TOP_SPEF     ?= $(TOP_BUILD)/final/6_final.spef
+# Each level's final netlist with the parasitics that its own sign-off run
+# extracted, one corner a session
+FLAT_LANE_NETLIST ?= $(LANE_BUILD)/final/$(LANE).v
+FLAT_TOP_NETLIST  ?= $(TOP_BUILD)/final/$(TOP).v
+FLAT_LANE_PARASITICS ?= build/signoff/$(LANE)/parasitics
+FLAT_TOP_PARASITICS  ?= build/signoff/$(TOP)/parasitics
 FLAT_LANE_LEF     ?= $(TOP_LANE_LEF)
 FLAT_MAX_UNANNOTATED_PCT := 2
 FLAT_RUNS := func:setup:SS func:hold:FF shift:setup:SS shift:hold:FF
@@ -91,14 +93,16 @@ define flat_verdict
 endef
 
 FLAT_BUILD := $(CHECKS_BUILD)/flat_timing
-flat_final = LANE_NETLIST=$(FLAT_LANE_NETLIST) LANE_SPEF=$(FLAT_LANE_SPEF) \
-  TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) PROPAGATED_CLOCKS=1
+flat_final_corner = LANE_NETLIST=$(FLAT_LANE_NETLIST) LANE_SPEF=$(FLAT_LANE_PARASITICS)/$(1).spef \
+  TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_PARASITICS)/$(1).spef PROPAGATED_CLOCKS=1
+flat_final_SS = $(call flat_final_corner,SS)
+flat_final_FF = $(call flat_final_corner,FF)
 check-flat-timing:
 	rm -rf $(FLAT_BUILD)/final
-	$(call flat_session,$(FLAT_BUILD)/final,final,func:setup:SS)
-	$(call flat_session,$(FLAT_BUILD)/final,final,func:hold:FF)
-	$(call flat_session,$(FLAT_BUILD)/final,final,shift:setup:SS)
-	$(call flat_session,$(FLAT_BUILD)/final,final,shift:hold:FF)
+	$(call flat_session,$(FLAT_BUILD)/final,final_SS,func:setup:SS)
+	$(call flat_session,$(FLAT_BUILD)/final,final_FF,func:hold:FF)
+	$(call flat_session,$(FLAT_BUILD)/final,final_SS,shift:setup:SS)
+	$(call flat_session,$(FLAT_BUILD)/final,final_FF,shift:hold:FF)
 	$(call flat_verdict,$(FLAT_BUILD)/final)
 
 # Placement estimates of each level stand in for extraction

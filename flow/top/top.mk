@@ -250,7 +250,7 @@ $(top_final).odb: $(TOP_BUILD)/final/inputs.sha
 	  LANE_CLOCK_ARRIVALS=$(TOP_LANE_CLOCKS) STAGE_IN=$(TOP_BUILD)/route/7_route.odb)
 	$(call check_unmatched,$(@D)/log)
 	cat $(@D)/reports/8_final.corners.rpt $(@D)/reports/8_final.lane_clocks.rpt
-$(top_final).def $(top_final).v: $(top_final).odb
+$(top_final).def $(top_final).v: $(top_final).odb ;
 
 .PHONY: top-final-crossbar
 top-final-crossbar: $(top_final).def
