@@ -34,11 +34,11 @@ check-scan-chip: $(SCAN_TOP_NETLIST) $(SCAN_LANE_NETLIST)
 check-scan: check-scan-lane check-scan-top check-scan-chip
 
 # Four-state reset check of the RTL. The register-clock gate runs on the
-# kit's own model of the cell.
+# kit's own models of the cell and of the reset bypass.
 XPROP_BUILD := $(CHECKS_BUILD)/xprop
 XPROP_RTL   := rtl/lane/dce_lane_pkg.sv $(filter-out %_pkg.sv,$(sort $(wildcard rtl/lane/*.sv))) \
   $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard models/*.sv))
-XPROP_CELLS := $(wildcard $(KIT_VERILOG)/asap7sc7p5t_SEQ_RVT_*.v)
+XPROP_CELLS := $(wildcard $(KIT_VERILOG)/asap7sc7p5t_SEQ_RVT_*.v $(KIT_VERILOG)/asap7sc7p5t_AO_RVT_*.v)
 XPROP_TB    := tests/xprop/handsaw_dce_xprop_tb.sv
 
 # $(1) run folder, $(2) RTL files
