@@ -27,6 +27,8 @@ r07  lane, signals from M2      sign-off     +41.4      0         +6.7      3 ed
 r08  top, stepped hub fences,   routed       +60.7      0         +14.0     855      0        35,768 cells, 75%
      GDS merge without                                                       edges
      duplicate cells
+r09  top, M7 straps at 5.4 um   sign-off     +20.1      0         +6.5      -        0        36,738 cells,
+     for the lanes' current                                                                    IR 1.16%
 ==== ========================== ============ ========== ========= ========= ======== ======== =====================
 
 Function runs that decided something are recorded too: ``m01_model_fit.rst``

@@ -22,3 +22,11 @@ With ``::clock_tree_built`` set before the SDC is read::
 The unannotated drivers are tie cells and a few input ports. The run used the
 lane of r07 and the top of r08; the SRAMs are timed by their typical-only
 views with the 10% derate, so paths through them are estimates.
+
+After the top's grid change (r09) the flat run was repeated on the new top and
+its extracted parasitics::
+
+    func setup SS   wns    20.1 ps  tns 0.0 ps  unannotated 411/160947 (0.26%)  PASS
+    func hold FF    wns     7.5 ps  tns 0.0 ps  unannotated 411/160947 (0.26%)  PASS
+    shift setup SS  wns  4516.9 ps  tns 0.0 ps  unannotated 411/160947 (0.26%)  PASS
+    shift hold FF   wns     7.6 ps  tns 0.0 ps  unannotated 411/160947 (0.26%)  PASS

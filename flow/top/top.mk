@@ -44,7 +44,10 @@ TOP_MAX_ROUTING_LAYER := M7
 
 # Power grid. The M7 straps also set where the south pins may go.
 TOP_M7_STRAP_WIDTH  := 0.544
-TOP_M7_STRAP_PITCH  := 10.8
+# One VDD and one VSS strap every 5.4 um. At 10.8 um the lanes' current
+# (76.5 mW each) reached their M6 pins at too few crossings, and VSS dropped
+# 2.44% against the top's 2% share.
+TOP_M7_STRAP_PITCH  := 5.4
 TOP_M7_STRAP_OFFSET := 2.7
 TOP_V6_CUT_PITCH    := 0.078
 
