@@ -62,3 +62,24 @@ lane-signoff-full:
 
 top-signoff-full:
 	signoff run signoff/handsaw_dce.toml --out build/signoff/handsaw_dce -j $(THREADS)
+
+# Hand-off views for chip integration, gathered in build/handoff: the lane's
+# abstract, timing views and GDS, both levels' netlists, the assembled GDS,
+# the extracted parasitics of each level's sign-off run and the constraints.
+HANDOFF := build/handoff
+
+.PHONY: handoff
+handoff: lane-final lane-views top-final
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/dce_lane $(HANDOFF)/handsaw_dce
+	cp build/dce_lane/views/dce_lane.lef build/dce_lane/views/dce_lane_*.lib build/dce_lane/final/dce_lane.gds \
+	  build/dce_lane/final/dce_lane.v constraints/dce_lane.*.sdc $(HANDOFF)/dce_lane/
+	cp build/handsaw_dce/final/handsaw_dce.gds build/handsaw_dce/final/handsaw_dce.v \
+	  constraints/handsaw_dce.*.sdc $(HANDOFF)/handsaw_dce/
+	for level in dce_lane handsaw_dce; do \
+	  for corner in SS TT FF; do \
+	    spef=build/signoff/$$level/parasitics/$$corner.spef; \
+	    test -f $$spef || { echo "missing $$spef: run the level's sign-off first"; exit 1; }; \
+	    cp $$spef $(HANDOFF)/$$level/$$level.$$corner.spef; \
+	  done; \
+	done
+	ls -l $(HANDOFF)/*

@@ -68,6 +68,24 @@ its own protocol, so no test can catch them:
   state. The sums are final one cycle before the load state, so the divider
   starts from the same values.
 
+The lane's own run draws another set, and six of its mutants survive, within
+the bars. Three change nothing that the design's protocol lets an output see:
+
+* ``dce_crossbar_port`` loading the head stamp while one read is in flight. A
+  lane reads at most once in eight cycles and a read takes six, so a second
+  read never meets a first.
+* ``dce_lane`` with bit 8 of the pipeline's in-flight count stuck at 0. The
+  count never reaches 256.
+* ``dce_subtractor`` with its tile parity not toggling. A readout starts only
+  once the previous tile has left the subtractor, so the two TUSER slots are
+  never both in use.
+
+Three were not analyzed yet and may need a better test: ``u_control``'s
+``test_granted`` inverted (``dce_lane_control``, line 218), the band's settle
+counter stepping by the wrong constant (``dce_band_products``, line 145), and
+``a_free`` not being cleared (``dce_lane_control``, line 230). They are listed
+as open.
+
 Coverage
 --------
 
