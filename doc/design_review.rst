@@ -22,9 +22,10 @@ DR-2  high     With m_spec held for 15,000 cycles, four test      The next forwa
                banks and four unclaimed references fill the       written to its test bank. References, claimed or TREADY low 15,000 cycles
                pool, and the next forward transform overwrote an  not, hold at most four banks. Test banks are     while s_ref fills)
                undrained test spectrum in A.                      granted in tile order.
-DR-3  high     The register clock's phase followed the release of ``reg_phase`` from the chip's divider enables the bench ``dr3``; timing in
-               rst_n: on the wrong phase an AXI4-Lite input has   register-clock gate, registered at its pin, with func mode with the
-               941 - 940 - 28 = -27 ps, and four subsystems can   no reset and a 380 ps budget.                    ``reg_phase`` budget
+DR-3  high     The register clock's phase followed the release of The chip's divider drives ``reg_phase``, which   bench ``dr3``; timing in
+               rst_n: on the wrong phase an AXI4-Lite input has   enables the register-clock gate. It is           func mode with the
+               941 - 940 - 28 = -27 ps, and four subsystems can   registered at its pin, with no reset and a       ``reg_phase`` budget
+                                                                  380 ps budget.
                pick different phases.
 DR-4  high     rst_n alone stopped the register clock while the   The register clock runs through either reset.    bench ``reset_core``,
                master ran, so a write was lost with no BVALID;    Only s_axil_aresetn resets the register domain.  ``reset_reg``,
@@ -61,8 +62,8 @@ R2-3  high     The top's IR-drop run had no load for the lanes,   The top's drop
                about 40 mW of SRAM alone plus their logic, so the pins with that lane's own power from its         placed, not routed
                top could pass 2% while the real drop is larger.   sign-off run under the sustained workload.
 R2-4  high     After a core reset alone, sources that continue    rst_n aborts all four streams. After it both     bench ``reset_core``
-               mid-tile leave pixels and references mispaired for sources restart at beat 0 of one tile, and the  (reset with 40 of 128 beats
-               good, with no error reported.                      sinks discard partial tiles.                     of a prefetched tile taken)
+               mid-tile leave pixels and references mispaired     sources restart at beat 0 of one tile, and the   (reset with 40 of 128 beats
+               for good, with no error reported.                  sinks discard partial tiles.                     of a prefetched tile taken)
 ===== ======== ================================================== ================================================ ===========================
 
 Changes after the review

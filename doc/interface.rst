@@ -188,8 +188,10 @@ port                      dir  width meaning
 ``stat_tiles``            out  16    tiles finished since reset
 ``stat_latency``          out  32    bank b's last measured read latency in [4b+3:4b]
 ``stat_latency_seen``     out  8     bank b read at least once
-``scan_en``, ``test_mode`` in  1
-``scan_in``, ``scan_out`` in/out 4   four chains
+``scan_en``               in   1
+``test_mode``             in   1
+``scan_in``               in   4     four chains
+``scan_out``              out  4
 ========================= ==== ===== ================================================================
 
 Crossbar timing at the lane: ``xbar_slot`` at the pin in cycle ``t`` names the

@@ -262,8 +262,8 @@ on release, not on a schedule.
 =============================================== ============ ===========
 phase                                           16 stages    8 stages
 =============================================== ============ ===========
-forward transform, P into A, 10 x 512 butterflies 5,120      5,120
-normalization scan, cross-spectrum, vectoring  400          550
+forward transform, P into A, 10 x 512           5,120        5,120
+band scan, cross-spectrum and vectoring         400          550
 weighted sums and two divides                   80           80
 ramp phasors and multiply, 1,024 bins           1,024        2,048
 inverse transform in B, 10 x 512                5,120        5,120
@@ -357,24 +357,24 @@ held open.
 Resets
 ------
 
-================== ========= ================================================================
-reset              minimum   what it does alone
-================== ========= ================================================================
-``rst_n``          16 cycles Asserts asynchronously at the synchronizer's first stage, released
-                   of ``clk`` through the synchronizer and pipelined to the lanes as a
-                             synchronous reset. Clears lanes, bank states, crossbar, tile
-                             numbers and stream ports. All four streams are aborted: their
-                             ready and valid outputs are low while it acts, partial tiles are
-                             discarded, and after it both sources must restart at beat 0 of
-                             one and the same tile. The register domain keeps running and keeps
-                             its contents. While the core is in reset, AXI4-Lite accesses to
-                             core-side registers complete with SLVERR and have no effect.
-``s_axil_aresetn`` 16 cycles Synchronized into ``clk_reg``. Clears the AXI4-Lite slave and the
-                   of        register file to defaults (all lanes disabled) and holds the
-                   ``clk_reg`` AXI4-Lite valid and ready outputs low while it acts. Lanes finish
-                             every tile they have taken, with the configuration latched when
-                             it was taken, and the dispatcher starts no new tile.
-================== ========= ================================================================
+================== =========== ================================================================
+reset              minimum     what it does alone
+================== =========== ================================================================
+``rst_n``          16 cycles   Asserts asynchronously at the synchronizer's first stage, released
+                   of clk      through the synchronizer and pipelined to the lanes as a
+                               synchronous reset. Clears lanes, bank states, crossbar, tile
+                               numbers and stream ports. All four streams are aborted: their
+                               ready and valid outputs are low while it acts, partial tiles are
+                               discarded, and after it both sources must restart at beat 0 of
+                               one and the same tile. The register domain keeps running and keeps
+                               its contents. While the core is in reset, AXI4-Lite accesses to
+                               core-side registers complete with SLVERR and have no effect.
+``s_axil_aresetn`` 16 cycles   Synchronized into ``clk_reg``. Clears the AXI4-Lite slave and the
+                   of clk_reg  register file to defaults (all lanes disabled) and holds the
+                               AXI4-Lite valid and ready outputs low while it acts. Lanes finish
+                               every tile they have taken, with the configuration latched when
+                               it was taken, and the dispatcher starts no new tile.
+================== =========== ================================================================
 
 Each minimum covers its synchronizer, the reset pipeline to the lanes and the
 longest handshake that the reset must clear. All functional registers use
@@ -410,7 +410,7 @@ west (stream) end, each pair's pins facing a shared channel that opens south
 onto the logic. The pair pitch is a whole number of 144 nm, the common period
 of the M4 and M5 track columns, so that every SRAM pin keeps the same offset
 from both grids and the pairs abut. All signal pins are on M5 along the south
-edge, xbar_ at the east end and pix_ at the west end. The supply pins are on
+edge, ``xbar_`` at the east end and ``pix_`` at the west end. The supply pins are on
 M6. Signals route on M2 to M6; M1 carries the cells' pins and rails.
 
 Top outline. Two lanes side by side with a 12 um channel give a width of

@@ -18,8 +18,8 @@ r03  top, first flow with       placed       +27.6      0         -6.8      -   
      register fences
 r04  lane, clock tree and       routed       +49.9      0         +8.6      9 edges  8        28,525 cells, 60.8%
      routing
-r05  lane, pin-grid SRAM pairs, routed       +54.4      0         +8.7      3 edges  0        28,370 cells, 61.9%
-     port buffers, full sign-off
+r05  lane, SRAM pairs on the    routed       +54.4      0         +8.7      3 edges  0        28,370 cells, 61.9%
+     pin grid, port buffers
 r06  top, clock tree and        routed       +51.4      0         +13.4     296      0        37,473 cells, 75%
      routing                                                                 edges
 r07  lane, signals from M2      sign-off     +41.4      0         +6.7      3 edges  0        SIGNOFF PASS,

@@ -20,7 +20,7 @@ grey levels in every tile. Rounding half to even brought pixel 0 to 1 grey
 level on a round trip.
 
 ======================== ============== ================= ================
-case                     axes below     fit error median  largest |diff|
+case                     axes below     fit error median  largest ``|diff|``
                          floor          / max (px)        off defects
 ======================== ============== ================= ================
 workload, first model    59 of 64       -                 31
