@@ -58,9 +58,10 @@ R2-2  high     A tile preloaded into a lane that is then disabled A tile is take
                blocked all output, since later tiles wait for it  the configuration latched then. A disabled lane  ``reset_reg``
                in tile order.                                     finishes every taken tile, and the dispatcher
                                                                   starts no further tile in it.
-R2-3  high     The top's IR-drop run had no load for the lanes,   The top's drop analysis loads each lane's supply not run yet: the top is
-               about 40 mW of SRAM alone plus their logic, so the pins with that lane's own power from its         placed, not routed
-               top could pass 2% while the real drop is larger.   sign-off run under the sustained workload.
+R2-3  high     The top's IR-drop run had no load for the lanes,   The top's drop analysis loads each lane's supply the top's sign-off ``ir``
+               about 40 mW of SRAM alone plus their logic, so the pins with that lane's own power from its         with 76.5 mW a lane: 2.44%
+               top could pass 2% while the real drop is larger.   sign-off run under the sustained workload. The   at 10.8 um straps, 1.16%
+                                                                  M7 straps stand every 5.4 um for that current.   at 5.4 um (runs r08, r09)
 R2-4  high     After a core reset alone, sources that continue    rst_n aborts all four streams. After it both     bench ``reset_core``
                mid-tile leave pixels and references mispaired     sources restart at beat 0 of one tile, and the   (reset with 40 of 128 beats
                for good, with no error reported.                  sinks discard partial tiles.                     of a prefetched tile taken)
