@@ -30,5 +30,19 @@ lanes used, and setup at SS fell to +20.1 ps. The drop of the whole supply
 path is the lane's 0.25% plus the top's 1.16%, within the 3% of each rail.
 
 The full run on this layout passed every check but reported the pending IR
-row as stale, since nothing failed under it any more; the row was removed
-and the run repeated.
+row as stale, since nothing failed under it any more. With the row removed the
+repeated run (``make top-signoff-full``) ended::
+
+    PASS  slack        42 of 42 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  ir            2 of 2 items passed
+    PASS  drc           3 of 3 items passed
+    PASS  levels        1 of 1 items passed
+    PASS  record       21 of 21 items passed
+    SIGNOFF PASS handsaw_dce: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Not judged by it: the deck ran on 184 of the die's 918 windows, 156,156
+markers lie in rule classes that stock blocks break too, and the banks' and
+lanes' SRAMs are timed and powered by typical-only views, so those figures are
+estimates. The flat timing of both levels on this layout is in
+``f01_flat_timing.rst``.
