@@ -28,3 +28,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# Outline at RTL freeze: 54% starting utilization, aspect 1.26 (126.14 x 100.44 um)
+[[goal]]
+figure = "die_area_um2"
+max = 12670

@@ -121,3 +121,8 @@ max = 6
 figure = "read_latency_spread"
 value = "bench_read_latency_max - bench_read_latency_min"
 max = 0
+
+# Outline at RTL freeze: four lanes, 11.976 um channels, the bank band (264.33 x 339.12 um)
+[[goal]]
+figure = "die_area_um2"
+max = 89640
