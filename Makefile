@@ -45,7 +45,7 @@ print-ci-steps:
 # level, then the project's own checks. Every step runs; the target fails if
 # any did, and the failures are listed at the end.
 SIGNOFF_STEPS := lane-final lane-views lane-signoff-full top-final top-signoff-full \
-  check-scan check-xprop check-flat-timing lane-floorplan-check top-floorplan-check top-final-crossbar
+  check-scan-final check-xprop check-flat-timing lane-floorplan-check top-floorplan-check top-final-crossbar
 
 .PHONY: signoff lane-signoff-full top-signoff-full
 signoff:
@@ -56,6 +56,13 @@ signoff:
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
+
+# Scan shift on the routed netlists, after the clock tree, hold repair and
+# port buffers: the lane's four chains, the top's four, and all twenty with the
+# lane's routed netlist under each lane instance
+.PHONY: check-scan-final
+check-scan-final: lane-final top-final
+	$(MAKE) --no-print-directory check-scan SCAN_LANE_NETLIST=$(lane_final).v SCAN_TOP_NETLIST=$(top_final).v
 
 lane-signoff-full:
 	signoff run signoff/dce_lane.toml --out build/signoff/dce_lane -j $(THREADS)
