@@ -47,6 +47,9 @@ run             what it shows
                 their clear
 ``registers``   register map, strobes, DECERR, write before read, AW and W order
 ``lanes``       a lane disabled while it holds a taken and a preloaded tile
+``grant_order`` lane 0 takes tiles 0 and 1 before lane 1 is enabled for tiles 2
+                and 3, so tile 2 waits for its test bank behind tile 1 until
+                after its own inverse transform
 =============== ================================================================
 
 Mutants
@@ -68,8 +71,9 @@ its own protocol, so no test can catch them:
   state. The sums are final one cycle before the load state, so the divider
   starts from the same values.
 
-The lane's own run draws another set, and six of its mutants survive, within
-the bars. Three change nothing that the design's protocol lets an output see:
+The lane's own run draws another set. Six of its mutants survived the first
+twelve runs, within the bars. Four of them change nothing that the design's
+protocol lets an output see:
 
 * ``dce_crossbar_port`` loading the head stamp while one read is in flight. A
   lane reads at most once in eight cycles and a read takes six, so a second
@@ -79,12 +83,44 @@ the bars. Three change nothing that the design's protocol lets an output see:
 * ``dce_subtractor`` with its tile parity not toggling. A readout starts only
   once the previous tile has left the subtractor, so the two TUSER slots are
   never both in use.
+* ``dce_band_products`` clearing its settle counter to 1 instead of 0 (mutant
+  92, line 145). The changed constant is the clear value, not the step, so
+  the normalization state lasts seven cycles instead of eight. The last band bin reaches the running maximum at the end of the
+  sixth cycle and the shifts are loaded from it at the end of the seventh, so
+  every shift, product and fit is unchanged. The only trace at the ports is
+  that each tile leaves one cycle sooner (``workload`` prints ``tile_cycles``
+  11,856 instead of 11,857). :doc:`plan` gives the tile time as a budget, not
+  as an exact count, so no check that follows it can tell the two apart.
 
-Three were not analyzed yet and may need a better test: ``u_control``'s
-``test_granted`` inverted (``dce_lane_control``, line 218), the band's settle
-counter stepping by the wrong constant (``dce_band_products``, line 145), and
-``a_free`` not being cleared (``dce_lane_control``, line 230). They are listed
-as open.
+The other two need a lane that is still waiting for its test bank when its
+band reads end. A probe of the four lane controls in the first twelve runs
+found no such lane, and no tile start held back because buffer A was not yet
+written out. ``grant_order`` was added for them. Lane 1 starts tile 2 while
+lane 0 still holds tile 0, and lane 0 starts tile 1 only after tile 0's inverse
+transform. Test banks are granted in tile order, so tile 2's grant comes about
+11,000 cycles after its band reads end and about 4,700 cycles after its
+hand-off to the readout.
+
+* ``dce_lane_control`` with ``test_granted`` read inverted (mutant 17, line
+  218). The lane starts the test write when its band reads end, without its
+  grant, and writes buffer A into whatever bank its bank register still
+  holds. In ``grant_order`` that overwrites a test spectrum still waiting for
+  m_spec, and the run fails at the comparison of m_spec tile 0, beat 0.
+* ``dce_lane_control`` with ``a_free`` not cleared at the start of a tile
+  (mutant 94, line 230). The next forward transform no longer waits for A to
+  be written out. In ``grant_order`` lane 1 starts tile 3 at tile 2's hand-off,
+  and its request for a test bank replaces tile 2's. Tile 2 is never granted,
+  m_spec stops there, and the watchdog fails the run after 40,000 cycles
+  without a transfer.
+
+Each of the three mutants was made by hand in a copy of the RTL outside the
+project, and the sign-off command's bench check of the top was run on each
+copy. With mutant 17 or 94, ``grant_order`` failed as described above and the
+other twelve runs passed. With mutant 92 all thirteen runs passed. On the
+unchanged RTL all thirteen runs pass at both levels, and the sign-off
+command's mutants check of the lane, run with the thirteen runs on a copy of
+the project, reports mutants 17 and 94 caught by ``grant_order`` and the four
+survivors listed above.
 
 Coverage
 --------

@@ -1769,6 +1769,36 @@ module handsaw_dce_tb;
     $display("check lanes: every tile out in order with lane %0d disabled", first_lane);
   endtask
 
+  // Run 13, test banks in tile order. Lane 0 takes tiles 0 and 1 before lane 1
+  // is enabled for tiles 2 and 3. Lane 0 starts tile 1 only after tile 0's
+  // inverse transform, so tile 2 asks for its test bank about 11,000 cycles
+  // before tile 1 does, and waits for it past its own inverse transform.
+  task automatic run_grant_order();
+    int tiles;
+    load_case("workload", 0, tiles);
+    tiles = 4;
+    start_design(4'b0001);
+    set_stalls(5, 20);
+    start_tracker();
+    allow_tiles(tiles);
+    while (!(pix_seq == 1 && pix_beat > 0)) begin
+      @(posedge clk);
+    end
+    set_lanes(4'b0011);
+    $display("grant_order: lane 1 enabled at beat %0d of tile %0d", pix_beat, pix_seq);
+    wait_outputs(tiles);
+    report_streams(tiles);
+    stop_tracker(tiles);
+
+    if (tile_lane[0] != 0 || tile_lane[1] != 0 || tile_lane[2] != 1 || tile_lane[3] != 1) begin
+      fail($sformatf("grant_order: tiles 0 to 3 went to lanes %0d %0d %0d %0d, expected 0 0 1 1",
+                     tile_lane[0], tile_lane[1], tile_lane[2], tile_lane[3]));
+    end
+    check_lanes_after(tiles, "grant_order");
+    check_tile_counters(tiles, tiles, "grant_order");
+    $display("check grant_order: test spectra of tiles 2 and 3 intact after waiting behind tile 1");
+  endtask
+
   // Run selection
   initial begin : run_sequence
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -1800,6 +1830,7 @@ module handsaw_dce_tb;
       "malformed": run_malformed();
       "registers": run_registers();
       "lanes": run_lanes();
+      "grant_order": run_grant_order();
       default: fail({"unknown test ", test_name});
     endcase
 
