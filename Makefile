@@ -72,21 +72,35 @@ top-signoff-full:
 
 # Hand-off views for chip integration, gathered in build/handoff: the lane's
 # abstract, timing views and GDS, both levels' netlists, the assembled GDS,
-# the extracted parasitics of each level's sign-off run and the constraints.
+# the extracted parasitics of each level's sign-off run, the constraints and
+# the port budgets. scripts/handoff.py refuses the lot if any view is missing
+# or differs from what its level's sign-off run read, so a rebuilt layout
+# needs its sign-off again before it can be handed off.
 HANDOFF := build/handoff
+BUDGETS := build/budgets
 
-.PHONY: handoff
-handoff: lane-final lane-views top-final
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/dce_lane $(HANDOFF)/handsaw_dce
-	cp build/dce_lane/views/dce_lane.lef build/dce_lane/views/dce_lane_*.lib build/dce_lane/final/dce_lane.gds \
-	  build/dce_lane/final/dce_lane.v constraints/dce_lane.*.sdc $(HANDOFF)/dce_lane/
-	cp build/handsaw_dce/final/handsaw_dce.gds build/handsaw_dce/final/handsaw_dce.v \
-	  constraints/handsaw_dce.*.sdc $(HANDOFF)/handsaw_dce/
-	for level in dce_lane handsaw_dce; do \
-	  for corner in SS TT FF; do \
-	    spef=build/signoff/$$level/parasitics/$$corner.spef; \
-	    test -f $$spef || { echo "missing $$spef: run the level's sign-off first"; exit 1; }; \
-	    cp $$spef $(HANDOFF)/$$level/$$level.$$corner.spef; \
-	  done; \
-	done
-	ls -l $(HANDOFF)/*
+handoff_sdc = $(foreach mode,func shift,constraints/$(1).$(mode).sdc)
+handoff_spef = $(foreach corner,SS TT FF,build/signoff/$(1)/parasitics/$(corner).spef:$(1).$(corner).spef)
+handoff_views = \
+  $(addprefix --view $(LANE)=,$(lane_views_dir)/$(LANE).lef $(foreach c,SS TT FF,$(lane_views_dir)/$(LANE)_$(c).lib) \
+    $(lane_final).gds $(lane_final).v $(call handoff_spef,$(LANE))) \
+  $(addprefix --view $(TOP)=,$(top_final).gds $(top_final).v $(call handoff_spef,$(TOP)))
+budget_files := $(BUDGETS)/$(TOP).budgets.csv $(BUDGETS)/$(LANE).budgets.csv
+
+$(budget_files) &: scripts/port_budgets.py $(call handoff_sdc,$(TOP)) $(call handoff_sdc,$(LANE)) \
+  $(top_final).v $(lane_final).v
+	python3 scripts/port_budgets.py --out $(BUDGETS) \
+	  --top-sdc $(call handoff_sdc,$(TOP)) --top-netlist $(top_final).v \
+	  --lane-sdc $(call handoff_sdc,$(LANE)) --lane-netlist $(lane_final).v
+
+.PHONY: handoff budgets
+budgets: $(budget_files)
+
+handoff: lane-final lane-views top-final $(budget_files)
+	rm -rf $(HANDOFF)
+	python3 scripts/handoff.py --out $(HANDOFF) \
+	  --signoff $(LANE)=build/signoff/$(LANE) --layout $(LANE)=$(lane_final).def \
+	  --signoff $(TOP)=build/signoff/$(TOP) --layout $(TOP)=$(top_final).def \
+	  $(handoff_views) \
+	  $(foreach level,$(LANE) $(TOP),$(addprefix --constraint $(level)=,$(call handoff_sdc,$(level)))) \
+	  $(foreach level,$(LANE) $(TOP),--generated $(level)=$(BUDGETS)/$(level).budgets.csv)

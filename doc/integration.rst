@@ -1,86 +1,424 @@
 Handsaw-DCE integration notes
 =============================
 
+.. The runs whose layouts are handed off. Figures from a sign-off run or a flow
+   report of those layouts name their run through these two substitutions,
+   which are the one place to change for a new release.
+
+.. |lane-run| replace:: r07
+.. |top-run| replace:: r09
+
 The image computer carries four Handsaw-DCE subsystems, one for each sensor
 tap. Each one sits between the front end (north) and the defect classifier
-(south), with the memory fabric's stream ports on its west and east edges. These
-notes cover what the chip's integrator must provide and what the block promises
-at its edges. Ports and registers are specified in :doc:`interface`.
+(south), with the memory fabric's stream ports on its west and east edges. The
+block is a hard macro in ASAP7 of 264.33 x 339.12 um (|top-run|). It uses M1 to
+M7 and leaves M8 and above to the chip. It holds four copies of the hardened
+lane ``dce_lane`` and, in the band between them, the banks and the top's logic.
+These notes give what the chip's integrator must provide and what the block
+promises at its edges. Ports, registers and stream rules are in
+:doc:`Handsaw-DCE interface <interface>`.
 
-Pin sides and bit order
------------------------
+The lane's views come from its sign-off run |lane-run|, and the top's from run
+|top-run|, which signed off the top with those lane views. Both runs ended with
+``SIGNOFF PASS``. Sign-off timing uses 5% OCV (10% on the SRAMs) and 28 ps setup
+and 8 ps hold uncertainty. The top has +20.1 ps of setup slack at SS and +6.5 ps
+of hold slack at FF (|top-run|), and the lane +41.4 ps and +6.7 ps
+(|lane-run|). Timed flat, with the lane's netlist and parasitics under each
+lane instance, the block has +20.1 ps setup at SS and +7.5 ps hold at FF (run
+f01, on the same two layouts).
 
-=========================================== ====== ==============================================
-ports                                       edge   placement
-=========================================== ====== ==============================================
-``fe_in[191:0]``                            north  centred on the channel between lanes 0 and 1,
-                                                   bit 0 furthest west
-``fe_out[191:0]``                           south  the same x positions as ``fe_in``, same order
-``s_pix_*``, ``s_ref_*``                    west   on the bank band
-``m_diff_*``, ``m_spec_*``                  east   on the bank band
-``s_axil_*``, ``clk``, ``rst_n``,           south  beside ``fe_out``
-``reg_phase``, ``scan_*``, ``test_mode``
-=========================================== ====== ==============================================
+Outline and pins
+----------------
 
-Because ``fe_in`` and ``fe_out`` keep the same x positions and bit order, the
-front-end bus passes straight from the north neighbour through the block to the
-south neighbour. Its two register stages are the block's own and have no reset.
+North is up. In the routed layout of |top-run| the lanes ``u_lane0`` (R0) and
+``u_lane1`` (MY) sit above the bank band and ``u_lane2`` (MX) and ``u_lane3``
+(R180) below it, with an 11.976 um channel between the west and east lanes
+(x = 126.144 to 138.120 um). Each lane is 126.14 x 100.44 um, and the band runs
+from y = 100.44 to 238.68 um. The signal pins are shapes 0.2 um deep on the die
+edge, and the positions below are their centres in the same layout.
 
-The top routes north to south over the lanes on M7 only, and east to west only
-in the bank band.
+==================== ====== ===== ======================================== ==================================================
+ports                edge   layer position (um)                            order
+==================== ====== ===== ======================================== ==================================================
+``fe_in[191:0]``     north  M3    x = 128.709 + 0.036 n for bit n,         bit 0 furthest west
+                                  128.709 to 135.585
+``fe_out[191:0]``    south  M3    the same x as ``fe_in``                  bit 0 furthest west
+``s_ref_*``          west   M4    y = 103.596 to 168.396, 0.48 pitch       from the south: ``tdata[0]`` to ``tdata[127]``,
+                                                                           ``tlast``, ``tready``, ``tuser[0]`` to ``[4]``,
+                                                                           ``tvalid``
+``s_pix_*``          west   M4    y = 171.420 to 234.780, 0.96 pitch       from the south: ``tdata[0]`` to ``tdata[63]``,
+                                                                           ``tlast``, ``tready``, ``tvalid``
+``m_spec_*``         east   M4    y = 103.596 to 168.396, 0.48 pitch       as ``s_ref_*``
+``m_diff_*``         east   M4    y = 170.172 to 236.028, 0.672 pitch      from the south: ``tdata[0]`` to ``tdata[63]``,
+                                                                           ``tlast``, ``tready``, ``tuser[0]`` to ``[31]``,
+                                                                           ``tvalid``
+control, west chains south  M7    x = 125.136 down to 114.896              westward from the channel: ``clk`` (125.136),
+                                                                           ``reg_phase``, ``rst_n``, ``scan_en``,
+                                                                           ``test_mode``, the ``scan_in`` of chains 0 to 7
+                                                                           and 12 to 15, then their ``scan_out``
+east chains, AXI     south  M7    x = 139.152 up to 184.976                eastward from the channel: the ``scan_in`` of
+                                                                           chains 8 to 11 and 16 to 19, their ``scan_out``,
+                                                                           then ``s_axil_*`` by name, bit 0 first
+==================== ====== ===== ======================================== ==================================================
+
+The south M7 pins stand 0.256 um apart (four M7 tracks) and skip the supply
+straps, which leaves a few wider gaps in each group. The exact positions of all
+pins are labelled in the top's GDS.
+
+The front-end bus passes straight through the block. ``fe_in`` and ``fe_out``
+take one M3 track a bit at the same x positions and in the same order, centred
+on the channel, and the north and south neighbours' buses line up bit for bit.
+The 192 bits take 6.9 um of the channel. Inside, the bus runs down the channel
+to two register stages in the band, ``u_frontend_pipe.fe_stage`` and
+``u_frontend_pipe.fe_out``, and from there down the channel to the south edge.
+``fe_out`` is ``fe_in`` delayed by exactly two core cycles. The stages have no
+reset and keep running through either reset.
+
+The lane's abstract closes M1 to M6 over the whole lane, and inside the block
+only M7 crosses a lane. The top routes north to south over the lanes on M7
+between its supply straps, and east to west only in the band and across the
+channels. The block uses M7 all over the die, and the chip must not route on M7
+or below anywhere over it.
+
+Clocks
+------
+
+``clk`` enters on M7 at x = 125.136 um on the south edge and drives the block's
+clock tree, which also feeds the four lanes' clock pins. The SDC times it as
+driven by a ``BUFx4_ASAP7_75t_R``. The port budgets (see Port budgets) are
+taken against the mean clock arrival at the block's port registers, not against
+the ``clk`` pin. The chip must therefore drive the ``clk`` pin earlier than
+its registers that talk to the block by this insertion delay, as for any macro
+with a clock latency:
+
+========== =================================== ======== ======== ======== ==========
+clock      where                               SS       TT       FF       run
+========== =================================== ======== ======== ======== ==========
+clk_core   mean at the top's 877 port          361.1 ps 266.5 ps 215.5 ps |top-run|
+           registers
+clk_core   largest distance of one of them     28.6 ps  17.7 ps  15.2 ps  |top-run|
+           from that mean
+clk_reg    mean at the 92 register-clock port  383.8 ps 278.8 ps 222.3 ps |top-run|
+           registers
+clk_core   mean at the lane's 801 port         177.5 ps 130.6 ps 106.1 ps |lane-run|
+           registers, from the lane's pin
+========== =================================== ======== ======== ======== ==========
+
+Example at SS: if the chip's registers beside the block see a clock edge at
+time T, the block's ``clk`` pin must see it at T - 361.1 ps. An
+``m_diff_tdata`` bit then leaves its port register at T and has its 380 ps
+budget outside the block. With the pin balanced to T instead, the outputs
+would start 361 ps late and no output budget would hold.
+
+Inside, the top feeds each lane's ``clk`` pin from the tree net that arrives one
+lane insertion delay ahead of the top's registers, so that the lanes' registers
+line up with the top's. The final flow report of |top-run|
+(``8_final.lane_clocks.rpt``) gives the arrival at each lane's pin and where
+the lane's registers then fall against the top's mean, which that report puts
+at 361.8 ps at SS:
+
+======== ============== ==================== ============== ==============
+lane     pin at SS      lane registers       pin at TT      pin at FF
+                        against the top, SS
+======== ============== ==================== ============== ==============
+u_lane0  173.5 ps       -10.2 ps             130.8 ps       108.1 ps
+u_lane1  181.6 ps       -2.1 ps              138.6 ps       115.6 ps
+u_lane2  170.7 ps       -13.0 ps             128.1 ps       105.6 ps
+u_lane3  210.8 ps       +27.1 ps             157.7 ps       129.3 ps
+======== ============== ==================== ============== ==============
 
 Register clock
---------------
+~~~~~~~~~~~~~~
 
-The register clock is made inside the block from the core clock by a clock gate
-enabled by ``reg_phase``. The chip's clock generator must drive ``reg_phase``
-from the same divider that clocks the AXI4-Lite master, high in the core cycle
-that begins at the master's rising edge. The block registers ``reg_phase`` at its
-pin, so its register clock rises at the master's next rising edge, which is
-exactly where the master's own next edge falls. With that rule the master and
-the four subsystems share every register-clock edge.
+The register clock ``clk_reg`` is made inside the block from the core clock by
+a clock gate enabled by ``reg_phase``, at half the core rate (1882 ps). The
+chip's clock generator must drive ``reg_phase`` from the same divider that
+clocks the AXI4-Lite master, high in the core cycle that begins at the master's
+rising edge. The block registers ``reg_phase`` at its pin, so its register clock
+rises at the master's next rising edge, which is exactly where the master's own
+next edge falls. With that rule the master and all four subsystems share every
+register-clock edge. No reset touches the pin register or the gate, so the
+register clock runs through either reset.
 
 Example: number the core edges 0, 1, 2 and so on, and let the master's clock
 rise at even edges. ``reg_phase`` is high from edge 0 to edge 1, from edge 2 to
 edge 3, and so on. The pin register holds it high from edge 1 to edge 2, and the
 gate passes edge 2. If ``reg_phase`` were driven one cycle earlier, as an
 ordinary enable, the block would run on odd edges and an AXI4-Lite input would
-have only 941 - 940 = 1 ps before it is captured.
+have 941 - 940 = 1 ps before it is captured, less than the 28 ps setup
+uncertainty.
 
-AXI4-Lite timing is budgeted against the register clock: inputs arrive 940 ps
-after its edge and outputs must be captured at the next edge.
+AXI4-Lite is budgeted against the register clock: inputs arrive 940 ps after
+its edge at the block's register-clock port registers, and outputs must be
+captured at the next edge, 1882 ps later. Those registers see the clock
+383.8 ps after the ``clk`` pin at SS (|top-run|), 22.7 ps after the core port
+registers, and the master's registers must be balanced to that.
 
-Lane orientations
------------------
+Shift clock
+~~~~~~~~~~~
 
-The lane is hardened once and placed four times: ``u_lane0`` R0 and ``u_lane1``
-MY above the bank band, ``u_lane2`` MX and ``u_lane3`` R180 below it. Every
-lane's pins lie on one long edge, which faces the band, with the crossbar pins at
-the end nearest the hub.
+In scan shift the same ``clk`` pin carries ``clk_shift`` at up to 100 MHz
+(10 ns), with ``scan_en`` and ``test_mode`` high. ``test_mode`` holds the
+register-clock gate and the inferred clock gates open, and one clock shifts
+all twenty chains. Each port has half the shift period outside the block. Shift
+timing at sign-off has +4.51 ns of setup slack at SS and +6.5 ps of hold slack
+at FF (|top-run|).
 
-Reset sequencing
-----------------
+Port budgets
+------------
 
-The two resets are independent. Either may be asserted alone, and the clocks
-must run through both.
+Each port of the top is registered at the pin. Its budget is the input or
+output delay that the SDC gives the outside, against the mean port-register
+arrival above, and the inside keeps the rest of the period less the 28 ps setup
+uncertainty. Inputs are timed as driven by a ``BUFx4_ASAP7_75t_R`` and outputs
+with a 10 fF load. The minimum delay outside is 0 ps on all ports, which means
+the neighbour's clock-to-output alone covers hold. In functional mode:
 
-* ``rst_n`` must be held for at least 16 core cycles. It aborts all four
-  streams. After it, the sources of s_pix and s_ref must both restart at beat 0
-  of one and the same tile, since the block numbers tiles from 0 again and pairs
-  the n-th reference with the n-th test tile. The sinks of m_diff and m_spec
-  must discard a partial tile.
-* ``s_axil_aresetn`` must be held for at least 16 register-clock cycles. It
-  disables every lane, so software must write ``CONTROL`` again after it. Tiles
-  already taken by a lane still come out.
-* At power-up, hold both resets until the clock runs, then release them in
-  either order. The first AXI4-Lite access may follow in the next register-clock
-  cycle.
+======================================= ========= ======== ======== ==============================
+ports                                   clock     outside  inside   note
+======================================= ========= ======== ======== ==============================
+``s_pix_*``                             clk_core  420 ps   493 ps
+``s_ref_*``                             clk_core  500 ps   413 ps
+``m_diff_*``                            clk_core  380 ps   533 ps
+``m_spec_*``                            clk_core  500 ps   413 ps
+``fe_in``, ``fe_out``                   clk_core  380 ps   533 ps
+``reg_phase``                           clk_core  380 ps   533 ps
+``s_axil_*`` except ``s_axil_aresetn``  clk_reg   940 ps   914 ps   of the 1882 ps period
+``scan_in``, ``scan_out``               clk_core  470.5 ps 442.5 ps
+``scan_en``, ``test_mode``              clk_core  470.5 ps 442.5 ps held at 0 in this mode
+``rst_n``                               none               941 ps   reach to its synchronizer, no
+                                                                    hold check
+``s_axil_aresetn``                      none               1882 ps  as ``rst_n``
+======================================= ========= ======== ======== ==============================
+
+In scan shift each clocked port has 5000 ps outside and 4972 ps inside, and
+each reset 5000 ps of reach. ``make budgets`` writes these budgets from the SDC
+files of both levels into ``build/budgets``, one CSV file a level, and ``make
+handoff`` carries them. The lane's file also shows how each lane budget splits
+its stage with the top. Most lane ports meet a top register, and of the 913 ps
+that the period leaves after uncertainty the top's side takes 470 ps and the
+lane's 443 ps. ``diff_ready`` enters logic in the lane and is split 421 ps to
+492 ps, and the lanes' ``scan_out`` runs on to the top's pins, which leaves the
+lane 172 ps.
+
+Resets
+------
+
+The two resets are independent and asynchronous at their pins, and neither
+needs a timing relation to ``clk``. Either may be asserted alone. ``clk`` and
+``reg_phase`` must keep running through both, since the register domain counts
+its reset in register-clock cycles.
+
+================== ======================= ===================================================
+reset              minimum                 what it does alone
+================== ======================= ===================================================
+``rst_n``          16 cycles of ``clk``    Resets the core through a synchronizer and a
+                   (15.1 ns)               pipeline: lanes, bank states, crossbar, tile
+                                           numbers and stream ports. All four streams are
+                                           aborted. The register domain keeps running and
+                                           keeps its contents, including ``CONTROL`` and
+                                           ``WEIGHT_FLOOR``.
+``s_axil_aresetn`` 16 cycles of            Resets the AXI4-Lite slave and the register file
+                   ``clk_reg`` (32 of      to their defaults, which disables every lane. Lanes
+                   ``clk``, 30.1 ns)       finish the tiles they have taken, and no new tile
+                                           starts until software enables a lane again.
+================== ======================= ===================================================
+
+After ``rst_n`` the sources and sinks must keep this order:
+
+#. ``s_pix_tready``, ``s_ref_tready``, ``m_diff_tvalid`` and ``m_spec_tvalid``
+   fall within four core cycles of the assertion and stay low until at most
+   five core cycles after the release.
+#. Both sources, s_pix and s_ref, restart at beat 0 of one and the same tile.
+   The block numbers tiles from 0 again and pairs the n-th reference after the
+   reset with the n-th test tile. A source that was in the middle of a tile
+   drops the rest of it. A source may offer the first beat in the first cycle
+   after the release, and it is taken when TREADY rises.
+#. The sinks of m_diff and m_spec discard any partial tile. The next beat they
+   accept is beat 0 of the first tile after the reset.
+#. Core-side registers answer SLVERR from the second core cycle of the reset
+   until one cycle after the core is released. ``STATUS[0]`` (core in reset) is
+   a register-domain bit and can be polled throughout.
+
+After ``s_axil_aresetn``, ``s_axil_awready``, ``_wready``, ``_arready``,
+``_bvalid`` and ``_rvalid`` fall at the second register-clock edge of the reset
+and stay low until the release. An access offered in the first register-clock
+cycle after the release is accepted from the third edge on. Software must then
+write ``CONTROL`` again, and ``WEIGHT_FLOOR`` if it should differ from the
+default 0x000100.
+
+At power-up, hold both resets until ``clk`` and ``reg_phase`` run, then release
+them in either order. ``fe_out`` follows ``fe_in`` through either reset.
+
+Power and supplies
+------------------
+
+Power at sign-off is taken at TT (0.7 V, 25 C) on the sustained workload, with
+all four lanes busy at the 941 ps clock. The activity comes from a simulation
+without cell delays and leaves glitch power out. The SRAMs' power comes only
+from their typical-only Liberty views and a fixed allowance a macro (1 mW a lane
+SRAM, 2 mW a bank), and any figure that contains it is an estimate.
+
+====================== =========== ========== ==========================================
+part                   power       run        note
+====================== =========== ========== ==========================================
+one lane               76.5 mW     |lane-run| estimate, 62.8 mW of it in the SRAMs
+four lanes             306.1 mW    |top-run|  estimate, each lane at 76.5 mW
+eight bank SRAMs       39.9 mW     |top-run|  estimate
+the top's cells        13.4 mW     |top-run|
+whole block            359.4 mW    |top-run|  estimate
+====================== =========== ========== ==========================================
+
+The supply pins are the top's M7 straps (|top-run|), 0.544 um wide and running
+the full height of the die: 49 VSS straps centred at x = 2.7 + 5.4 k um (k = 0 to 48)
+and 48 VDD straps at x = 5.4 + 5.4 k um (k = 0 to 47), one of each every
+5.4 um. The chip's grid should meet them from M8. Under them the top's grid has
+M1 and M2 rails along its rows at 0.54 um pitch, M5 straps at 2.16 um and M6
+straps at 4.32 um. The banks are joined through M5 straps over their M4 rails.
+Each lane is reached where the M7 straps cross its supply pins, 23 VDD and 23
+VSS straps on M6 (|lane-run|).
+The routed layout also lists the ends of the band's M1, M2 and M6 supply lines
+at the west and east edges as supply pins. The drop analysis did not use them
+as supply points.
+
+The static drop of each rail is budgeted at 3% in all and shared between the
+levels, because their drops add: 1% inside the lane, from its M6 supply pins
+inward, and 2% in the top, from the M7 straps to the lanes' pins and the top's
+cells. In the top's analysis each lane draws the 76.5 mW of its sign-off run.
+
+======== ========= ================================== ==========
+level    budget    measured, worst rail               run
+======== ========= ================================== ==========
+lane     1%        0.25% (VSS, 1.78 mV)               |lane-run|
+top      2%        1.16% (VDD, 8.12 mV at u_lane0)    |top-run|
+both     3%        1.41%
+======== ========= ================================== ==========
+
+Both analyses hold the supply pins at the ideal voltage along their whole
+shapes. The chip's drop up to the M7 straps comes on top of these figures.
 
 Test
 ----
 
-In scan shift, ``test_mode`` and ``scan_en`` are high and ``clk`` runs at up to
-100 MHz. ``test_mode`` holds the register-clock gate open and bypasses the reset
-synchronizers, so one clock shifts all twenty chains. Chains 0 to 3 are the
-top's own (the register-clock registers on a chain of their own), and chains
-``4+4l`` to ``7+4l`` belong to lane ``l``.
+The block is full scan. All functional flops are scan flops except the first
+stages of the two reset synchronizers. Each chain stays in one clock domain and
+needs no lock-up latch.
+
+====== ========= =========== ============================================================
+mode   scan_en   test_mode   what it constrains
+====== ========= =========== ============================================================
+func   0         0           ``clk_core`` at 941 ps, ``clk_reg`` at 1882 ps, the port
+                             budgets above
+shift  1         1           ``clk_shift`` at 10 ns on ``clk``, every port at half the
+                             period
+====== ========= =========== ============================================================
+
+``test_mode`` holds the clock gates open and routes both resets around their
+synchronizers. Hold ``rst_n`` and ``s_axil_aresetn`` high while shifting, as
+the shift check did. Each scan flop stores the complement of its scan input.
+A chain therefore inverts at each stage, and a chain with an odd number of
+flops delivers the complement of what went in.
+
+============= ========================== ======================================= ======= ========
+chain         ports                      flops                                   length  inverts
+============= ========================== ======================================= ======= ========
+0             ``scan_in[0]``,            the top's register-clock flops          123     yes
+              ``scan_out[0]``
+1             ``[1]``                    the top's core flops                    2,447   yes
+2, 3          ``[2]``, ``[3]``           the top's core flops                    2,448   no
+4+4l          ``[4+4l]``                 chain 0 of lane l                       1,547   yes
+5+4l to 7+4l  ``[5+4l]`` to ``[7+4l]``   chains 1 to 3 of lane l                 1,548   no
+============= ========================== ======================================= ======= ========
+
+The chains hold 32,230 flops, 7,466 of the top and 6,191 in each lane. The
+longest takes 2,448 shift cycles to load, 24.5 us at 100 MHz. These lengths are
+those that the scan shift check (``make check-scan-final``) traced and shifted
+through all twenty chains of the routed netlists of |lane-run| and |top-run|,
+both levels together.
+
+Hand-off views
+--------------
+
+``make handoff`` gathers the views below into ``build/handoff``, one folder a
+level, and writes ``build/handoff/MANIFEST`` with the sha256 of each file, for
+``sha256sum -c MANIFEST`` to check a copy. It refuses the lot if a view is
+missing, if a level's sign-off report is not a pass, or if a view differs from
+what its level's sign-off run read or was not written from the layout that run
+read. A rebuilt layout must therefore be signed off again before it can be
+handed off. The run column names the run whose layout or constraints each file
+belongs to.
+
+======================================= ======= ============ ====================== ====================
+file                                    level   corner, mode written by             run
+======================================= ======= ============ ====================== ====================
+``dce_lane/dce_lane.lef``               lane                 ``lane-views``         |lane-run|
+``dce_lane/dce_lane_SS.lib``            lane    SS           ``lane-views``         |lane-run|
+``dce_lane/dce_lane_TT.lib``            lane    TT           ``lane-views``         |lane-run|
+``dce_lane/dce_lane_FF.lib``            lane    FF           ``lane-views``         |lane-run|
+``dce_lane/dce_lane.gds``               lane                 ``lane-final``         |lane-run|
+``dce_lane/dce_lane.v``                 lane                 ``lane-final``         |lane-run|
+``dce_lane/dce_lane.SS.spef``           lane    SS           ``lane-signoff-full``  |lane-run|
+``dce_lane/dce_lane.TT.spef``           lane    TT           ``lane-signoff-full``  |lane-run|
+``dce_lane/dce_lane.FF.spef``           lane    FF           ``lane-signoff-full``  |lane-run|
+``dce_lane/dce_lane.func.sdc``          lane    func         checked in             |lane-run|
+``dce_lane/dce_lane.shift.sdc``         lane    shift        checked in             |lane-run|
+``dce_lane/dce_lane.budgets.csv``       lane    func, shift  ``budgets``            |lane-run|, |top-run|
+``handsaw_dce/handsaw_dce.gds``         top                  ``top-final``          |top-run|
+``handsaw_dce/handsaw_dce.v``           top                  ``top-final``          |top-run|
+``handsaw_dce/handsaw_dce.SS.spef``     top     SS           ``top-signoff-full``   |top-run|
+``handsaw_dce/handsaw_dce.TT.spef``     top     TT           ``top-signoff-full``   |top-run|
+``handsaw_dce/handsaw_dce.FF.spef``     top     FF           ``top-signoff-full``   |top-run|
+``handsaw_dce/handsaw_dce.func.sdc``    top     func         checked in             |top-run|
+``handsaw_dce/handsaw_dce.shift.sdc``   top     shift        checked in             |top-run|
+``handsaw_dce/handsaw_dce.budgets.csv`` top     func, shift  ``budgets``            |top-run|
+``MANIFEST``                            both                 ``handoff``
+======================================= ======= ============ ====================== ====================
+
+The top's GDS already holds the four lanes, merged from the lane's GDS. The
+top's netlist instantiates ``dce_lane`` four times as a macro, and a complete
+netlist takes the lane's netlist beside it. Timing at chip level reads each
+lane either by its Liberty views or by its netlist and SPEF under each lane
+instance, as the flat run f01 did. The lane's Liberty views were written in its
+functional mode.
+
+A few things about these views need care:
+
+* The kit has one extraction model, so the SS, TT and FF SPEF files of a level
+  hold one and the same extraction, and the MANIFEST shows the same sha256 for
+  them. The corners differ only in their Liberty.
+* The SDC files source the sign-off command's ``sdc.tcl`` for
+  ``at_mean_arrival``, which references the port delays to the mean clock
+  arrival at the port registers. That file is not part of the hand-off.
+  Without it the same budgets follow from delays against the clock source: add
+  the mean arrival of the port's clock and corner (Clocks table) to each input
+  delay and subtract it from each output delay.
+* The SRAMs (``fakeregfile_128x64`` and ``fakeram7_256x32`` in the lanes,
+  ``fakeram_256x128`` in the banks) have no layout in the kit and are empty
+  cells in both GDS files.
+* There is no abstract LEF and no Liberty view of the top itself. The top's
+  pins are labelled in its GDS at the positions of the pin table above.
+
+Not checked, and estimates
+--------------------------
+
+* Paths through the SRAMs are timed by their typical-only views with a 10%
+  derate at every corner, and the SRAMs' power and the drop that follows from
+  it rest on the same views. These figures are estimates (|lane-run|,
+  |top-run|).
+* The DRC deck ran on sampled windows, 36 of 143 in the lane (|lane-run|) and
+  184 of 918 in the top (|top-run|). Markers in the rule classes that the kit's
+  own blocks break too (25,040 in the lane, 189,269 in the top) are not judged.
+* The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the
+  cells' pins without extracting devices, and traced the lanes inside the top to
+  their pins only. The kit has no antenna rules.
+* Only static drop was analysed, with ideal supplies at the pins, and the power
+  leaves glitches out.
+* Scan capture is not constrained. No mode has ``test_mode`` high and
+  ``scan_en`` low, and capture timing at any speed is unchecked. No test patterns
+  or fault coverage were made, and only shift was simulated.
+* Sign-off's equivalence checks compare the netlists with ``scan_en`` and
+  ``test_mode`` at 0 and leave ``scan_out`` out.
+* Clock-domain crossings were searched in functional mode only, for structure.
+  The test-mode bypass of the resets is listed with a reason and not verified.
+* Both levels were built from this checkout's scripts, but one uninterrupted
+  ``make signoff`` from a clean checkout has not been run.
