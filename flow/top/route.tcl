@@ -17,13 +17,15 @@ global_route -congestion_iterations 100 -congestion_report_file $reports/7_route
 estimate_parasitics -global_routing
 report_corners 7_global_route
 
-# Setup at SS and hold over both corners on the routed estimate. The hold
-# margin is wider than the tree stage's because extraction read the front-end
-# inputs' hold 14 ps below this estimate.
+# Setup at SS and hold over both corners on the routed estimate, with the
+# tree stage's hold margin. A wider margin here, once set for front-end inputs
+# whose extracted hold came 14 ps under this estimate, padded some 2,800
+# paths that met; the repair after detailed routing mends such gaps on the
+# extracted wires instead.
 global_route -start_incremental
 repair_mode_nets
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/7_route.congestion_repair.rpt
 estimate_parasitics -global_routing

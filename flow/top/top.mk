@@ -44,11 +44,13 @@ TOP_MAX_ROUTING_LAYER := M7
 
 # Power grid. The M7 straps also set where the south pins may go.
 TOP_M7_STRAP_WIDTH  := 0.544
-# One VDD and one VSS strap every 5.4 um. At 10.8 um the lanes' current
-# (76.5 mW each) reached their M6 pins at too few crossings, and VSS dropped
-# 2.44% against the top's 2% share.
+# One VDD and one VSS strap every 5.4 um over the lanes. At 10.8 um the lanes'
+# current (76.5 mW each) reached their M6 pins at too few crossings, and VSS
+# dropped 2.44% against the top's 2% share. Over the band only every second
+# pair stays, and none over the hub, which keeps M7 for the crossbar.
 TOP_M7_STRAP_PITCH  := 5.4
 TOP_M7_STRAP_OFFSET := 2.7
+TOP_BAND_STRAP_PITCH := 10.8
 TOP_V6_CUT_PITCH    := 0.078
 
 # Scan and placement. The hub's fences keep to the middle HUB_HEIGHT um of
@@ -78,7 +80,7 @@ top_views := PLATFORM_DIR=$(PLATFORM_DIR) FLOW_COMMON=flow/common \
   CELL_LIBS='$(CELL_LIBS_SS)' MACRO_LIBS='$(TOP_MACRO_LIBS)' DONT_USE='$(TOP_DONT_USE)' \
   DESIGN=$(TOP) SDC=$(TOP_SDC) PLACE_SITE=$(PLACE_SITE) TAP_CELL=$(TAP_CELL) \
   MIN_ROUTING_LAYER=$(TOP_MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER)
-top_grid_settings := M7_STRAP_WIDTH=$(TOP_M7_STRAP_WIDTH) M7_STRAP_PITCH=$(TOP_M7_STRAP_PITCH) \
+top_grid_settings := M7_STRAP_WIDTH=$(TOP_M7_STRAP_WIDTH) M7_STRAP_PITCH=$(TOP_M7_STRAP_PITCH) BAND_STRAP_PITCH=$(TOP_BAND_STRAP_PITCH) \
   M7_STRAP_OFFSET=$(TOP_M7_STRAP_OFFSET) V6_CUT_PITCH=$(TOP_V6_CUT_PITCH)
 top_floorplan_settings := LANE_CHANNEL=$(TOP_LANE_CHANNEL) BAND_STRIP=$(TOP_BAND_STRIP) \
   BANK_CHANNEL=$(TOP_BANK_CHANNEL) PAIR_GAP=$(TOP_PAIR_GAP) HUB_WIDTH=$(TOP_HUB_WIDTH) \
@@ -188,7 +190,6 @@ TOP_PORT_BUFFER    := BUFx4_ASAP7_75t_L
 TOP_REPAIR_MARGIN  := 20
 TOP_SETUP_MARGIN   := 20
 TOP_HOLD_MARGIN    := 10
-TOP_ROUTE_HOLD_MARGIN := 20
 
 # Router settings that keep to this design, see tools/hooks
 TOP_STAGE_HOOKS := tools/hooks/noise_cures_off.tcl
@@ -200,7 +201,7 @@ top_cts_settings := SIGNAL_LAYERS='$(TOP_SIGNAL_LAYERS)' CLOCK_LAYER=$(TOP_CLOCK
   MACRO_CLOCK_BUFFER=$(TOP_MACRO_CLOCK_BUFFER) MACRO_CLOCK_WIRE_DELAY=$(TOP_MACRO_CLOCK_WIRE_DELAY) \
   BANK_MASTER=fakeram_256x128 BANK_CLOCK_LEAD=$(TOP_BANK_CLOCK_LEAD) \
   PORT_BUFFER=$(TOP_PORT_BUFFER) REPAIR_MARGIN=$(TOP_REPAIR_MARGIN) \
-  SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) ROUTE_HOLD_MARGIN=$(TOP_ROUTE_HOLD_MARGIN) \
+  SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
   LANE_CLOCK_ARRIVALS=$(TOP_LANE_CLOCKS) STAGE_HOOKS='$(TOP_STAGE_HOOKS)'
 
 .PHONY: top-cts top-route top-final
