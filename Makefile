@@ -64,11 +64,15 @@ signoff:
 check-scan-final: lane-final top-final
 	$(MAKE) --no-print-directory check-scan SCAN_LANE_NETLIST=$(lane_final).v SCAN_TOP_NETLIST=$(top_final).v
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
+# the figures; SIGNOFF_FLAGS=--release applies the release bars.
+SIGNOFF_FLAGS ?=
+
 lane-signoff-full:
-	signoff run signoff/dce_lane.toml --out build/signoff/dce_lane -j $(THREADS)
+	signoff run signoff/dce_lane.toml --out build/signoff/dce_lane -j $(THREADS) $(SIGNOFF_FLAGS)
 
 top-signoff-full:
-	signoff run signoff/handsaw_dce.toml --out build/signoff/handsaw_dce -j $(THREADS)
+	signoff run signoff/handsaw_dce.toml --out build/signoff/handsaw_dce -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # Hand-off views for chip integration, gathered in build/handoff: the lane's
 # abstract, timing views and GDS, both levels' netlists, the assembled GDS,
