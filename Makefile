@@ -51,9 +51,10 @@ SIGNOFF_STEPS := lane-final lane-views lane-signoff-full top-final top-signoff-f
 signoff:
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
-	  echo "=== $$step"; \
+	  echo "=== $$step $$(date -u +%H:%M:%S)"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
+	echo "=== end $$(date -u +%H:%M:%S)"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
