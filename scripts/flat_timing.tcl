@@ -126,6 +126,21 @@ if {$check eq "setup"} {
 report_checks -path_delay $side -sort_by_slack -group_path_count 1 -digits 1 > $out/worst.rpt
 report_checks -path_delay $side -group_path_count 20 -endpoint_path_count 1 \
   -fields {slew cap input_pins fanout} -digits 1 > $out/paths.rpt
+
+# Worst paths out of the lanes into the top, and from the top into the lanes
+set lane_outputs {}
+set lane_inputs {}
+foreach lane $lanes {
+  foreach pin [get_pins -quiet $lane/xbar_*] {
+    if {[get_property $pin direction] eq "output"} { lappend lane_outputs $pin } else { lappend lane_inputs $pin }
+  }
+}
+if {![llength $lane_outputs] || ![llength $lane_inputs]} {
+  puts "FLAT no crossbar pins on the lanes"
+  exit 1
+}
+report_checks -path_delay $side -through $lane_outputs -digits 1 > $out/lane_to_hub.rpt
+report_checks -path_delay $side -through $lane_inputs -digits 1 > $out/hub_to_lane.rpt
 report_tns -$side -digits 1 > $out/slack.rpt
 report_worst_slack -$side -digits 1 >> $out/slack.rpt
 puts "FLAT worst_slack [format %.1f [sta::worst_slack -$side]]"
