@@ -137,10 +137,16 @@ These cover what the sign-off command does not:
 check                       make target
 =========================== ==================================================
 scan shift through every    ``check-scan-lane``, ``check-scan-top``,
-chain, on the netlist       ``check-scan-chip``
+chain, on the netlist       ``check-scan-chip`` (placed netlists, in CI);
+                            ``check-scan-final`` runs all three on the routed
+                            netlists in ``make signoff``
 no unknown control output   ``check-xprop`` (four-state simulation)
 after either reset
-flat timing of both levels  ``check-flat-timing``
+flat timing of both levels  ``check-flat-timing``, with the worst path out
+                            of the lanes and into them in each session
+port budgets of both levels ``make budgets`` (``scripts/port_budgets.py``)
+hand-off views match the    ``make handoff`` (``scripts/handoff.py``)
+signed-off layouts
 floorplan and scan targets  ``lane-floorplan-check``, ``top-floorplan-check``
 crossbar stage wire length  ``top-crossbar``
 SLVT share                  ``scripts/cell_counts.py`` after synthesis
@@ -149,7 +155,11 @@ skew
 =========================== ==================================================
 
 Each was seen to fail once on a bad input (``make check-selftest`` repeats the
-scan, four-state and flat timing cases).
+scan, four-state and flat timing cases; the budget and hand-off scripts were
+run by hand on a broken SDC, a missing SPEF and a view that differs from the
+signed-off one). ``scripts/congestion_map.py`` and ``scripts/cell_growth.py``
+are reports, not checks: they stop on a line they cannot read or on counts
+that do not add up.
 
 Unit testbenches
 ----------------
