@@ -79,8 +79,7 @@
    "+test=dr6_dr7 +seed=1",
    "+test=malformed +seed=1",
    "+test=registers +seed=1",
-   "+test=lanes +seed=1",
-   "+test=grant_order +seed=1"
+   "+test=lanes +seed=1"
   ]
  },
  "spec": "doc/plan.rst",

@@ -46,10 +46,10 @@ run             what it shows
 ``malformed``   TLAST early, late and missing on both inputs; framing bits and
                 their clear
 ``registers``   register map, strobes, DECERR, write before read, AW and W order
-``lanes``       a lane disabled while it holds a taken and a preloaded tile
-``grant_order`` lane 0 takes tiles 0 and 1 before lane 1 is enabled for tiles 2
-                and 3, so tile 2 waits for its test bank behind tile 1 until
-                after its own inverse transform
+``lanes``       a lane disabled while it holds a taken and a preloaded tile;
+                then, after both resets, lane 0 takes tiles 0 and 1 before
+                lane 1 is enabled for tiles 2 and 3, so tile 2 waits for its
+                test bank behind tile 1 until after its own inverse transform
 =============== ================================================================
 
 Mutants
@@ -95,7 +95,8 @@ protocol lets an output see:
 The other two need a lane that is still waiting for its test bank when its
 band reads end. A probe of the four lane controls in the first twelve runs
 found no such lane, and no tile start held back because buffer A was not yet
-written out. ``grant_order`` was added for them. Lane 1 starts tile 2 while
+written out. The ``lanes`` run was given a second part for them (the sign-off
+command allows at most twelve runs), here called the grant-order part. Lane 1 starts tile 2 while
 lane 0 still holds tile 0, and lane 0 starts tile 1 only after tile 0's inverse
 transform. Test banks are granted in tile order, so tile 2's grant comes about
 11,000 cycles after its band reads end and about 4,700 cycles after its
@@ -104,22 +105,22 @@ hand-off to the readout.
 * ``dce_lane_control`` with ``test_granted`` read inverted (mutant 17, line
   218). The lane starts the test write when its band reads end, without its
   grant, and writes buffer A into whatever bank its bank register still
-  holds. In ``grant_order`` that overwrites a test spectrum still waiting for
+  holds. In the grant-order part that overwrites a test spectrum still waiting for
   m_spec, and the run fails at the comparison of m_spec tile 0, beat 0.
 * ``dce_lane_control`` with ``a_free`` not cleared at the start of a tile
   (mutant 94, line 230). The next forward transform no longer waits for A to
-  be written out. In ``grant_order`` lane 1 starts tile 3 at tile 2's hand-off,
+  be written out. In the grant-order part lane 1 starts tile 3 at tile 2's hand-off,
   and its request for a test bank replaces tile 2's. Tile 2 is never granted,
   m_spec stops there, and the watchdog fails the run after 40,000 cycles
   without a transfer.
 
 Each of the three mutants was made by hand in a copy of the RTL outside the
 project, and the sign-off command's bench check of the top was run on each
-copy. With mutant 17 or 94, ``grant_order`` failed as described above and the
-other twelve runs passed. With mutant 92 all thirteen runs passed. On the
-unchanged RTL all thirteen runs pass at both levels, and the sign-off
-command's mutants check of the lane, run with the thirteen runs on a copy of
-the project, reports mutants 17 and 94 caught by ``grant_order`` and the four
+copy. With mutant 17 or 94 the ``lanes`` run failed as described above and the
+other eleven runs passed. With mutant 92 all twelve runs passed, and on the
+unchanged RTL all twelve pass at both levels. The sign-off command's mutants
+check of the lane, run with the grant-order scenario as a run of its own on a
+copy of the project, reported mutants 17 and 94 caught by it and the four
 survivors listed above.
 
 Coverage

@@ -1708,7 +1708,8 @@ module handsaw_dce_tb;
     check_tile_counters(1, 1, "registers");
   endtask
 
-  // Run 12, a lane disabled while it holds two tiles
+  // Run 12, a lane disabled while it holds two tiles, then test banks granted
+  // in tile order
   task automatic run_lanes();
     int tiles;
     int first_lane;
@@ -1767,15 +1768,19 @@ module handsaw_dce_tb;
     check_lanes_after(tiles, "lanes");
     check_tile_counters(tiles, tiles, "lanes");
     $display("check lanes: every tile out in order with lane %0d disabled", first_lane);
+
+    // Second part from a fresh start of both resets, the streams at tile 0
+    allow_tiles(0);
+    restart_seq = 0;
+    grant_order();
   endtask
 
-  // Run 13, test banks in tile order. Lane 0 takes tiles 0 and 1 before lane 1
-  // is enabled for tiles 2 and 3. Lane 0 starts tile 1 only after tile 0's
+  // Test banks in tile order. Lane 0 takes tiles 0 and 1 before lane 1 is
+  // enabled for tiles 2 and 3. Lane 0 starts tile 1 only after tile 0's
   // inverse transform, so tile 2 asks for its test bank about 11,000 cycles
   // before tile 1 does, and waits for it past its own inverse transform.
-  task automatic run_grant_order();
+  task automatic grant_order();
     int tiles;
-    load_case("workload", 0, tiles);
     tiles = 4;
     start_design(4'b0001);
     set_stalls(5, 20);
@@ -1830,7 +1835,6 @@ module handsaw_dce_tb;
       "malformed": run_malformed();
       "registers": run_registers();
       "lanes": run_lanes();
-      "grant_order": run_grant_order();
       default: fail({"unknown test ", test_name});
     endcase
 
