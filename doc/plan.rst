@@ -463,6 +463,41 @@ each lane is loaded with its own power, logic and SRAMs, from the lane's
 sign-off run under the sustained workload, so the top's grid carries the
 current of the whole subsystem.
 
+Size
+----
+
+The specification's estimates were about 26,000 cells a lane, 18,000 of the
+top's own and 122,000 as placed. We count the standard cells of each
+netlist, as the sign-off command's size check does, and the placed cells
+without taps, fillers and macros. ``scripts/cell_growth.py`` sorts the placed
+cells by the step of the flow that added them.
+
+================================ ============ ============ ============
+cells                            lane         top's own    design
+================================ ============ ============ ============
+estimate                         26,000       18,000       122,000
+synthesized                      23,357       21,482       114,910
+removed by repair                -106         -9
+setup repair (repeaters, logic)  +1,060       +7,824
+hold repair                      +3,257       +3,175
+port buffers                     +605         +718
+clock tree                       +298         +546
+slew, load, scan enable, other   +117         +285
+placed                           28,588       34,021       148,373
+================================ ============ ============ ============
+
+The lane synthesizes under its estimate, and the top's own logic 19% over it:
+the hub keeps every crossbar stage in registers, 7,468 flops in all, and
+synthesis keeps registers that are equal from reset (about 5% more cells) so
+that the netlist can be proved against the RTL. The layout adds 26,000 cells
+more than the estimate assumed. Most are repeaters on the top's crossbar
+wires, some 4,000 nets of up to 150 um with two repeaters each, and hold
+buffers on both levels, half of them on scan paths from one flop's QN to the
+next flop's SI where the tree's skew exceeds the flop's clock-to-output. The
+placed total is therefore about 148,000 cells, 22% over the estimate, within
+the sign-off command's bound of 1.5 times the planned cells, which it applies
+to the synthesized count.
+
 SLVT
 ----
 

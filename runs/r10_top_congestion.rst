@@ -81,7 +81,9 @@ on the west edge of the return fence at x = 126 um. More congestion rounds
 (300) end at 26 tracks, and cutting every other M6 strap over the band, on
 the same placement, changed nothing (27 and 34 tracks), so M6 is not what
 those edges lack. Every edge has free tracks, and detailed routing
-ends with 0 markers. The remainder is listed in ``signoff/pending``.
+ends with 0 markers. The remainder is listed in ``signoff/pending``. The
+congestion map of the new grid's first route is ``r10_congestion_new.png``
+(the same layout as the recording run r11).
 
 Cells added after synthesis
 ---------------------------
