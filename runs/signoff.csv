@@ -19,18 +19,18 @@ handsaw_dce,bench_cordic_stages,16
 handsaw_dce,bench_read_latency_max,6
 handsaw_dce,bench_read_latency_min,6
 handsaw_dce,bench_tile_cycles,11857
-handsaw_dce,cell_area_um2,5499.93
+handsaw_dce,cell_area_um2,5298.9
 handsaw_dce,core_area_um2,36541
 handsaw_dce,die_area_um2,89639.6
 handsaw_dce,excepted_endpoints,102
 handsaw_dce,exceptions,12
-handsaw_dce,hold_slack_ns,0.006505
+handsaw_dce,hold_slack_ns,0.012376
 handsaw_dce,max_delays_ns,7.823
 handsaw_dce,period_ns,0.941
-handsaw_dce,power_mw,359.435
+handsaw_dce,power_mw,359.203
 handsaw_dce,read_latency_spread,0
-handsaw_dce,setup_slack_ns,0.020081
+handsaw_dce,setup_slack_ns,0.080612
 handsaw_dce,synth_cells,21482
 handsaw_dce,tile_cycle_margin,2143
 handsaw_dce,timed_endpoints,35844
-handsaw_dce,wire_length_um,900927
+handsaw_dce,wire_length_um,884715
