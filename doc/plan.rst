@@ -463,6 +463,12 @@ each lane is loaded with its own power, logic and SRAMs, from the lane's
 sign-off run under the sustained workload, so the top's grid carries the
 current of the whole subsystem.
 
+The top's M7 straps stand in VDD and VSS pairs every 5.4 um over the lanes,
+where the lanes' current enters their M6 pins, every 10.8 um over the band,
+and not at all over the hub column between the fourth and fifth bank, whose
+crossbar routes leave it north and south on M7. The hub's cells take their
+current through the M6 straps from the pairs on either side (runs r09, r10).
+
 Size
 ----
 
