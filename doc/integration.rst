@@ -5,8 +5,8 @@ Handsaw-DCE integration notes
    report of those layouts name their run through these two substitutions,
    which are the one place to change for a new release.
 
-.. |lane-run| replace:: r07
-.. |top-run| replace:: r09
+.. |lane-run| replace:: r12
+.. |top-run| replace:: r12
 
 The image computer carries four Handsaw-DCE subsystems, one for each sensor
 tap. Each one sits between the front end (north) and the defect classifier
@@ -20,12 +20,14 @@ promises at its edges. Ports, registers and stream rules are in
 
 The lane's views come from its sign-off run |lane-run|, and the top's from run
 |top-run|, which signed off the top with those lane views. Both runs ended with
-``SIGNOFF PASS``. Sign-off timing uses 5% OCV (10% on the SRAMs) and 28 ps setup
-and 8 ps hold uncertainty. The top has +20.1 ps of setup slack at SS and +6.5 ps
-of hold slack at FF (|top-run|), and the lane +41.4 ps and +6.7 ps
+``SIGNOFF PASS``. Run |top-run| was one ``make signoff`` from a clean checkout,
+which built and signed off both levels and then ran the flat timing and scan
+checks on them. Sign-off timing uses 5% OCV (10% on the SRAMs) and 28 ps setup
+and 8 ps hold uncertainty. The top has +80.6 ps of setup slack at SS and
++12.4 ps of hold slack at FF (|top-run|), and the lane +41.4 ps and +6.7 ps
 (|lane-run|). Timed flat, with the lane's netlist and parasitics under each
-lane instance, the block has +20.1 ps setup at SS and +7.5 ps hold at FF (run
-f01, on the same two layouts).
+lane instance, the block has +52.2 ps setup at SS and +8.7 ps hold at FF
+(|top-run|, on the same two layouts).
 
 Outline and pins
 ----------------
@@ -94,37 +96,40 @@ with a clock latency:
 ========== =================================== ======== ======== ======== ==========
 clock      where                               SS       TT       FF       run
 ========== =================================== ======== ======== ======== ==========
-clk_core   mean at the top's 877 port          361.1 ps 266.5 ps 215.5 ps |top-run|
+clk_core   mean at the top's 877 port          360.2 ps 260.3 ps 208.3 ps |top-run|
            registers
-clk_core   largest distance of one of them     28.6 ps  17.7 ps  15.2 ps  |top-run|
+clk_core   largest distance of one of them     39.1 ps  27.2 ps  20.7 ps  |top-run|
            from that mean
-clk_reg    mean at the 92 register-clock port  383.8 ps 278.8 ps 222.3 ps |top-run|
+clk_reg    mean at the 92 register-clock port  356.9 ps 258.0 ps 206.1 ps |top-run|
            registers
 clk_core   mean at the lane's 801 port         177.5 ps 130.6 ps 106.1 ps |lane-run|
            registers, from the lane's pin
 ========== =================================== ======== ======== ======== ==========
 
 Example at SS: if the chip's registers beside the block see a clock edge at
-time T, the block's ``clk`` pin must see it at T - 361.1 ps. An
+time T, the block's ``clk`` pin must see it at T - 360.2 ps. An
 ``m_diff_tdata`` bit then leaves its port register at T and has its 380 ps
 budget outside the block. With the pin balanced to T instead, the outputs
-would start 361 ps late and no output budget would hold.
+would start 360 ps late and no output budget would hold.
 
 Inside, the top feeds each lane's ``clk`` pin from the tree net that arrives one
 lane insertion delay ahead of the top's registers, so that the lanes' registers
-line up with the top's. The final flow report of |top-run|
+fall near the top's. The tree's tap points leave them 4 to 27 ps after the
+top's mean at SS, which the crossbar stages across the lane edge absorb (the
+flat timing's worst such path has 187 ps of setup and 35 ps of hold slack,
+|top-run|). The final flow report of |top-run|
 (``8_final.lane_clocks.rpt``) gives the arrival at each lane's pin and where
 the lane's registers then fall against the top's mean, which that report puts
-at 361.8 ps at SS:
+at 360.1 ps at SS:
 
 ======== ============== ==================== ============== ==============
 lane     pin at SS      lane registers       pin at TT      pin at FF
                         against the top, SS
 ======== ============== ==================== ============== ==============
-u_lane0  173.5 ps       -10.2 ps             130.8 ps       108.1 ps
-u_lane1  181.6 ps       -2.1 ps              138.6 ps       115.6 ps
-u_lane2  170.7 ps       -13.0 ps             128.1 ps       105.6 ps
-u_lane3  210.8 ps       +27.1 ps             157.7 ps       129.3 ps
+u_lane0  209.3 ps       +27.3 ps             156.7 ps       128.8 ps
+u_lane1  197.6 ps       +15.6 ps             144.7 ps       117.2 ps
+u_lane2  206.8 ps       +24.9 ps             154.3 ps       126.4 ps
+u_lane3  185.5 ps       +3.6 ps              132.2 ps       105.0 ps
 ======== ============== ==================== ============== ==============
 
 Register clock
@@ -151,7 +156,7 @@ uncertainty.
 AXI4-Lite is budgeted against the register clock: inputs arrive 940 ps after
 its edge at the block's register-clock port registers, and outputs must be
 captured at the next edge, 1882 ps later. Those registers see the clock
-383.8 ps after the ``clk`` pin at SS (|top-run|), 22.7 ps after the core port
+356.9 ps after the ``clk`` pin at SS (|top-run|), 3.2 ps ahead of the core port
 registers, and the master's registers must be balanced to that.
 
 Shift clock
@@ -161,7 +166,7 @@ In scan shift the same ``clk`` pin carries ``clk_shift`` at up to 100 MHz
 (10 ns), with ``scan_en`` and ``test_mode`` high. ``test_mode`` holds the
 register-clock gate and the inferred clock gates open, and one clock shifts
 all twenty chains. Each port has half the shift period outside the block. Shift
-timing at sign-off has +4.51 ns of setup slack at SS and +6.5 ps of hold slack
+timing at sign-off has +4.53 ns of setup slack at SS and +12.4 ps of hold slack
 at FF (|top-run|).
 
 Port budgets
@@ -265,16 +270,21 @@ part                   power       run        note
 one lane               76.5 mW     |lane-run| estimate, 62.8 mW of it in the SRAMs
 four lanes             306.1 mW    |top-run|  estimate, each lane at 76.5 mW
 eight bank SRAMs       39.9 mW     |top-run|  estimate
-the top's cells        13.4 mW     |top-run|
-whole block            359.4 mW    |top-run|  estimate
+the top's cells        13.2 mW     |top-run|
+whole block            359.2 mW    |top-run|  estimate
 ====================== =========== ========== ==========================================
 
-The supply pins are the top's M7 straps (|top-run|), 0.544 um wide and running
-the full height of the die: 49 VSS straps centred at x = 2.7 + 5.4 k um (k = 0 to 48)
-and 48 VDD straps at x = 5.4 + 5.4 k um (k = 0 to 47), one of each every
-5.4 um. The chip's grid should meet them from M8. Under them the top's grid has
-M1 and M2 rails along its rows at 0.54 um pitch, M5 straps at 2.16 um and M6
-straps at 4.32 um. The banks are joined through M5 straps over their M4 rails.
+The supply pins are the top's M7 straps (|top-run|), 0.544 um wide. Over the
+lanes there is one strap of each net every 5.4 um: 49 VSS straps centred at
+x = 2.7 + 5.4 k um (k = 0 to 48) and 48 VDD straps at x = 5.4 + 5.4 k um
+(k = 0 to 47). Over the band (y = 100.44 to 238.68 um) only the straps of even k
+continue, and none in the hub column between the fourth and fifth bank
+(x = 108.196 to 156.168 um), which keeps M7 there for the crossbar. Thus 20 VDD
+and 20 VSS straps run the full height of the die, and the others stop at the
+band's edges, which gives 76 VDD and 78 VSS pin shapes. The chip's grid should
+meet them from M8. Under them the top's grid has M1 and M2 rails along its rows
+at 0.54 um pitch, M5 straps at 2.16 um and M6 straps at 4.32 um. The banks are
+joined through M5 straps over their M4 rails.
 Each lane is reached where the M7 straps cross its supply pins, 23 VDD and 23
 VSS straps on M6 (|lane-run|).
 The routed layout also lists the ends of the band's M1, M2 and M6 supply lines
@@ -378,8 +388,8 @@ The top's GDS already holds the four lanes, merged from the lane's GDS. The
 top's netlist instantiates ``dce_lane`` four times as a macro, and a complete
 netlist takes the lane's netlist beside it. Timing at chip level reads each
 lane either by its Liberty views or by its netlist and SPEF under each lane
-instance, as the flat run f01 did. The lane's Liberty views were written in its
-functional mode.
+instance, as the flat timing of |top-run| did. The lane's Liberty views were
+written in its functional mode.
 
 A few things about these views need care:
 
@@ -407,7 +417,7 @@ Not checked, and estimates
   |top-run|).
 * The DRC deck ran on sampled windows, 36 of 143 in the lane (|lane-run|) and
   184 of 918 in the top (|top-run|). Markers in the rule classes that the kit's
-  own blocks break too (25,040 in the lane, 189,269 in the top) are not judged.
+  own blocks break too (25,040 in the lane, 156,219 in the top) are not judged.
 * The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the
   cells' pins without extracting devices, and traced the lanes inside the top to
   their pins only. The kit has no antenna rules.
@@ -420,5 +430,3 @@ Not checked, and estimates
   ``test_mode`` at 0 and leave ``scan_out`` out.
 * Clock-domain crossings were searched in functional mode only, for structure.
   The test-mode bypass of the resets is listed with a reason and not verified.
-* Both levels were built from this checkout's scripts, but one uninterrupted
-  ``make signoff`` from a clean checkout has not been run.

@@ -27,10 +27,20 @@ r07  lane, signals from M2      sign-off     +41.4      0         +6.7      3 ed
 r08  top, stepped hub fences,   routed       +60.7      0         +14.0     855      0        35,768 cells, 75%
      GDS merge without                                                       edges
      duplicate cells
-r09  top, M7 straps at 5.4 um   sign-off     +20.1      0         +6.5      -        0        36,738 cells,
-     for the lanes' current                                                                    IR 1.16%
+r09  top, M7 straps at 5.4 um   sign-off     +20.1      0         +6.5      5,050    0        36,738 cells,
+     for the lanes' current                                                 tracks            IR 1.16%
+r10  top, M7 thinned over the   routed       +74.0      0         +12.6     34       0        34,021 cells
+     band, none over the hub,   (flow)                                      tracks
+     hold margin 10 ps
+r11  both levels, first clean   sign-off     lane +41.4 0         lane +6.7 34       0        SIGNOFF PASS
+     make signoff, recording                 top +80.6            top +12.4 tracks            at both levels
+r12  both levels, clean make    sign-off     lane +41.4 0         lane +6.7 34       0        SIGNOFF PASS
+     signoff with the release                top +80.6            top +12.4 tracks            at both levels
+     bars (release 1.0)
 ==== ========================== ============ ========== ========= ========= ======== ======== =====================
 
-Function runs that decided something are recorded too: ``m01_model_fit.rst``
+Overflow is the top's global route after repair, over the routing reserve
+(from r09 on; earlier rows count edges). Function runs that decided something
+are recorded too: ``m01_model_fit.rst``
 (the fit and the rounding of the plan) and ``b01_sustained_run.rst`` (the
 dispatcher and the bank rotation).
