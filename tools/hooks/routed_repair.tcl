@@ -2,8 +2,10 @@
 # detours in the crowded pair channels left 13 nets over the 320 ps slew limit
 # and one front-end input 0.8 ps short of hold at FF, which the global-route
 # estimate had passed. This command extracts, repairs, routes the touched nets
-# again and keeps a round only if it helps.
+# again and keeps a round only if it helps. Its hold margin is the routed one,
+# below the tree stage's, because the wires are now extracted as sign-off
+# extracts them.
 repair_routed_timing -rounds 3 \
   -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
   -design_args [list -slew_margin $::env(REPAIR_MARGIN) -cap_margin $::env(REPAIR_MARGIN)] \
-  -hold_margin $::env(HOLD_MARGIN)
+  -hold_margin $::env(ROUTED_HOLD_MARGIN)
