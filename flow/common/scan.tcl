@@ -195,3 +195,128 @@ proc scan_enable_tree {fanout strip_um} {
   }
   puts "scan: scan_en tree of $level levels"
 }
+
+# Chain k as stitched: its flops from scan_in[k] to scan_out[k]. Port and
+# repair buffers and inverters on the way are stepped over.
+proc scan_next_flop {net} {
+  set queue [list $net]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        return $inst
+      }
+      if {[regexp {^(BUF|HB|INV)} $master]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
+        }
+      }
+    }
+  }
+  return ""
+}
+
+proc scan_chain {chain} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set flops {}
+  set seen {}
+  while {[set inst [scan_next_flop $net]] ne ""} {
+    if {[dict exists $seen [$inst getName]]} {
+      error "scan: chain $chain loops at [$inst getName]"
+    }
+    dict set seen [$inst getName] 1
+    lappend flops $inst
+    set net [[$inst findITerm QN] getNet]
+  }
+  if {[llength $flops] < 3} {
+    error "scan: chain $chain has [llength $flops] flops"
+  }
+  return $flops
+}
+
+# Late clock arrival of a flop at the given scene
+proc scan_clock_arrival {inst scene} {
+  set pin [get_pins [$inst getName]/CLK]
+  sta::with_output_to_variable text { report_arrival -scene $scene -digits 2 $pin }
+  if {![regexp {\^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+    error "scan: no clock arrival at [$inst getName]/CLK"
+  }
+  return $late
+}
+
+# Reorder the inside of every chain once the tree is built. Each chain keeps
+# its flops and its first and last flop, which sit by the scan ports. Links
+# between flops of one leaf net need no hold buffers, and a link whose capture
+# flop is clocked more than skew_limit ps after its launch flop at the hold
+# corner needs them most, so the order prices both. The chains' total link
+# length may not grow.
+proc scan_restitch {chains scene skew_limit late_um leaf_um work} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  file mkdir $work
+  set stale {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set flops [scan_chain $chain]
+    set table [open $work/chain$chain.tsv w]
+    foreach inst $flops {
+      lassign [[$inst findITerm QN] getAvgXY] found qn_x qn_y
+      lassign [[$inst findITerm SI] getAvgXY] found si_x si_y
+      set leaf [[[$inst findITerm CLK] getNet] getName]
+      puts $table [join [list [$inst getName] $qn_x $qn_y $si_x $si_y $leaf [scan_clock_arrival $inst $scene]] " "]
+    }
+    close $table
+    set summary [exec python3 $::env(FLOW_COMMON)/scan_order.py $work/chain$chain.tsv \
+      --skew-limit $skew_limit --late-cost [expr {$late_um * $dbu}] --leaf-cost [expr {$leaf_um * $dbu}] \
+      --out $work/chain$chain.order]
+    puts "scan: chain $chain of [llength $flops] flops, $summary"
+
+    set order {}
+    set handle [open $work/chain$chain.order]
+    foreach name [split [string trim [read $handle]] "\n"] {
+      lappend order [$block findInst $name]
+    }
+    close $handle
+    if {[llength $order] != [llength $flops]} {
+      error "scan: chain $chain came back with [llength $order] flops"
+    }
+
+    # Relink SI pins
+    for {set i 1} {$i < [llength $order]} {incr i} {
+      set from [lindex $order [expr {$i - 1}]]
+      set si [[lindex $order $i] findITerm SI]
+      set net [scan_net_of [$from findITerm QN]]
+      set previous [$si getNet]
+      if {$previous ne "NULL" && [$previous getName] eq [$net getName]} continue
+      if {$previous ne "NULL"} { lappend stale [$previous getName] }
+      $si disconnect
+      $si connect $net
+    }
+  }
+
+  # Buffers and inverters that fed only SI pins of the old order
+  set removed 0
+  while {[llength $stale]} {
+    set name [lindex $stale 0]
+    set stale [lrange $stale 1 end]
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+    set loads 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
+    }
+    if {$loads || $driver eq "" || ![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} continue
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend stale [[$iterm getNet] getName] }
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+  }
+  puts "scan: $removed cells of the old links removed"
+}

@@ -2,6 +2,7 @@
 
 source $::env(FLOW_COMMON)/setup.tcl
 source $::env(FLOW_COMMON)/clock.tcl
+source $::env(FLOW_COMMON)/scan.tcl
 load_stage $::env(STAGE_IN)
 
 # The platform's clock wire of 51 ohm/um is far above M5's 19, on which the trunks run
@@ -23,6 +24,11 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Scan order on the tree's leaves, ahead of hold repair
+scan_restitch $::env(SCAN_CHAINS) ff $::env(SCAN_LINK_SKEW) $::env(SCAN_LATE_COST) $::env(SCAN_LEAF_COST) \
+  $::env(STAGE_DIR)/scan_order
 estimate_parasitics -placement
 
 # Setup at SS first, then hold over both corners. The hold margin covers the

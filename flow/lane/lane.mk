@@ -127,18 +127,32 @@ ci-lane: lane-check lane-floorplan-check lane-equivalence lane-early
 # Clock tree. Trunks are estimated on M5 and built from LVT buffers, which keep the
 # insertion delay and its share of the 5% derate small. The slew aim at SS leaves
 # the 60 ps limit at TT with room, and the skew bound keeps the port registers
-# within 30 ps of the mean.
+# within 30 ps of the mean. Leaves come from BUFx4 and BUFx8: against BUFx12f
+# leaves the tree is 28 ps longer at SS for the same clock power, and hold
+# repair padded some 660 fewer paths.
 LANE_CORNERS         := ss ff
 LANE_CLOCK_LAYER     := M5
-LANE_CTS_BUFFERS     := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+LANE_CTS_BUFFERS     := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
 LANE_CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_L
 LANE_CTS_MAX_SLEW    := 55
 LANE_CTS_MAX_SKEW    := 15
 LANE_MACRO_CLOCK_PINS := clk wclk rclk
 LANE_MACRO_CLOCK_BUFFER := BUFx12f_ASAP7_75t_L
 LANE_MACRO_CLOCK_DEPTH  := 1
-LANE_HOLD_MARGIN     := 10
 LANE_PORT_OFFSET     := 30
+
+# Hold keeps 4 ps at the tree and global-route stages, on estimated wires. The
+# repair on extracted wires after routing then pads only the ends that miss
+# its own 7 ps (LANE_ROUTED_HOLD_MARGIN).
+LANE_HOLD_MARGIN     := 4
+
+# Scan order after the tree. A shift link between flops of one leaf net needs
+# no hold buffer, and one whose capture flop is clocked more than 5 ps after
+# its launch flop at FF needs most. The chains' order prices a change of leaf
+# at 8 um of wire and such a link at 20 um, and may not get longer in all.
+LANE_SCAN_LINK_SKEW  := 5
+LANE_SCAN_LATE_COST  := 20
+LANE_SCAN_LEAF_COST  := 8
 
 lane_corner_views := CORNERS='$(LANE_CORNERS)' CELL_LIBS_SS='$(CELL_LIBS_SS)' \
   CELL_LIBS_TT='$(CELL_LIBS_TT)' CELL_LIBS_FF='$(CELL_LIBS_FF)'
@@ -146,13 +160,15 @@ lane_cts_settings := CLOCK_LAYER=$(LANE_CLOCK_LAYER) CTS_BUFFERS='$(LANE_CTS_BUF
   CTS_ROOT_BUFFER=$(LANE_CTS_ROOT_BUFFER) CTS_MAX_SLEW=$(LANE_CTS_MAX_SLEW) \
   CTS_MAX_SKEW=$(LANE_CTS_MAX_SKEW) MACRO_CLOCK_PINS='$(LANE_MACRO_CLOCK_PINS)' MACRO_CLOCK_BUFFER=$(LANE_MACRO_CLOCK_BUFFER) \
   MACRO_CLOCK_DEPTH=$(LANE_MACRO_CLOCK_DEPTH) \
-  HOLD_MARGIN=$(LANE_HOLD_MARGIN) $(lane_repair_settings)
+  HOLD_MARGIN=$(LANE_HOLD_MARGIN) SCAN_CHAINS=$(LANE_SCAN_CHAINS) \
+  SCAN_LINK_SKEW=$(LANE_SCAN_LINK_SKEW) SCAN_LATE_COST=$(LANE_SCAN_LATE_COST) \
+  SCAN_LEAF_COST=$(LANE_SCAN_LEAF_COST) $(lane_repair_settings)
 
 .PHONY: lane-cts lane-route lane-final lane-views lane-signoff
 lane-cts: $(LANE_BUILD)/cts/6_cts.odb
 
 $(LANE_BUILD)/cts/inputs.sha: $(LANE_BUILD)/place/5_place.odb FORCE
-	$(call hash_inputs,$(<:.odb=.def) flow/lane/cts.tcl flow/common/clock.tcl $(lane_common),$(lane_views) $(lane_corner_views) $(lane_cts_settings))
+	$(call hash_inputs,$(<:.odb=.def) flow/lane/cts.tcl flow/common/clock.tcl flow/common/scan.tcl flow/common/scan_order.py $(lane_common),$(lane_views) $(lane_corner_views) $(lane_cts_settings))
 $(LANE_BUILD)/cts/6_cts.odb: $(LANE_BUILD)/cts/inputs.sha
 	$(call run_stage,flow/lane/cts.tcl,$(@D),$(lane_views) $(lane_corner_views) $(lane_cts_settings) STAGE_IN=$(LANE_BUILD)/place/5_place.odb)
 	$(call check_unmatched,$(@D)/log)
@@ -164,31 +180,54 @@ $(LANE_BUILD)/cts/6_cts.odb: $(LANE_BUILD)/cts/inputs.sha
 # Routing. Clock nets keep to M4 and up, where the estimate of the tree stage put them.
 LANE_CLOCK_LAYERS     := M4-M6
 LANE_ROUTE_ADJUSTMENT := 0.25
+# The scan_in[2] path into the first flop of chain 2 came 6 ps under its
+# global-route hold estimate once extracted, so the routed lane is repaired on
+# extracted wires as the top is, keeping 7 ps of hold.
+LANE_ROUTED_HOOKS := tools/hooks/routed_repair.tcl
+LANE_ROUTED_HOLD_MARGIN := 7
 lane_route_settings := CLOCK_LAYERS=$(LANE_CLOCK_LAYERS) ROUTE_ADJUSTMENT=$(LANE_ROUTE_ADJUSTMENT) \
+  ROUTED_HOOKS='$(LANE_ROUTED_HOOKS)' ROUTED_HOLD_MARGIN=$(LANE_ROUTED_HOLD_MARGIN) \
   FILL_CELLS='$(FILL_CELLS)' CLOCK_LAYER=$(LANE_CLOCK_LAYER) HOLD_MARGIN=$(LANE_HOLD_MARGIN) $(lane_repair_settings)
 
 lane-route: $(LANE_BUILD)/route/7_route.odb
 
 $(LANE_BUILD)/route/inputs.sha: $(LANE_BUILD)/cts/6_cts.odb FORCE
-	$(call hash_inputs,$(<:.odb=.def) flow/lane/route.tcl $(lane_common),$(lane_views) $(lane_corner_views) $(lane_route_settings))
+	$(call hash_inputs,$(<:.odb=.def) flow/lane/route.tcl $(lane_common) $(LANE_ROUTED_HOOKS),$(lane_views) $(lane_corner_views) $(lane_route_settings))
 $(LANE_BUILD)/route/7_route.odb: $(LANE_BUILD)/route/inputs.sha
 	$(call run_stage,flow/lane/route.tcl,$(@D),$(lane_views) $(lane_corner_views) $(lane_route_settings) STAGE_IN=$(LANE_BUILD)/cts/6_cts.odb)
 	$(call check_unmatched,$(@D)/log)
 	cat $(@D)/reports/7_global_route.corners.rpt $(@D)/reports/7_global_route_repaired.corners.rpt
 	grep -E 'DRT-0199' $(@D)/log | tail -1
 
-# Final database, DEF and netlist ahead of extraction, then the GDS and a picture
+# Leakage recovery on the routed lane. SLVT and LVT cells go up one threshold
+# where every pin keeps this much setup slack at SS on extracted wires, above
+# the lane's worst path, so no path near the limit is slowed.
 LANE_FINAL_CORNERS := ss tt ff
+LANE_LEAKAGE_SETUP_MARGIN := 60
+lane_leakage_settings := LEAKAGE_SETUP_MARGIN=$(LANE_LEAKAGE_SETUP_MARGIN) HOLD_MARGIN=$(LANE_HOLD_MARGIN)
+
+.PHONY: lane-leakage
+lane-leakage: $(LANE_BUILD)/leakage/7_leakage.odb
+
+$(LANE_BUILD)/leakage/inputs.sha: $(LANE_BUILD)/route/7_route.odb FORCE
+	$(call hash_inputs,$(<:.odb=.def) flow/common/leakage.tcl $(lane_common),$(lane_views) $(lane_corner_views) $(LANE_FINAL_CORNERS) $(lane_leakage_settings))
+$(LANE_BUILD)/leakage/7_leakage.odb: $(LANE_BUILD)/leakage/inputs.sha
+	$(call run_stage,flow/common/leakage.tcl,$(@D),$(lane_views) $(lane_corner_views) CORNERS='$(LANE_FINAL_CORNERS)' \
+	  $(lane_leakage_settings) STAGE_IN=$(LANE_BUILD)/route/7_route.odb)
+	$(call check_unmatched,$(@D)/log)
+	cat $(@D)/reports/7_leakage.vt.rpt $(@D)/reports/7_leakage.power.rpt $(@D)/reports/7_leakage.corners.rpt
+
+# Final database, DEF and netlist ahead of extraction, then the GDS and a picture
 LANE_PICTURE_WIDTH := 800
 lane_final := $(LANE_BUILD)/final/$(LANE)
 
 lane-final: $(lane_final).gds $(lane_final).png
 
-$(LANE_BUILD)/final/inputs.sha: $(LANE_BUILD)/route/7_route.odb FORCE
+$(LANE_BUILD)/final/inputs.sha: $(LANE_BUILD)/leakage/7_leakage.odb FORCE
 	$(call hash_inputs,$(<:.odb=.def) flow/lane/finish.tcl flow/common/clock.tcl $(lane_common),$(lane_views) $(LANE_FINAL_CORNERS))
 $(lane_final).odb: $(LANE_BUILD)/final/inputs.sha
 	$(call run_stage,flow/lane/finish.tcl,$(@D),$(lane_views) $(lane_corner_views) CORNERS='$(LANE_FINAL_CORNERS)' \
-	  CLOCK_LAYER=$(LANE_CLOCK_LAYER) STAGE_IN=$(LANE_BUILD)/route/7_route.odb)
+	  CLOCK_LAYER=$(LANE_CLOCK_LAYER) STAGE_IN=$(LANE_BUILD)/leakage/7_leakage.odb)
 	$(call check_unmatched,$(@D)/log)
 	cat $(@D)/reports/8_final.corners.rpt
 $(lane_final).def $(lane_final).v: $(lane_final).odb ;

@@ -36,6 +36,14 @@ if {[check_antennas -report_file $reports/7_route.antenna_global.rpt] > 0} {
 detailed_route -output_drc $reports/7_route.drc.rpt \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -droute_end_iter 64 -verbose 1
+
+# Repair on the extracted routes. The port budgets follow the clock
+# arrivals, so they are read again on extracted wires first, as the final
+# stage and sign-off read them.
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+foreach hook $::env(ROUTED_HOOKS) { source $hook }
 set antennas [check_antennas -report_file $reports/7_route.antenna.rpt]
 puts "route: $antennas antenna violations after detailed route"
 

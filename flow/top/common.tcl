@@ -299,4 +299,44 @@ proc attach_timed_clocks {detached buffer_cell scene wire_delay leads} {
         [[[$buffer findITerm A] getNet] getName] [expr {[clock_arrival_at $pin $scene] - $aim}] $aim]
     }
   }
+
+  # The tree's nets lie 20 to 40 ps apart at these depths, so a macro that
+  # still comes more than trim ps early takes a delay buffer ahead of its clock
+  # buffer, one at a time, each kept only if it brings the macro nearer its aim
+  if {![info exists ::env(MACRO_CLOCK_TRIM)]} return
+  set delay_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_DELAY_CELL)]
+  set shift [expr {[mean_clock_arrival clk_core $scene] - $mean}]
+  foreach macro $macros {
+    lassign $macro name buffer x y pin aim
+    set suffix [regsub -all {[^A-Za-z0-9]+} $name _]
+    set kept 0
+    for {set step 0} {$step < 4} {incr step} {
+      set error [expr {[clock_arrival_at $pin $scene] - $aim - $shift}]
+      if {$error >= -$::env(MACRO_CLOCK_TRIM)} break
+      set input [$buffer findITerm A]
+      set feed [$input getNet]
+      set delay [odb::dbInst_create $block $delay_master clkbuf_macro_${suffix}_delay$step]
+      set net [odb::dbNet_create $block clknet_macro_${suffix}_delay$step]
+      $net setSigType CLOCK
+      $delay setLocation $x [expr {$y + ($step + 1) * [[$buffer getMaster] getHeight]}]
+      $delay setPlacementStatus PLACED
+      $input disconnect
+      [$delay findITerm A] connect $feed
+      [$delay findITerm Y] connect $net
+      $input connect $net
+      estimate_parasitics -placement
+      if {abs([clock_arrival_at $pin $scene] - $aim - $shift) < abs($error)} {
+        incr kept
+        continue
+      }
+      $input disconnect
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $net
+      $input connect $feed
+      estimate_parasitics -placement
+      break
+    }
+    puts [format "clock: %s trimmed with %d delay buffers, %+.1f ps from its aim" $name $kept \
+      [expr {[clock_arrival_at $pin $scene] - $aim - $shift}]]
+  }
 }

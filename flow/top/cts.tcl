@@ -2,6 +2,7 @@
 
 source $::env(FLOW_COMMON)/setup.tcl
 source $::env(FLOW_COMMON)/clock.tcl
+source $::env(FLOW_COMMON)/scan.tcl
 source [file join [file dirname [info script]] common.tcl]
 load_stage $::env(STAGE_IN)
 foreach hook $::env(STAGE_HOOKS) { source $hook }
@@ -74,6 +75,11 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 report_lane_clocks $::env(STAGE_DIR)/reports/6_cts.lane_clocks.rpt
+
+# Scan order of the top's own chains on the tree's leaves, ahead of hold repair
+scan_restitch $::env(SCAN_CHAINS) ff $::env(SCAN_LINK_SKEW) $::env(SCAN_LATE_COST) $::env(SCAN_LEAF_COST) \
+  $::env(STAGE_DIR)/scan_order
+estimate_parasitics -placement
 
 # Setup at SS first, then hold over both corners. The banks' SRAMs ask for
 # 50 ps of hold at their inputs, which the hold repair pads from the request

@@ -184,31 +184,50 @@ TOP_CTS_MAX_SKEW   := 20
 TOP_MACRO_CLOCK_BUFFER := BUFx12f_ASAP7_75t_L
 TOP_MACRO_CLOCK_WIRE_DELAY := 0.3
 TOP_BANK_CLOCK_LEAD := 50
+# A macro whose clock still comes over 8 ps early after the choice of tree
+# net takes delay buffers ahead of its clock buffer. Without them one lane's
+# registers were clocked 39 ps before their aim.
+TOP_MACRO_CLOCK_TRIM := 8
+TOP_MACRO_CLOCK_DELAY_CELL := BUFx4_ASAP7_75t_L
 TOP_PORT_BUFFER    := BUFx4_ASAP7_75t_L
 # Slew and capacitance keep 20% of their limits in hand. At 10% the sign-off
 # extraction read two nets 2% over the 320 ps limit at SS.
 TOP_REPAIR_MARGIN  := 20
 TOP_SETUP_MARGIN   := 20
-TOP_HOLD_MARGIN    := 10
+# Hold keeps 4 ps at the tree and global-route stages, and the repair on
+# extracted wires pads what misses its 7 ps (TOP_ROUTED_HOLD_MARGIN)
+TOP_HOLD_MARGIN    := 4
+
+# Scan order after the tree, as in the lane, on the top's own four chains
+TOP_SCAN_CHAINS    := 4
+TOP_SCAN_LINK_SKEW := 5
+TOP_SCAN_LATE_COST := 20
+TOP_SCAN_LEAF_COST := 8
 
 # Router settings that keep to this design, see tools/hooks
 TOP_STAGE_HOOKS := tools/hooks/noise_cures_off.tcl
 TOP_ROUTED_HOOKS := tools/hooks/routed_repair.tcl
+# Hold on extracted wires keeps 7 ps, one above the floor of sign-off and flat
+# timing, which read the same extraction
+TOP_ROUTED_HOLD_MARGIN := 7
 
 top_cts_settings := SIGNAL_LAYERS='$(TOP_SIGNAL_LAYERS)' CLOCK_LAYER=$(TOP_CLOCK_LAYER) \
   CTS_BUFFERS='$(TOP_CTS_BUFFERS)' CTS_ROOT_BUFFER=$(TOP_CTS_ROOT_BUFFER) \
   CTS_MAX_SLEW=$(TOP_CTS_MAX_SLEW) CTS_MAX_SKEW=$(TOP_CTS_MAX_SKEW) \
   MACRO_CLOCK_BUFFER=$(TOP_MACRO_CLOCK_BUFFER) MACRO_CLOCK_WIRE_DELAY=$(TOP_MACRO_CLOCK_WIRE_DELAY) \
   BANK_MASTER=fakeram_256x128 BANK_CLOCK_LEAD=$(TOP_BANK_CLOCK_LEAD) \
+  MACRO_CLOCK_TRIM=$(TOP_MACRO_CLOCK_TRIM) MACRO_CLOCK_DELAY_CELL=$(TOP_MACRO_CLOCK_DELAY_CELL) \
   PORT_BUFFER=$(TOP_PORT_BUFFER) REPAIR_MARGIN=$(TOP_REPAIR_MARGIN) \
   SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
-  LANE_CLOCK_ARRIVALS=$(TOP_LANE_CLOCKS) STAGE_HOOKS='$(TOP_STAGE_HOOKS)'
+  LANE_CLOCK_ARRIVALS=$(TOP_LANE_CLOCKS) STAGE_HOOKS='$(TOP_STAGE_HOOKS)' \
+  SCAN_CHAINS=$(TOP_SCAN_CHAINS) SCAN_LINK_SKEW=$(TOP_SCAN_LINK_SKEW) \
+  SCAN_LATE_COST=$(TOP_SCAN_LATE_COST) SCAN_LEAF_COST=$(TOP_SCAN_LEAF_COST)
 
 .PHONY: top-cts top-route top-final
 top-cts: $(TOP_BUILD)/cts/6_cts.odb
 
 $(TOP_BUILD)/cts/inputs.sha: $(TOP_BUILD)/place/5_place.odb FORCE
-	$(call hash_inputs,$(<:.odb=.def) flow/top/cts.tcl flow/common/clock.tcl $(top_common) $(top_lane_files) $(TOP_STAGE_HOOKS),$(top_views) $(top_corner_views) $(top_cts_settings))
+	$(call hash_inputs,$(<:.odb=.def) flow/top/cts.tcl flow/common/clock.tcl flow/common/scan.tcl flow/common/scan_order.py $(top_common) $(top_lane_files) $(TOP_STAGE_HOOKS),$(top_views) $(top_corner_views) $(top_cts_settings))
 $(TOP_BUILD)/cts/6_cts.odb: $(TOP_BUILD)/cts/inputs.sha
 	$(call run_stage,flow/top/cts.tcl,$(@D),$(top_views) $(top_corner_views) $(top_cts_settings) STAGE_IN=$(TOP_BUILD)/place/5_place.odb)
 	$(call check_unmatched,$(@D)/log)
@@ -226,6 +245,7 @@ TOP_PIN_ADJUSTMENT    := 0.25
 TOP_UPPER_LAYERS      := M4-M7
 TOP_UPPER_ADJUSTMENT  := 0.10
 top_route_settings := CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) ROUTED_HOOKS='$(TOP_ROUTED_HOOKS)' \
+  ROUTED_HOLD_MARGIN=$(TOP_ROUTED_HOLD_MARGIN) \
   PIN_LAYERS=$(TOP_PIN_LAYERS) PIN_ADJUSTMENT=$(TOP_PIN_ADJUSTMENT) \
   UPPER_LAYERS=$(TOP_UPPER_LAYERS) UPPER_ADJUSTMENT=$(TOP_UPPER_ADJUSTMENT) \
   FILL_CELLS='$(FILL_CELLS)' $(top_cts_settings)
@@ -240,6 +260,23 @@ $(TOP_BUILD)/route/7_route.odb: $(TOP_BUILD)/route/inputs.sha
 	cat $(@D)/reports/7_global_route.corners.rpt $(@D)/reports/7_global_route_repaired.corners.rpt
 	grep -E 'DRT-0199' $(@D)/log | tail -1
 
+# Leakage recovery on the routed top, as in the lane. The margin stands above
+# the top's worst setup slack on the router's own extraction (74 ps in 1.0),
+# so the worst paths keep their cells.
+TOP_LEAKAGE_SETUP_MARGIN := 75
+top_leakage_settings := LEAKAGE_SETUP_MARGIN=$(TOP_LEAKAGE_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN)
+
+.PHONY: top-leakage
+top-leakage: $(TOP_BUILD)/leakage/7_leakage.odb
+
+$(TOP_BUILD)/leakage/inputs.sha: $(TOP_BUILD)/route/7_route.odb FORCE
+	$(call hash_inputs,$(<:.odb=.def) flow/common/leakage.tcl $(top_common) $(top_lane_files),$(top_views) $(top_corner_views) $(TOP_FINAL_CORNERS) $(top_leakage_settings))
+$(TOP_BUILD)/leakage/7_leakage.odb: $(TOP_BUILD)/leakage/inputs.sha
+	$(call run_stage,flow/common/leakage.tcl,$(@D),$(top_views) $(top_corner_views) CORNERS='$(TOP_FINAL_CORNERS)' \
+	  $(top_leakage_settings) STAGE_IN=$(TOP_BUILD)/route/7_route.odb)
+	$(call check_unmatched,$(@D)/log)
+	cat $(@D)/reports/7_leakage.vt.rpt $(@D)/reports/7_leakage.power.rpt $(@D)/reports/7_leakage.corners.rpt
+
 # Final database, DEF and netlist ahead of extraction, then the GDS with the
 # kit's cells and the lane's own layout, and a picture
 TOP_PICTURE_WIDTH := 800
@@ -247,11 +284,11 @@ top_final := $(TOP_BUILD)/final/$(TOP)
 
 top-final: $(top_final).gds $(top_final).png
 
-$(TOP_BUILD)/final/inputs.sha: $(TOP_BUILD)/route/7_route.odb FORCE
+$(TOP_BUILD)/final/inputs.sha: $(TOP_BUILD)/leakage/7_leakage.odb FORCE
 	$(call hash_inputs,$(<:.odb=.def) flow/top/finish.tcl flow/common/clock.tcl $(top_common) $(top_lane_files),$(top_views) $(top_corner_views) $(TOP_FINAL_CORNERS))
 $(top_final).odb: $(TOP_BUILD)/final/inputs.sha
 	$(call run_stage,flow/top/finish.tcl,$(@D),$(top_views) $(top_corner_views) CORNERS='$(TOP_FINAL_CORNERS)' \
-	  LANE_CLOCK_ARRIVALS=$(TOP_LANE_CLOCKS) STAGE_IN=$(TOP_BUILD)/route/7_route.odb)
+	  LANE_CLOCK_ARRIVALS=$(TOP_LANE_CLOCKS) STAGE_IN=$(TOP_BUILD)/leakage/7_leakage.odb)
 	$(call check_unmatched,$(@D)/log)
 	cat $(@D)/reports/8_final.corners.rpt $(@D)/reports/8_final.lane_clocks.rpt
 $(top_final).def $(top_final).v: $(top_final).odb ;
