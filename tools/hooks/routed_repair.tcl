@@ -4,8 +4,9 @@
 # estimate had passed. This command extracts, repairs, routes the touched nets
 # again and keeps a round only if it helps. Its hold margin is the routed one,
 # below the tree stage's, because the wires are now extracted as sign-off
-# extracts them.
+# extracts them, and only ends under it are padded: with its default
+# headroom, one lane input 3 ps short took 158 hold buffers across the lane.
 repair_routed_timing -rounds 3 \
   -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
   -design_args [list -slew_margin $::env(REPAIR_MARGIN) -cap_margin $::env(REPAIR_MARGIN)] \
-  -hold_margin $::env(ROUTED_HOLD_MARGIN)
+  -hold_margin $::env(ROUTED_HOLD_MARGIN) -hold_args [list -hold_missed_only]
