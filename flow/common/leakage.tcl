@@ -1,6 +1,6 @@
 # Leakage recovery on the routed database: SLVT and LVT cells to a higher threshold where timing has room
 
-foreach name {LEAKAGE_SETUP_MARGIN HOLD_MARGIN CORNERS STAGE_IN} {
+foreach name {LEAKAGE_SETUP_MARGIN LEAKAGE_MAX_SLEW HOLD_MARGIN CORNERS STAGE_IN} {
   if {![info exists ::env($name)]} { error "leakage: $name is not set" }
 }
 foreach corner {ss tt ff} {
@@ -9,6 +9,7 @@ foreach corner {ss tt ff} {
 if {![file exists $::env(STAGE_IN)]} { error "leakage: no database $::env(STAGE_IN)" }
 set setup_margin $::env(LEAKAGE_SETUP_MARGIN)
 set hold_margin $::env(HOLD_MARGIN)
+set max_slew $::env(LEAKAGE_MAX_SLEW)
 
 source $::env(FLOW_COMMON)/setup.tcl
 set ::clock_tree_built 1
@@ -21,6 +22,15 @@ file mkdir $reports
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+
+# Worst slew over a list of pins
+proc pin_slew {pins} {
+  set slew 0.0
+  foreach pin $pins {
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
+  }
+  return $slew
+}
 
 # Threshold flavour of a standard cell, empty for macros and physical cells
 proc cell_flavour {inst} {
@@ -140,15 +150,21 @@ foreach inst [$block getInsts] {
     continue
   }
   set drivers {}
+  set driven $pins
   foreach pin $pins {
-    if {[get_property $pin direction] ne "input"} continue
     set net [get_nets -quiet -of_objects $pin]
     if {$net eq ""} continue
-    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-      lappend drivers $driver
+    if {[get_property $pin direction] eq "input"} {
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        lappend drivers $driver
+      }
+    } else {
+      foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        lappend driven $load
+      }
     }
   }
-  lappend candidates [list $setup $name $cell $pins $drivers]
+  lappend candidates [list $setup $name $cell $pins $drivers $driven]
 }
 set candidates [lsort -real -decreasing -index 0 $candidates]
 puts "leakage: [llength $candidates] candidates, held back [dict get $held clock] clock cells,\
@@ -156,15 +172,19 @@ puts "leakage: [llength $candidates] candidates, held back [dict get $held clock
   [dict get $held short] under the margin"
 
 # Each candidate goes up one threshold at a time while its own pins keep the
-# setup margin and the hold margin (or the hold slack they had, if less), and
-# its drivers lose nothing below the margins. A step that fails is taken back.
+# setup margin and the hold margin (or the hold slack they had, if less), its
+# drivers lose nothing below the margins, and no pin of its nets goes over the
+# slew aim (or over its present slew, if that is higher). A weaker driver on
+# a long wire to a bank input once took a pin 86 ps over the 320 ps limit at
+# sign-off. A step that fails is taken back.
 set swaps [dict create SL_L 0 L_R 0 undone 0]
-set undone_by [dict create setup 0 hold 0 driver_setup 0 driver_hold 0]
+set undone_by [dict create setup 0 hold 0 driver_setup 0 driver_hold 0 slew 0]
 set swap_file [open $reports/7_leakage.swaps.tsv w]
 puts $swap_file "instance\tfrom\tto"
 foreach candidate $candidates {
-  lassign $candidate slack name cell pins drivers
+  lassign $candidate slack name cell pins drivers driven
   set inst [$block findInst $name]
+  set slew_floor [expr {max($max_slew, [pin_slew $driven])}]
   set original [[$inst getMaster] getName]
   lassign [pin_slacks $pins] own_setup own_hold
   lassign [pin_slacks $drivers] driver_setup driver_hold
@@ -180,6 +200,7 @@ foreach candidate $candidates {
     if {$own_hold < $own_hold_floor} { lappend failed hold }
     if {$driver_setup < $driver_setup_floor} { lappend failed driver_setup }
     if {$driver_hold < $driver_hold_floor} { lappend failed driver_hold }
+    if {[pin_slew $driven] > $slew_floor} { lappend failed slew }
     if {[llength $failed]} {
       replace_cell $cell $current
       dict incr swaps undone

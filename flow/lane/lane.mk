@@ -127,12 +127,10 @@ ci-lane: lane-check lane-floorplan-check lane-equivalence lane-early
 # Clock tree. Trunks are estimated on M5 and built from LVT buffers, which keep the
 # insertion delay and its share of the 5% derate small. The slew aim at SS leaves
 # the 60 ps limit at TT with room, and the skew bound keeps the port registers
-# within 30 ps of the mean. Leaves come from BUFx4 and BUFx8: against BUFx12f
-# leaves the tree is 28 ps longer at SS for the same clock power, and hold
-# repair padded some 660 fewer paths.
+# within 30 ps of the mean.
 LANE_CORNERS         := ss ff
 LANE_CLOCK_LAYER     := M5
-LANE_CTS_BUFFERS     := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
+LANE_CTS_BUFFERS     := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 LANE_CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_L
 LANE_CTS_MAX_SLEW    := 55
 LANE_CTS_MAX_SKEW    := 15
@@ -204,7 +202,10 @@ $(LANE_BUILD)/route/7_route.odb: $(LANE_BUILD)/route/inputs.sha
 # the lane's worst path, so no path near the limit is slowed.
 LANE_FINAL_CORNERS := ss tt ff
 LANE_LEAKAGE_SETUP_MARGIN := 60
-lane_leakage_settings := LEAKAGE_SETUP_MARGIN=$(LANE_LEAKAGE_SETUP_MARGIN) HOLD_MARGIN=$(LANE_HOLD_MARGIN)
+# Slew aim of the swaps: the library's 320 ps less the repair margin
+LANE_LEAKAGE_MAX_SLEW := 288
+lane_leakage_settings := LEAKAGE_SETUP_MARGIN=$(LANE_LEAKAGE_SETUP_MARGIN) LEAKAGE_MAX_SLEW=$(LANE_LEAKAGE_MAX_SLEW) \
+  HOLD_MARGIN=$(LANE_HOLD_MARGIN)
 
 .PHONY: lane-leakage
 lane-leakage: $(LANE_BUILD)/leakage/7_leakage.odb

@@ -194,9 +194,12 @@ TOP_PORT_BUFFER    := BUFx4_ASAP7_75t_L
 # extraction read two nets 2% over the 320 ps limit at SS.
 TOP_REPAIR_MARGIN  := 20
 TOP_SETUP_MARGIN   := 20
-# Hold keeps 4 ps at the tree and global-route stages, and the repair on
-# extracted wires pads what misses its 7 ps (TOP_ROUTED_HOLD_MARGIN)
-TOP_HOLD_MARGIN    := 4
+# Hold keeps 10 ps at the tree and global-route stages, where the lane does
+# with 4. The flow times the functional SDC only, and at 4 ps the shift
+# mode's AXI inputs (s_axil_bready into s_axil_bvalid) missed hold at
+# sign-off by 12 ps (r13). The repair on extracted wires pads what misses
+# its 7 ps (TOP_ROUTED_HOLD_MARGIN).
+TOP_HOLD_MARGIN    := 10
 
 # Scan order after the tree, as in the lane, on the top's own four chains
 TOP_SCAN_CHAINS    := 4
@@ -264,7 +267,9 @@ $(TOP_BUILD)/route/7_route.odb: $(TOP_BUILD)/route/inputs.sha
 # the top's worst setup slack on the router's own extraction (74 ps in 1.0),
 # so the worst paths keep their cells.
 TOP_LEAKAGE_SETUP_MARGIN := 75
-top_leakage_settings := LEAKAGE_SETUP_MARGIN=$(TOP_LEAKAGE_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN)
+TOP_LEAKAGE_MAX_SLEW := 256
+top_leakage_settings := LEAKAGE_SETUP_MARGIN=$(TOP_LEAKAGE_SETUP_MARGIN) LEAKAGE_MAX_SLEW=$(TOP_LEAKAGE_MAX_SLEW) \
+  HOLD_MARGIN=$(TOP_HOLD_MARGIN)
 
 .PHONY: top-leakage
 top-leakage: $(TOP_BUILD)/leakage/7_leakage.odb
