@@ -87,3 +87,38 @@ M-2   medium   The butterfly's pre-shift rounded every scaled     Round the pre-
                bias into pixel 0: differences of 8 to 18 grey                                                      and every bench case
                levels at pixel 0 of every tile.
 ===== ======== ================================================== ================================================ ===========================
+
+Review of the release 1.1 plan
+------------------------------
+
+The plan for release 1.1 (area and power recovery, :doc:`plan`, Release 1.1)
+was reviewed before the flow changed. Each finding names the run that shows
+the fix.
+
+===== ======== ================================================== ================================================ ===========================
+id    severity failing case                                       fix                                              covered by
+===== ======== ================================================== ================================================ ===========================
+DR-9  high     Ordering a whole chain by clock leaf moves its     Each chain keeps the first and last flops of     sign-off of both levels
+               ends. The lane's worst setup path (last flop of    1.0; only the inside is reordered, after the     and flat timing in both
+               chain 3 to ``scan_out[3]``) and worst hold path    tree, and the lane's views are written again     modes at SS and FF, and
+               (``scan_in[2]`` to the first flop of chain 2) are  before the top is built on them.                 ``check-scan-final`` on all
+               both chain ends, and a last flop 60 to 100 um from                                                  twenty chains (r14, r15)
+               its pin breaks them.
+DR-10 high     A strict sort by leaf arrival makes long QN-to-SI  The order keeps to short links: it prices a      link length and late links
+               wires across the hub, whose edges are 91% used,    change of leaf and a late link in um of wire,    per chain in the tree
+               and each such wire also loads a functional net.    turns a link round only where the capture flop   stage's log, global-route
+                                                                  is clocked over 5 ps after the launch flop, and  overflow before and after
+                                                                  may not lengthen the chains in all.              (r13, r14)
+DR-11 medium   Moving crossbar stage nets to M5 to M7 loads the   No stage net was moved to another layer. The     ``scripts/crossbar_repeaters.py``
+               layers that overflowed in r09, at the hub's edges. repeaters were listed by net and cause first,   on 1.0, global route of the
+                                                                  and most were found to stand on short nets with  top after repair (r13, r14)
+                                                                  slack, placed by the timing-driven placement.
+DR-12 high     The power target of 348 mW assumed 56 mW of SRAM   The target is on standard-cell power, at most    ``scripts/power_split.py``
+               power; sign-off puts 291.1 mW in the SRAMs, so     64 mW from 67.9 mW. The split by group and kind  on 1.0 (r13) and on 1.1
+               348 mW needed 16% of all cell power, and leakage   was run on 1.0 first, and leakage is also        (r14), and each leakage
+               at TT, where power is read, is small.              reported at SS 100 C.                            stage's report
+DR-13 medium   The plan allowed setup down to +20 ps and hold     Floors of +30 ps setup and +6 ps hold at each    sign-off of both levels
+               down to 0 at each level, which leaves nothing for  level and flat, every trade recorded.            and flat timing (r14, r15)
+               the few ps that flat timing loses against a block
+               alone.
+===== ======== ================================================== ================================================ ===========================
