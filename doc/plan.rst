@@ -498,11 +498,50 @@ synthesis keeps registers that are equal from reset (about 5% more cells) so
 that the netlist can be proved against the RTL. The layout adds 26,000 cells
 more than the estimate assumed. Most are repeaters on the top's crossbar
 wires, some 4,000 nets of up to 150 um with two repeaters each, and hold
-buffers on both levels, half of them on scan paths from one flop's QN to the
-next flop's SI where the tree's skew exceeds the flop's clock-to-output. The
+buffers on both levels. In 1.0 a fifth of the lane's hold buffers and a third
+of the top's sat on scan paths from one flop's QN to the next flop's SI,
+nearly all between flops of different clock leaves (run r13). The
 placed total is therefore about 148,000 cells, 22% over the estimate, within
 the sign-off command's bound of 1.5 times the planned cells, which it applies
 to the synthesized count.
+
+Release 1.1
+-----------
+
+Release 1.1 takes back area and power from causes that the layout can fix,
+without a change to the RTL and without giving up a function or target of
+1.0. A margin may be traded only down to the floors in the table. The scan
+chains are reordered on the clock tree's leaves after the tree is built, at
+both levels. Each chain keeps its flops, its ports and the first and last
+flop that 1.0 chose, because the lane's worst setup and hold paths are chain
+ends. Inside a chain, flops of one leaf net follow each other, and a link
+whose capture flop is clocked over 5 ps after its launch flop at FF is turned
+round, as long as the chains do not get longer in all. A leakage stage after
+routing moves SLVT and LVT cells up one threshold wherever every pin keeps
+60 ps (lane) or 75 ps (top) of setup slack at SS, the hold margin and the
+slew aim. Both levels are repaired on extracted wires after routing to a hold
+margin of 7 ps, padding only the ends below it.
+
+These are the release's targets, set for this work and not limits of the
+specification. The results are in runs r14 and r15 and the README.
+
+================================================ ======================== ==================
+figure                                           1.0 (r12)                1.1 target
+================================================ ======================== ==================
+placed cells, whole design, no taps and fill     148,373                  at most 140,000
+hold-repair cells on scan paths                  684 (lane), 1,147 (top)  a tenth of 1.0's
+standard-cell power, whole block, TT             67.9 mW                  at most 64 mW
+setup at SS, lane / top / flat                   +41.4 / +80.6 / +52.2 ps at least +30 ps
+hold at FF, lane / top / flat                    +6.7 / +12.4 / +8.7 ps   at least +6 ps
+global route of the top, after repair            34 tracks over           none
+every other target in the README's table         as 1.0                   unchanged
+================================================ ======================== ==================
+
+The standard-cell power counts the lane's clock tree, registers and logic
+four times, from the lane's own sign-off run, and the top's once, as
+``scripts/power_split.py`` splits sign-off's power tables. Hold-repair cells
+on scan paths are those whose every end load is a scan flop's SI pin
+(``scripts/hold_cells.py``).
 
 SLVT
 ----

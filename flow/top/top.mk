@@ -210,9 +210,10 @@ TOP_SCAN_LEAF_COST := 8
 # Router settings that keep to this design, see tools/hooks
 TOP_STAGE_HOOKS := tools/hooks/noise_cures_off.tcl
 TOP_ROUTED_HOOKS := tools/hooks/routed_repair.tcl
-# Hold on extracted wires keeps 7 ps, one above the floor of sign-off and flat
-# timing, which read the same extraction
-TOP_ROUTED_HOLD_MARGIN := 7
+# Hold on extracted wires keeps 9 ps in the functional mode. The shift mode's
+# AXI-Lite inputs, which the flow does not time, read up to 2 ps less at
+# sign-off (s_axil_wdata[6] at 5.9 ps with 7 ps here), and 6 ps is the floor.
+TOP_ROUTED_HOLD_MARGIN := 9
 
 top_cts_settings := SIGNAL_LAYERS='$(TOP_SIGNAL_LAYERS)' CLOCK_LAYER=$(TOP_CLOCK_LAYER) \
   CTS_BUFFERS='$(TOP_CTS_BUFFERS)' CTS_ROOT_BUFFER=$(TOP_CTS_ROOT_BUFFER) \
