@@ -140,10 +140,19 @@ Findings:
   now takes back any swap that takes a pin of the cell's nets over the slew
   aim (the limit less the repair margin).
 
+* On the chosen flow, sign-off (``--only slack,electrical,clocks``) read the
+  top's worst hold in shift mode at FF: +5.9 ps on ``s_axil_wdata[6]`` into
+  ``u_axil_slave.write_data[6]``, with the routed repair's margin at 7 ps and
+  again at 9 ps. In shift mode the AXI-Lite inputs are launched against the
+  mean clock of the core's port registers but captured behind the
+  register-clock gate, about 35 ps later at FF, and the flow repairs hold in
+  the functional mode only. Functional hold rose from +8.1 to +9.0 ps with
+  the 9 ps margin, which stays.
+
 What was not tried
 ------------------
 
 Moving the hub's request registers to the middle of their stages, gating more
-of the lane's flops with a tree that balances gated and free branches, and
-routing named crossbar nets on M6 and M7 were not tried. No trial changed the
-RTL.
+of the lane's flops with a tree that balances gated and free branches, routing
+named crossbar nets on M6 and M7, and a hold repair of the routed top under
+the shift-mode constraints were not tried. No trial changed the RTL.

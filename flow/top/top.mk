@@ -210,9 +210,10 @@ TOP_SCAN_LEAF_COST := 8
 # Router settings that keep to this design, see tools/hooks
 TOP_STAGE_HOOKS := tools/hooks/noise_cures_off.tcl
 TOP_ROUTED_HOOKS := tools/hooks/routed_repair.tcl
-# Hold on extracted wires keeps 9 ps in the functional mode. The shift mode's
-# AXI-Lite inputs, which the flow does not time, read up to 2 ps less at
-# sign-off (s_axil_wdata[6] at 5.9 ps with 7 ps here), and 6 ps is the floor.
+# Hold on extracted wires keeps 9 ps in the functional mode. The flow does
+# not time the shift mode, whose AXI-Lite inputs are launched against the core
+# clock's mean but captured behind the register-clock gate: s_axil_wdata[6]
+# reads +5.9 ps there at sign-off with 7 ps or 9 ps here (r13).
 TOP_ROUTED_HOLD_MARGIN := 9
 
 top_cts_settings := SIGNAL_LAYERS='$(TOP_SIGNAL_LAYERS)' CLOCK_LAYER=$(TOP_CLOCK_LAYER) \
