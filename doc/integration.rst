@@ -5,8 +5,8 @@ Handsaw-DCE integration notes
    report of those layouts name their run through these two substitutions,
    which are the one place to change for a new release.
 
-.. |lane-run| replace:: r12
-.. |top-run| replace:: r12
+.. |lane-run| replace:: r15
+.. |top-run| replace:: r15
 
 The image computer carries four Handsaw-DCE subsystems, one for each sensor
 tap. Each one sits between the front end (north) and the defect classifier
@@ -23,11 +23,11 @@ The lane's views come from its sign-off run |lane-run|, and the top's from run
 ``SIGNOFF PASS``. Run |top-run| was one ``make signoff`` from a clean checkout,
 which built and signed off both levels and then ran the flat timing and scan
 checks on them. Sign-off timing uses 5% OCV (10% on the SRAMs) and 28 ps setup
-and 8 ps hold uncertainty. The top has +80.6 ps of setup slack at SS and
-+12.4 ps of hold slack at FF (|top-run|), and the lane +41.4 ps and +6.7 ps
-(|lane-run|). Timed flat, with the lane's netlist and parasitics under each
-lane instance, the block has +52.2 ps setup at SS and +8.7 ps hold at FF
-(|top-run|, on the same two layouts).
+and 8 ps hold uncertainty. The top has +53.6 ps of setup slack at SS and
++5.9 ps of hold slack at FF (|top-run|, in shift mode; +9.0 ps in functional
+mode), and the lane +37.9 ps and +8.6 ps (|lane-run|). Timed flat, with the
+lane's netlist and parasitics under each lane instance, the block has +37.8 ps
+setup at SS and +8.7 ps hold at FF (|top-run|, on the same two layouts).
 
 Outline and pins
 ----------------
@@ -96,40 +96,42 @@ with a clock latency:
 ========== =================================== ======== ======== ======== ==========
 clock      where                               SS       TT       FF       run
 ========== =================================== ======== ======== ======== ==========
-clk_core   mean at the top's 877 port          360.2 ps 260.3 ps 208.3 ps |top-run|
+clk_core   mean at the top's 877 port          355.6 ps 263.3 ps 213.6 ps |top-run|
            registers
-clk_core   largest distance of one of them     39.1 ps  27.2 ps  20.7 ps  |top-run|
+clk_core   largest distance of one of them     33.8 ps  26.6 ps  26.1 ps  |top-run|
            from that mean
-clk_reg    mean at the 92 register-clock port  356.9 ps 258.0 ps 206.1 ps |top-run|
+clk_reg    mean at the 92 register-clock port  370.6 ps 273.0 ps 219.0 ps |top-run|
            registers
-clk_core   mean at the lane's 801 port         177.5 ps 130.6 ps 106.1 ps |lane-run|
+clk_core   mean at the lane's 801 port         177.6 ps 130.7 ps 106.1 ps |lane-run|
            registers, from the lane's pin
 ========== =================================== ======== ======== ======== ==========
 
 Example at SS: if the chip's registers beside the block see a clock edge at
-time T, the block's ``clk`` pin must see it at T - 360.2 ps. An
+time T, the block's ``clk`` pin must see it at T - 355.6 ps. An
 ``m_diff_tdata`` bit then leaves its port register at T and has its 380 ps
 budget outside the block. With the pin balanced to T instead, the outputs
-would start 360 ps late and no output budget would hold.
+would start 356 ps late and no output budget would hold.
 
 Inside, the top feeds each lane's ``clk`` pin from the tree net that arrives one
 lane insertion delay ahead of the top's registers, so that the lanes' registers
-fall near the top's. The tree's tap points leave them 4 to 27 ps after the
-top's mean at SS, which the crossbar stages across the lane edge absorb (the
-flat timing's worst such path has 187 ps of setup and 35 ps of hold slack,
-|top-run|). The final flow report of |top-run|
+fall near the top's. The tree's tap points leave them 7 to 28 ps after the
+top's mean at SS. A lane whose pin still came more than 8 ps early gets a
+delay buffer ahead of its clock buffer (two lanes in |top-run|). The crossbar
+stages across the lane edge absorb the rest (the flat timing's worst such
+path has 98.8 ps of setup and 64.5 ps of hold slack, |top-run|). The final
+flow report of |top-run|
 (``8_final.lane_clocks.rpt``) gives the arrival at each lane's pin and where
 the lane's registers then fall against the top's mean, which that report puts
-at 360.1 ps at SS:
+at 354.7 ps at SS:
 
 ======== ============== ==================== ============== ==============
 lane     pin at SS      lane registers       pin at TT      pin at FF
                         against the top, SS
 ======== ============== ==================== ============== ==============
-u_lane0  209.3 ps       +27.3 ps             156.7 ps       128.8 ps
-u_lane1  197.6 ps       +15.6 ps             144.7 ps       117.2 ps
-u_lane2  206.8 ps       +24.9 ps             154.3 ps       126.4 ps
-u_lane3  185.5 ps       +3.6 ps              132.2 ps       105.0 ps
+u_lane0  196.2 ps       +19.3 ps             147.0 ps       120.6 ps
+u_lane1  204.5 ps       +27.5 ps             156.8 ps       129.9 ps
+u_lane2  184.2 ps       +7.2 ps              137.7 ps       111.8 ps
+u_lane3  199.3 ps       +22.4 ps             150.7 ps       123.9 ps
 ======== ============== ==================== ============== ==============
 
 Register clock
@@ -156,7 +158,7 @@ uncertainty.
 AXI4-Lite is budgeted against the register clock: inputs arrive 940 ps after
 its edge at the block's register-clock port registers, and outputs must be
 captured at the next edge, 1882 ps later. Those registers see the clock
-356.9 ps after the ``clk`` pin at SS (|top-run|), 3.2 ps ahead of the core port
+370.6 ps after the ``clk`` pin at SS (|top-run|), 15.0 ps after the core port
 registers, and the master's registers must be balanced to that.
 
 Shift clock
@@ -166,8 +168,10 @@ In scan shift the same ``clk`` pin carries ``clk_shift`` at up to 100 MHz
 (10 ns), with ``scan_en`` and ``test_mode`` high. ``test_mode`` holds the
 register-clock gate and the inferred clock gates open, and one clock shifts
 all twenty chains. Each port has half the shift period outside the block. Shift
-timing at sign-off has +4.53 ns of setup slack at SS and +12.4 ps of hold slack
-at FF (|top-run|).
+timing at sign-off has +4.50 ns of setup slack at SS and +5.9 ps of hold slack
+at FF (|top-run|). The worst hold path is an AXI4-Lite input: in shift mode
+those inputs are budgeted against the core port registers' mean clock, and
+the register-clock flops that capture them see the clock 15 ps later.
 
 Port budgets
 ------------
@@ -267,11 +271,11 @@ SRAM, 2 mW a bank), and any figure that contains it is an estimate.
 ====================== =========== ========== ==========================================
 part                   power       run        note
 ====================== =========== ========== ==========================================
-one lane               76.5 mW     |lane-run| estimate, 62.8 mW of it in the SRAMs
-four lanes             306.1 mW    |top-run|  estimate, each lane at 76.5 mW
+one lane               76.3 mW     |lane-run| estimate, 62.8 mW of it in the SRAMs
+four lanes             305.4 mW    |top-run|  estimate, each lane at 76.3 mW
 eight bank SRAMs       39.9 mW     |top-run|  estimate
-the top's cells        13.2 mW     |top-run|
-whole block            359.2 mW    |top-run|  estimate
+the top's cells        13.5 mW     |top-run|
+whole block            358.8 mW    |top-run|  estimate
 ====================== =========== ========== ==========================================
 
 The supply pins are the top's M7 straps (|top-run|), 0.544 um wide. Over the
@@ -294,13 +298,13 @@ as supply points.
 The static drop of each rail is budgeted at 3% in all and shared between the
 levels, because their drops add: 1% inside the lane, from its M6 supply pins
 inward, and 2% in the top, from the M7 straps to the lanes' pins and the top's
-cells. In the top's analysis each lane draws the 76.5 mW of its sign-off run.
+cells. In the top's analysis each lane draws the 76.3 mW of its sign-off run.
 
 ======== ========= ================================== ==========
 level    budget    measured, worst rail               run
 ======== ========= ================================== ==========
 lane     1%        0.25% (VSS, 1.78 mV)               |lane-run|
-top      2%        1.16% (VDD, 8.12 mV at u_lane0)    |top-run|
+top      2%        1.16% (VDD, 8.10 mV at u_lane0)    |top-run|
 both     3%        1.41%
 ======== ========= ================================== ==========
 
@@ -341,7 +345,10 @@ chain         ports                      flops                                  
 ============= ========================== ======================================= ======= ========
 
 The chains hold 32,230 flops, 7,466 of the top and 6,191 in each lane. The
-longest takes 2,448 shift cycles to load, 24.5 us at 100 MHz. These lengths are
+longest takes 2,448 shift cycles to load, 24.5 us at 100 MHz. The order of the
+flops inside each chain follows the clock tree's leaves and changes with each
+layout, so test patterns must be made from the routed netlists. The ports, the
+lengths and each chain's first and last flop are fixed. These lengths are
 those that the scan shift check (``make check-scan-final``) traced and shifted
 through all twenty chains of the routed netlists of |lane-run| and |top-run|,
 both levels together.
@@ -416,8 +423,9 @@ Not checked, and estimates
   it rest on the same views. These figures are estimates (|lane-run|,
   |top-run|).
 * The DRC deck ran on sampled windows, 36 of 143 in the lane (|lane-run|) and
-  184 of 918 in the top (|top-run|). Markers in the rule classes that the kit's
-  own blocks break too (25,040 in the lane, 156,219 in the top) are not judged.
+  184 of 918 in the top (|top-run|), and on three more draws of each (run r15
+  lists the windows). Markers in the rule classes that the kit's own blocks
+  break too (25,009 in the lane, 155,439 in the top) are not judged.
 * The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the
   cells' pins without extracting devices, and traced the lanes inside the top to
   their pins only. The kit has no antenna rules.

@@ -492,6 +492,10 @@ slew, load, scan enable, other   +117         +285
 placed                           28,588       34,021       148,373
 ================================ ============ ============ ============
 
+Release 1.1 (r15) places 27,821 cells a lane and 34,926 of the top's own,
+146,210 in all, with the same synthesized lane and 21,728 synthesized top
+cells (run r14 gives the breakdown).
+
 The lane synthesizes under its estimate, and the top's own logic 19% over it:
 the hub keeps every crossbar stage in registers, 7,468 flops in all, and
 synthesis keeps registers that are equal from reset (about 5% more cells) so

@@ -158,9 +158,16 @@ skew
 Each was seen to fail once on a bad input (``make check-selftest`` repeats the
 scan, four-state and flat timing cases; the budget and hand-off scripts were
 run by hand on a broken SDC, a missing SPEF and a view that differs from the
-signed-off one). ``scripts/congestion_map.py`` and ``scripts/cell_growth.py``
-are reports, not checks: they stop on a line they cannot read or on counts
-that do not add up.
+signed-off one). ``scripts/congestion_map.py``, ``scripts/cell_growth.py``,
+``scripts/power_split.py``, ``scripts/hold_cells.py`` and
+``scripts/crossbar_repeaters.py`` are reports, not checks: they stop on a line
+they cannot read or on counts that do not add up, and ``power_split.py`` stops
+unless its groups add up to sign-off's ``power_mw`` within 0.1%. The power
+and hold scripts were run by hand on a cut table, a netlist with a line of
+junk and a changed total, and the repeater list on a DEF with a broken
+coordinate, and each stopped. The scan order of the flow (``flow/common/scan_order.py``) stops
+on a chain file with a short line or fewer than three flops, and
+``check-scan-final`` shifts the chains it produced.
 
 Unit testbenches
 ----------------

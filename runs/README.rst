@@ -37,6 +37,16 @@ r11  both levels, first clean   sign-off     lane +41.4 0         lane +6.7 34  
 r12  both levels, clean make    sign-off     lane +41.4 0         lane +6.7 34       0        SIGNOFF PASS
      signoff with the release                top +80.6            top +12.4 tracks            at both levels
      bars (release 1.0)
+r13  both levels, trials of     routed       lane +14.5 0         lane +8.8 24 to    0        lane 27,821 cells,
+     release 1.1: scan order,   (flow)       top +51.7            top +7.0  236               top 34,919 (c1)
+     leakage stage, hold on                                                 tracks
+     extracted wires
+r14  both levels, clean make    sign-off     lane +37.9 0         lane +8.6 128      0        SIGNOFF PASS,
+     signoff, recording                      top +53.6            top +5.9  tracks            146,210 cells
+     (release 1.1)
+r15  both levels, clean make    sign-off     lane +37.9 0         lane +8.6 128      0        SIGNOFF PASS
+     signoff with the release                top +53.6            top +5.9  tracks            at both levels
+     bars (release 1.1)
 ==== ========================== ============ ========== ========= ========= ======== ======== =====================
 
 Overflow is the top's global route after repair, over the routing reserve
