@@ -26,7 +26,7 @@ top-final-crossbar       18:41:14 9          longest stage 145.9 um, pass
 ======================== ======== ========== ==========================================
 
 The run took 18 minutes longer than r12, most of it in the top's sign-off,
-since the DRC checks of other runs shared the machine for part of it.
+since other runs (CI and flow trials) shared the machine for part of it.
 
 Timing
 ------
