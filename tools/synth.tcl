@@ -29,6 +29,19 @@ if {[info exists ::env(SYNTH_BLACKBOXES)]} {
 
 read_rtl -top $top -include rtl {*}$box_options {*}$rtl_files
 link_design $top
+# Instantiated cells that a metal-only change reconnects, such as the revision
+# tie cells, stay as they are, and so do their output nets
+if {[info exists ::env(SYNTH_KEEP_CELLS)] && $::env(SYNTH_KEEP_CELLS) ne ""} {
+  foreach pattern $::env(SYNTH_KEEP_CELLS) {
+    set cells [get_cells -hierarchical $pattern]
+    if {[llength $cells] == 0} {
+      error "no cell matches $pattern"
+    }
+    set_dont_touch $cells
+    puts "synthesis: [llength $cells] cells kept for $pattern"
+  }
+}
+
 read_sdc -read_dir $::env(SDC_INCLUDE_DIR) $::env(SYNTH_SDC)
 
 # Synthesis margin. Every clock is defined again at SYNTH_PERIOD, which keeps the

@@ -18,6 +18,7 @@ define run_synthesis
 	  SYNTH_CELL_LIBS='$(5)' SYNTH_MACRO_LIBS='$(6)' \
 	  SYNTH_DONT_USE='$(DONT_USE)' SYNTH_CLOCK_GATE='$(CLOCK_GATE)' \
 	  SYNTH_CLOCK_GATE_MIN_BITS=$(CLOCK_GATE_MIN_BITS) SYNTH_PERIOD='$(strip $(7))' \
+	  SYNTH_KEEP_CELLS='$(SYNTH_KEEP_CELLS)' \
 	  THREADS=$(THREADS) SDC_INCLUDE_DIR=/opt/signoff \
 	  gatesyn tools/synth.tcl > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
 	! grep -E 'SDC-002|FLOW-042' $(1)/synth.log
