@@ -32,6 +32,7 @@
   "rtl/top/dce_pixel_dispatch.sv",
   "rtl/top/dce_register_file.sv",
   "rtl/top/dce_reset_sync.sv",
+  "rtl/top/dce_revision_bit.sv",
   "rtl/top/dce_stream_fifo.sv",
   "rtl/top/handsaw_dce.sv"
  ],

@@ -101,12 +101,13 @@ core reset and answer OKAY. Addresses not listed answer DECERR and read 0.
 ========== ================ ====== ====== ===========================================================
 address    name             access domain meaning
 ========== ================ ====== ====== ===========================================================
-0x000      ``ID``           RO     reg    0x44434531
+0x000      ``ID``           RO     reg    0x44434531 (revision 1), 0x44434532 (revision 2)
 0x004      ``CONTROL``      RW     reg    [3:0] lane enable, one bit a lane; reset 0
 0x008      ``WEIGHT_FLOOR`` RW     reg    [23:0] weight floor of the shift fit; reset 0x000100
 0x00C      ``PARAMS``       RO     reg    [4:0] ``CORDIC_STAGES``
 0x010      ``STATUS``       RO     reg    [0] core in reset
-0x014      ``ERRORS``       RW1C   core   [0] ``PIX_FRAMING``, [1] ``REF_FRAMING``, sticky
+0x014      ``ERRORS``       RW1C   core   [0] ``PIX_FRAMING``, [1] ``REF_FRAMING``, [2] ``WEAK_FIT``
+                                          (revision 2), sticky
 0x018      ``TILES_IN``     RO     core   tiles taken since core reset, 32 bits
 0x01C      ``TILES_OUT``    RO     core   tiles whose last m_diff beat has left, 32 bits
 0x020+4l   ``LANE_STATUS``  RO     core   lane l: [0] busy, [1] ``dx_low``, [2] ``dy_low`` of its last
@@ -119,10 +120,24 @@ address    name             access domain meaning
 Write strobes apply per byte to RW registers: ``CONTROL`` takes byte 0 and
 ``WEIGHT_FLOOR`` bytes 0 to 2. A write to a RO register completes OKAY and
 changes nothing. ``ERRORS`` clears the bits written as 1 under strobe 0, and an
-error in the same cycle as its clear stays set. A read that arrives while a
+error in the same cycle as its clear stays set. The core reset clears every bit
+of ``ERRORS``. A read that arrives while a
 write waits for its data is served first and returns the old value. The
 counters ``TILES_IN`` and ``TILES_OUT`` show a handshake two core cycles after
 it.
+
+Revisions
+---------
+
+The low byte of ``ID`` gives the revision. Releases 1.0 to 1.2 are revision 1.
+Revision 2 (release 1.3) is a change of the top's wiring only and adds one
+error bit, ``WEAK_FIT`` in ``ERRORS[2]``. It is set when any lane finishes a
+tile whose shift fit set ``dx_low`` or ``dy_low``, the flags that the lane's
+``LANE_STATUS`` shows for that tile, and it reads 1 no later than the read of
+``LANE_STATUS`` that first shows that tile in the lane's count. It is sticky,
+is cleared as bits 0 and 1 are, and stays set when a new event falls in the
+cycle of its clear. In revision 1, bit 2 of ``ERRORS`` reads 0 and a write to it
+does nothing. Everything else is the same in both revisions.
 
 Resets
 ------

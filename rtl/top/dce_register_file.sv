@@ -40,7 +40,8 @@ module dce_register_file (
   input  logic [3:0][7:0]  stat_latency_seen
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h44434531;
+  localparam logic [23:0] ID_NAME = 24'h444345;
+  localparam logic [7:0]  ID_REVISION = 8'h31;
   localparam logic [1:0]  OKAY = 2'b00;
   localparam logic [1:0]  SLVERR = 2'b10;
   localparam logic [1:0]  DECERR = 2'b11;
@@ -84,6 +85,7 @@ module dce_register_file (
   logic [31:0] core_read;
   logic [31:0] core_value;
   logic [31:0] reg_value;
+  logic [7:0]  revision;
 
   assign write_class = classify(write_word);
   assign read_class = classify(read_word);
@@ -100,6 +102,15 @@ module dce_register_file (
       CORE_SIDE: read_response = core_in_reset ? SLVERR : OKAY;
       default: read_response = DECERR;
     endcase
+  end
+
+  // Revision byte from tie cells
+  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_revision
+    dce_revision_bit #(
+      .VALUE (ID_REVISION[bit_index])
+    ) u_bit (
+      .value (revision[bit_index])
+    );
   end
 
   // Register-side registers
@@ -128,7 +139,7 @@ module dce_register_file (
 
   always_comb begin
     case (read_word)
-      ID: reg_value = ID_VALUE;
+      ID: reg_value = {ID_NAME, revision};
       CONTROL: reg_value = {28'd0, lane_enable};
       WEIGHT_FLOOR: reg_value = {8'd0, weight_floor};
       PARAMS: reg_value = {27'd0, 5'(dce_lane_pkg::CORDIC_STAGES)};
