@@ -45,7 +45,7 @@ print-ci-steps:
 # level, then the project's own checks. Every step runs; the target fails if
 # any did, and the failures are listed at the end.
 SIGNOFF_STEPS := lane-final lane-views lane-signoff-full top-final top-signoff-full \
-  check-scan-final check-xprop check-flat-timing lane-floorplan-check top-floorplan-check top-final-crossbar
+  check-scan-final check-xprop check-flat-timing check-spares lane-floorplan-check top-floorplan-check top-final-crossbar
 
 .PHONY: signoff lane-signoff-full top-signoff-full
 signoff:

@@ -34,11 +34,13 @@ check-scan-chip: $(SCAN_TOP_NETLIST) $(SCAN_LANE_NETLIST)
 check-scan: check-scan-lane check-scan-top check-scan-chip
 
 # Four-state reset check of the RTL. The register-clock gate runs on the
-# kit's own models of the cell and of the reset bypass.
+# kit's own models of the cell and of the reset bypass, and the revision
+# tie cells on theirs.
 XPROP_BUILD := $(CHECKS_BUILD)/xprop
 XPROP_RTL   := rtl/lane/dce_lane_pkg.sv $(filter-out %_pkg.sv,$(sort $(wildcard rtl/lane/*.sv))) \
   $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard models/*.sv))
-XPROP_CELLS := $(wildcard $(KIT_VERILOG)/asap7sc7p5t_SEQ_RVT_*.v $(KIT_VERILOG)/asap7sc7p5t_AO_RVT_*.v)
+XPROP_CELLS := $(wildcard $(KIT_VERILOG)/asap7sc7p5t_SEQ_RVT_*.v $(KIT_VERILOG)/asap7sc7p5t_AO_RVT_*.v \
+  $(KIT_VERILOG)/asap7sc7p5t_SIMPLE_RVT_*.v)
 XPROP_TB    := tests/xprop/handsaw_dce_xprop_tb.sv
 
 # $(1) run folder, $(2) RTL files
@@ -164,3 +166,18 @@ check-selftest: $(SCAN_LANE_NETLIST) $(XPROP_RTL) $(LANE_BUILD)/place/5_place.de
 	  TOP_NETLIST=$(SCAN_TOP_NETLIST) TOP_SPEF=$(SELFTEST)/$(TOP).spef)
 	! python3 scripts/flat_timing.py --run $(SELFTEST)/flat_no_spef --name 'missing lane SPEF' --check setup
 	@echo 'SELFTEST PASS: every check failed on its broken input'
+
+# Spare cells of each level's final layout: share, distance from every
+# standard cell to a cluster, spare flops by the register file, and every
+# spare still where global placement put it
+.PHONY: check-spares
+SPARES_BUILD := $(CHECKS_BUILD)/spares
+check-spares: $(lane_final).def $(top_final).def
+	mkdir -p $(SPARES_BUILD)
+	python3 scripts/spare_cells.py --def $(lane_final).def --name $(LANE) --max-distance 25 \
+	  --start $(LANE_BUILD)/global_place/4_global_place.def --report $(SPARES_BUILD)/$(LANE).rpt > /dev/null
+	python3 scripts/spare_cells.py --def $(top_final).def --name $(TOP) --max-distance 40 \
+	  --near u_register_file. --near-clock clk=8 --near-clock '*=2' \
+	  --start $(TOP_BUILD)/global_place/4_global_place.def --report $(SPARES_BUILD)/$(TOP).rpt > /dev/null
+	grep -h 'SPARES\|max_distance\|spare_share' $(SPARES_BUILD)/$(LANE).rpt $(SPARES_BUILD)/$(TOP).rpt
+

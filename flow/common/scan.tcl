@@ -92,6 +92,7 @@ proc scan_port_ends {chains flops_name} {
     set best -1
     set best_distance 0
     for {set i 0} {$i < [llength $flops]} {incr i} {
+      if {[spare_is [lindex $flops $i]]} continue
       lassign [scan_center [lindex $flops $i]] x y
       set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
       if {$best < 0 || $distance < $best_distance} {
@@ -103,6 +104,25 @@ proc scan_port_ends {chains flops_name} {
     set flops [lreplace $flops $best $best]
   }
   return $ends
+}
+
+# A chain's first and last flops stay functional ones, so spares sit only
+# inside chains and the flops at the scan ports are those of a base without them
+proc scan_functional_ends {flops} {
+  set first [lsearch -exact -not [lmap inst $flops { spare_is $inst }] 1]
+  if {$first > 0} {
+    set flops [linsert [lreplace $flops $first $first] 0 [lindex $flops $first]]
+  }
+  set flags [lmap inst $flops { spare_is $inst }]
+  set last [expr {[llength $flags] - 1 - [lsearch -exact -not [lreverse $flags] 1]}]
+  if {$last < [llength $flops] - 1} {
+    set flops [concat [lreplace $flops $last $last] [list [lindex $flops $last]]]
+  }
+  return $flops
+}
+
+proc spare_is {inst} {
+  string match spare_* [$inst getName]
 }
 
 # Cut the ordered flops into chains of equal length, scan_in[k] to scan_out[k].
@@ -124,6 +144,7 @@ proc scan_stitch {chains strip_um {ends_at_ports 0}} {
     if {$ends_at_ports} {
       lappend members [lindex $ends $chain]
     }
+    set members [scan_functional_ends $members]
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     foreach inst $members {
       set si [$inst findITerm SI]

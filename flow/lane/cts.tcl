@@ -3,6 +3,7 @@
 source $::env(FLOW_COMMON)/setup.tcl
 source $::env(FLOW_COMMON)/clock.tcl
 source $::env(FLOW_COMMON)/scan.tcl
+source $::env(FLOW_COMMON)/spares.tcl
 load_stage $::env(STAGE_IN)
 
 # The platform's clock wire of 51 ohm/um is far above M5's 19, on which the trunks run
@@ -11,9 +12,11 @@ set_wire_rc -clock -layer $::env(CLOCK_LAYER)
 estimate_parasitics -placement
 
 # Tree on the registers, SRAMs hung on its leaves afterwards
+set spare_clocks [spare_detach_clocks]
 set sram_clocks [detach_macro_clocks $::env(MACRO_CLOCK_PINS)]
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
   -max_slew $::env(CTS_MAX_SLEW) -max_skew $::env(CTS_MAX_SKEW) -no_inverters
+spare_attach_clocks $spare_clocks
 attach_macro_clocks $sram_clocks $::env(MACRO_CLOCK_BUFFER) $::env(MACRO_CLOCK_DEPTH)
 global_connect
 

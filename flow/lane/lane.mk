@@ -39,6 +39,12 @@ LANE_REPAIR_MARGIN  := 10
 LANE_SETUP_MARGIN   := 20
 LANE_PORT_BUFFER    := BUFx4_ASAP7_75t_R
 
+# Spare clusters, placed after global placement: a grid over the core whose
+# 24 um pitch leaves no point farther than 17 um from a cluster, and one more
+# cluster at the centre of each control unit (doc/plan.rst, Spare cells)
+LANE_SPARE_PITCH := 24
+LANE_SPARE_DENSE := u_control. u_phase_fit. u_sequencer.
+
 lane_views := PLATFORM_DIR=$(PLATFORM_DIR) FLOW_COMMON=flow/common \
   TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(LANE_MACRO_LEFS)' \
   CELL_LIBS='$(CELL_LIBS_SS)' MACRO_LIBS='$(LANE_MACRO_LIBS)' DONT_USE='$(DONT_USE)' \
@@ -48,7 +54,8 @@ lane_floorplan_settings := CORE_UTILIZATION=$(LANE_CORE_UTILIZATION) CORE_ASPECT
   CORE_MARGIN=$(LANE_CORE_MARGIN) MACRO_HALO_Y=$(LANE_MACRO_HALO_Y) TAP_DISTANCE=$(LANE_TAP_DISTANCE) \
   PIN_LAYER=$(LANE_PIN_LAYER)
 lane_place_settings := PLACE_DENSITY=$(LANE_PLACE_DENSITY) PLACE_TIMING_DRIVEN=$(LANE_PLACE_TIMING_DRIVEN) \
-  SCAN_CHAINS=$(LANE_SCAN_CHAINS) SCAN_STRIP=$(LANE_SCAN_STRIP) SCAN_ENABLE_FANOUT=$(LANE_SCAN_ENABLE_FANOUT)
+  SCAN_CHAINS=$(LANE_SCAN_CHAINS) SCAN_STRIP=$(LANE_SCAN_STRIP) SCAN_ENABLE_FANOUT=$(LANE_SCAN_ENABLE_FANOUT) \
+  SPARE_PITCH=$(LANE_SPARE_PITCH) SPARE_DENSE='$(LANE_SPARE_DENSE)'
 lane_repair_settings := SIGNAL_LAYERS='$(LANE_SIGNAL_LAYERS)' MAX_FANOUT=$(LANE_MAX_FANOUT) \
   REPAIR_MARGIN=$(LANE_REPAIR_MARGIN) SETUP_MARGIN=$(LANE_SETUP_MARGIN) PORT_BUFFER=$(LANE_PORT_BUFFER)
 lane_common := flow/common/setup.tcl $(LANE_SDC)
@@ -91,7 +98,7 @@ $(LANE_BUILD)/scan/3_scan.odb: $(LANE_BUILD)/scan/inputs.sha
 
 # Global placement and scan stitching
 $(LANE_BUILD)/global_place/inputs.sha: $(LANE_BUILD)/scan/3_scan.odb FORCE
-	$(call hash_inputs,$(<:.odb=.def) flow/lane/global_place.tcl flow/common/scan.tcl $(lane_common),$(lane_views) $(lane_place_settings))
+	$(call hash_inputs,$(<:.odb=.def) flow/lane/global_place.tcl flow/common/scan.tcl flow/common/spares.tcl $(lane_common),$(lane_views) $(lane_place_settings))
 $(LANE_BUILD)/global_place/4_global_place.odb: $(LANE_BUILD)/global_place/inputs.sha
 	$(call run_stage,flow/lane/global_place.tcl,$(@D),$(lane_views) $(lane_place_settings) STAGE_IN=$(LANE_BUILD)/scan/3_scan.odb)
 
@@ -166,7 +173,7 @@ lane_cts_settings := CLOCK_LAYER=$(LANE_CLOCK_LAYER) CTS_BUFFERS='$(LANE_CTS_BUF
 lane-cts: $(LANE_BUILD)/cts/6_cts.odb
 
 $(LANE_BUILD)/cts/inputs.sha: $(LANE_BUILD)/place/5_place.odb FORCE
-	$(call hash_inputs,$(<:.odb=.def) flow/lane/cts.tcl flow/common/clock.tcl flow/common/scan.tcl flow/common/scan_order.py $(lane_common),$(lane_views) $(lane_corner_views) $(lane_cts_settings))
+	$(call hash_inputs,$(<:.odb=.def) flow/lane/cts.tcl flow/common/clock.tcl flow/common/scan.tcl flow/common/spares.tcl flow/common/scan_order.py $(lane_common),$(lane_views) $(lane_corner_views) $(lane_cts_settings))
 $(LANE_BUILD)/cts/6_cts.odb: $(LANE_BUILD)/cts/inputs.sha
 	$(call run_stage,flow/lane/cts.tcl,$(@D),$(lane_views) $(lane_corner_views) $(lane_cts_settings) STAGE_IN=$(LANE_BUILD)/place/5_place.odb)
 	$(call check_unmatched,$(@D)/log)
@@ -197,6 +204,21 @@ $(LANE_BUILD)/route/7_route.odb: $(LANE_BUILD)/route/inputs.sha
 	cat $(@D)/reports/7_global_route.corners.rpt $(@D)/reports/7_global_route_repaired.corners.rpt
 	grep -E 'DRT-0199' $(@D)/log | tail -1
 
+# Hold in scan shift on extracted wires, with the routed margin, then fillers
+LANE_SHIFT_HOLD_MARGIN := $(LANE_ROUTED_HOLD_MARGIN)
+lane_shift_settings := $(lane_route_settings) SDC=$(LANE_SHIFT_SDC) STAGE_HOOKS= \
+  ROUTED_HOLD_MARGIN=$(LANE_SHIFT_HOLD_MARGIN)
+
+.PHONY: lane-shift-hold
+lane-shift-hold: $(LANE_BUILD)/shift_hold/7_shift_hold.odb
+
+$(LANE_BUILD)/shift_hold/inputs.sha: $(LANE_BUILD)/route/7_route.odb FORCE
+	$(call hash_inputs,$(<:.odb=.def) flow/common/shift_hold.tcl flow/common/setup.tcl $(LANE_SHIFT_SDC) $(LANE_ROUTED_HOOKS),$(lane_views) $(lane_corner_views) $(lane_shift_settings))
+$(LANE_BUILD)/shift_hold/7_shift_hold.odb: $(LANE_BUILD)/shift_hold/inputs.sha
+	$(call run_stage,flow/common/shift_hold.tcl,$(@D),$(lane_views) $(lane_corner_views) $(lane_shift_settings) STAGE_IN=$(LANE_BUILD)/route/7_route.odb)
+	$(call check_unmatched,$(@D)/log)
+	cat $(@D)/reports/7_shift_hold_before.corners.rpt $(@D)/reports/7_shift_hold_after.corners.rpt
+
 # Leakage recovery on the routed lane. SLVT and LVT cells go up one threshold
 # where every pin keeps this much setup slack at SS on extracted wires, above
 # the lane's worst path, so no path near the limit is slowed.
@@ -210,11 +232,11 @@ lane_leakage_settings := LEAKAGE_SETUP_MARGIN=$(LANE_LEAKAGE_SETUP_MARGIN) LEAKA
 .PHONY: lane-leakage
 lane-leakage: $(LANE_BUILD)/leakage/7_leakage.odb
 
-$(LANE_BUILD)/leakage/inputs.sha: $(LANE_BUILD)/route/7_route.odb FORCE
+$(LANE_BUILD)/leakage/inputs.sha: $(LANE_BUILD)/shift_hold/7_shift_hold.odb FORCE
 	$(call hash_inputs,$(<:.odb=.def) flow/common/leakage.tcl $(lane_common),$(lane_views) $(lane_corner_views) $(LANE_FINAL_CORNERS) $(lane_leakage_settings))
 $(LANE_BUILD)/leakage/7_leakage.odb: $(LANE_BUILD)/leakage/inputs.sha
 	$(call run_stage,flow/common/leakage.tcl,$(@D),$(lane_views) $(lane_corner_views) CORNERS='$(LANE_FINAL_CORNERS)' \
-	  $(lane_leakage_settings) STAGE_IN=$(LANE_BUILD)/route/7_route.odb)
+	  $(lane_leakage_settings) STAGE_IN=$(LANE_BUILD)/shift_hold/7_shift_hold.odb)
 	$(call check_unmatched,$(@D)/log)
 	cat $(@D)/reports/7_leakage.vt.rpt $(@D)/reports/7_leakage.power.rpt $(@D)/reports/7_leakage.corners.rpt
 

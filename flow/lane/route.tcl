@@ -47,9 +47,5 @@ foreach hook $::env(ROUTED_HOOKS) { source $hook }
 set antennas [check_antennas -report_file $reports/7_route.antenna.rpt]
 puts "route: $antennas antenna violations after detailed route"
 
-# Fillers have only supply pins, so they go in after the signal wires
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
+# Fillers follow the shift-mode hold repair
 save_stage 7_route

@@ -3,6 +3,7 @@
 source $::env(FLOW_COMMON)/setup.tcl
 source $::env(FLOW_COMMON)/clock.tcl
 source $::env(FLOW_COMMON)/scan.tcl
+source $::env(FLOW_COMMON)/spares.tcl
 source [file join [file dirname [info script]] common.tcl]
 load_stage $::env(STAGE_IN)
 foreach hook $::env(STAGE_HOOKS) { source $hook }
@@ -39,8 +40,10 @@ foreach entry $detached {
   }
 }
 
+set spare_clocks [spare_detach_clocks]
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
   -max_slew $::env(CTS_MAX_SLEW) -max_skew $::env(CTS_MAX_SKEW) -no_inverters -no_gate_clones
+spare_attach_clocks $spare_clocks
 global_connect
 
 set_placement_padding -global -left 1 -right 1

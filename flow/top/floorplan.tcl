@@ -13,6 +13,20 @@ set dbu [$tech getDbUnitsPerMicron]
 proc microns {value} { expr {$value / double($::dbu)} }
 proc snap {value step} { expr {round($value / $step) * $step} }
 
+# Revision tie cells and their nets stay as synthesis left them, so that a
+# change of revision is a move of one wire. Repair would otherwise give each
+# load a tie cell of its own and drop the unloaded ones.
+set ties 0
+foreach inst [$block getInsts] {
+  if {![string match $::env(REVISION_TIES) [$inst getName]]} continue
+  $inst setDoNotTouch 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { [$iterm getNet] setDoNotTouch 1 }
+  }
+  incr ties
+}
+if {$ties != 16} { error "expected 16 revision tie cells ($::env(REVISION_TIES)), found $ties" }
+
 # Lanes and banks, found by master and instance name
 set lanes {}
 set banks {}

@@ -185,6 +185,18 @@ if {[llength $gates] != 1} {
   error "scan: expected one register-clock gate under the clock and reset unit, found [llength $gates]"
 }
 set register_gate [lindex $gates 0]
+
+# Spare clusters over the band between the lane pairs, before the chains are
+# stitched, so that their flops join the chains of their clock domain
+source $::env(FLOW_COMMON)/spares.tcl
+set lane_edges [lsort -integer -index 0 [lmap {index box} $lanes { list [$box yMin] [$box yMax] }]]
+set band_bottom [expr {max([lindex $lane_edges 0 1], [lindex $lane_edges 1 1]) / double($dbu)}]
+set band_top [expr {min([lindex $lane_edges 2 0], [lindex $lane_edges 3 0]) / double($dbu)}]
+set core [$block getCoreArea]
+spare_clusters [list [expr {[$core xMin] / double($dbu)}] $band_bottom [expr {[$core xMax] / double($dbu)}] $band_top] \
+  $::env(SPARE_PITCH) $::env(SPARE_DENSE) $::env(SPARE_RING) $::env(SPARE_RING_COUNT) \
+  $::env(SPARE_RING_RADIUS) $::env(SPARE_RING_REGISTER) \
+  [[$block findBTerm clk] getNet] [[$register_gate findITerm GCLK] getNet] $::env(STAGE_DIR)/spares.tsv
 set register_flops {}
 set nets [list [[$register_gate findITerm GCLK] getNet]]
 while {[llength $nets]} {
@@ -250,17 +262,17 @@ proc stitch_chain {chain flops} {
   }
   puts "scan: chain $chain has [llength $flops] flops"
 }
-stitch_chain 0 $ordered_register
+stitch_chain 0 [scan_functional_ends $ordered_register]
 set count [llength $core_flops]
 foreach chain {1 2 3} {
   set first [expr {($chain - 1) * $count / 3}]
   set last [expr {$chain * $count / 3 - 1}]
-  stitch_chain $chain [lrange $core_flops $first $last]
+  stitch_chain $chain [scan_functional_ends [lrange $core_flops $first $last]]
 }
 
 # Tie cells left without a load
 foreach inst [$block getInsts] {
-  if {![string match TIE* [[$inst getMaster] getName]]} continue
+  if {![string match TIE* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
   set loads 0
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]

@@ -26,6 +26,10 @@ endif
 # asynchronous clear, so the kit's list keeps its clear flop here.
 TOP_DONT_USE := $(filter-out DFFASR*,$(DONT_USE))
 
+# The ID register's revision byte comes from tie cells, each with a tie cell
+# of the other value beside it, which synthesis and layout keep as they are
+TOP_REVISION_TIES := *g_revision*u_tie*
+
 # Floorplan. The die follows from the lane's outline, the 12 um channels and
 # the band, whose strips above and below the banks hold the lane-side registers.
 # Every wire between the hub and the banks or the west and east lanes runs east
@@ -75,6 +79,18 @@ TOP_HUB_STEPS          := 3
 TOP_PLACE_SEED         := 1
 TOP_HUB_PADDING        := 1
 
+# Spare clusters over the band, placed after global placement: a grid whose
+# 50 um pitch leaves no point of the band farther than 35 um from a cluster,
+# one more at the centre of each control unit, and a ring of five round the
+# register file, whose first two clusters hold a register-clock flop each
+# (doc/plan.rst, Spare cells)
+TOP_SPARE_PITCH := 50
+TOP_SPARE_DENSE := u_axil_slave. u_bank_manager. u_fill. u_drain. u_difference_collect.
+TOP_SPARE_RING := u_register_file.
+TOP_SPARE_RING_COUNT := 5
+TOP_SPARE_RING_RADIUS := 12
+TOP_SPARE_RING_REGISTER := 2
+
 top_views := PLATFORM_DIR=$(PLATFORM_DIR) FLOW_COMMON=flow/common \
   TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(TOP_MACRO_LEFS)' \
   CELL_LIBS='$(CELL_LIBS_SS)' MACRO_LIBS='$(TOP_MACRO_LIBS)' DONT_USE='$(TOP_DONT_USE)' \
@@ -84,11 +100,15 @@ top_grid_settings := M7_STRAP_WIDTH=$(TOP_M7_STRAP_WIDTH) M7_STRAP_PITCH=$(TOP_M
   M7_STRAP_OFFSET=$(TOP_M7_STRAP_OFFSET) V6_CUT_PITCH=$(TOP_V6_CUT_PITCH)
 top_floorplan_settings := LANE_CHANNEL=$(TOP_LANE_CHANNEL) BAND_STRIP=$(TOP_BAND_STRIP) \
   BANK_CHANNEL=$(TOP_BANK_CHANNEL) PAIR_GAP=$(TOP_PAIR_GAP) HUB_WIDTH=$(TOP_HUB_WIDTH) \
-  MACRO_HALO=$(TOP_MACRO_HALO) TAP_DISTANCE=$(TOP_TAP_DISTANCE) $(top_grid_settings)
+  MACRO_HALO=$(TOP_MACRO_HALO) TAP_DISTANCE=$(TOP_TAP_DISTANCE) $(top_grid_settings) \
+  REVISION_TIES='$(TOP_REVISION_TIES)'
 top_place_settings := PLACE_DENSITY=$(TOP_PLACE_DENSITY) PLACE_SEED=$(TOP_PLACE_SEED) \
   HUB_PADDING=$(TOP_HUB_PADDING) HUB_REACH=$(TOP_HUB_REACH) HUB_STEPS=$(TOP_HUB_STEPS) \
   FENCE_HALO=$(TOP_FENCE_HALO) HUB_HEIGHT=$(TOP_HUB_HEIGHT) \
-  SCAN_STRIP=$(TOP_SCAN_STRIP) SCAN_ENABLE_FANOUT=$(TOP_SCAN_ENABLE_FANOUT)
+  SCAN_STRIP=$(TOP_SCAN_STRIP) SCAN_ENABLE_FANOUT=$(TOP_SCAN_ENABLE_FANOUT) \
+  SPARE_PITCH=$(TOP_SPARE_PITCH) SPARE_DENSE='$(TOP_SPARE_DENSE)' SPARE_RING=$(TOP_SPARE_RING) \
+  SPARE_RING_COUNT=$(TOP_SPARE_RING_COUNT) SPARE_RING_RADIUS=$(TOP_SPARE_RING_RADIUS) \
+  SPARE_RING_REGISTER=$(TOP_SPARE_RING_REGISTER)
 top_common := flow/common/setup.tcl $(TOP_SDC) $(TOP_MACRO_LEFS) $(TOP_LANE_LIB)
 
 .PHONY: top-synth top-floorplan top-pdn top-scan top-global-place top-place \
@@ -103,9 +123,10 @@ top-place: $(TOP_BUILD)/place/5_place.odb
 
 # Synthesis, lanes as black boxes or by their timing view, banks as macros
 $(TOP_BUILD)/synth/inputs.sha: FORCE
-	$(call hash_inputs,$(TOP_SYNTH_RTL) $(TOP_SDC) $(TOP_LANE_LIB) tools/synth.tcl tools/tools.mk,$(CELL_LIBS_SS) $(TOP_MACRO_LIBS) $(TOP_DONT_USE) $(CLOCK_GATE) $(TOP_BLACKBOXES))
+	$(call hash_inputs,$(TOP_SYNTH_RTL) $(TOP_SDC) $(TOP_LANE_LIB) tools/synth.tcl tools/tools.mk,$(CELL_LIBS_SS) $(TOP_MACRO_LIBS) $(TOP_DONT_USE) $(CLOCK_GATE) $(TOP_BLACKBOXES) $(TOP_REVISION_TIES))
 $(TOP_BUILD)/synth/$(TOP).v: export SYNTH_BLACKBOXES = $(TOP_BLACKBOXES)
 $(TOP_BUILD)/synth/$(TOP).v: DONT_USE := $(TOP_DONT_USE)
+$(TOP_BUILD)/synth/$(TOP).v: SYNTH_KEEP_CELLS := $(TOP_REVISION_TIES)
 $(TOP_BUILD)/synth/$(TOP).v: $(TOP_BUILD)/synth/inputs.sha
 	$(call run_synthesis,$(@D),$(TOP),$(TOP_SYNTH_RTL),$(TOP_SDC),$(CELL_LIBS_SS),$(TOP_MACRO_LIBS))
 	python3 scripts/cell_counts.py $@ --macro fakeram_256x128 --macro dce_lane --out $(@D)/cell_counts.txt
@@ -131,7 +152,7 @@ $(TOP_BUILD)/scan/3_scan.odb: $(TOP_BUILD)/scan/inputs.sha
 
 # Global placement and scan stitching
 $(TOP_BUILD)/global_place/inputs.sha: $(TOP_BUILD)/scan/3_scan.odb FORCE
-	$(call hash_inputs,$(<:.odb=.def) flow/top/global_place.tcl flow/common/scan.tcl $(top_common),$(top_views) $(top_place_settings))
+	$(call hash_inputs,$(<:.odb=.def) flow/top/global_place.tcl flow/common/scan.tcl flow/common/spares.tcl $(top_common),$(top_views) $(top_place_settings))
 $(TOP_BUILD)/global_place/4_global_place.odb: $(TOP_BUILD)/global_place/inputs.sha
 	$(call run_stage,flow/top/global_place.tcl,$(@D),$(top_views) $(top_place_settings) STAGE_IN=$(TOP_BUILD)/scan/3_scan.odb)
 
@@ -232,7 +253,7 @@ top_cts_settings := SIGNAL_LAYERS='$(TOP_SIGNAL_LAYERS)' CLOCK_LAYER=$(TOP_CLOCK
 top-cts: $(TOP_BUILD)/cts/6_cts.odb
 
 $(TOP_BUILD)/cts/inputs.sha: $(TOP_BUILD)/place/5_place.odb FORCE
-	$(call hash_inputs,$(<:.odb=.def) flow/top/cts.tcl flow/common/clock.tcl flow/common/scan.tcl flow/common/scan_order.py $(top_common) $(top_lane_files) $(TOP_STAGE_HOOKS),$(top_views) $(top_corner_views) $(top_cts_settings))
+	$(call hash_inputs,$(<:.odb=.def) flow/top/cts.tcl flow/common/clock.tcl flow/common/scan.tcl flow/common/spares.tcl flow/common/scan_order.py $(top_common) $(top_lane_files) $(TOP_STAGE_HOOKS),$(top_views) $(top_corner_views) $(top_cts_settings))
 $(TOP_BUILD)/cts/6_cts.odb: $(TOP_BUILD)/cts/inputs.sha
 	$(call run_stage,flow/top/cts.tcl,$(@D),$(top_views) $(top_corner_views) $(top_cts_settings) STAGE_IN=$(TOP_BUILD)/place/5_place.odb)
 	$(call check_unmatched,$(@D)/log)
@@ -265,6 +286,23 @@ $(TOP_BUILD)/route/7_route.odb: $(TOP_BUILD)/route/inputs.sha
 	cat $(@D)/reports/7_global_route.corners.rpt $(@D)/reports/7_global_route_repaired.corners.rpt
 	grep -E 'DRT-0199' $(@D)/log | tail -1
 
+# Hold in scan shift on extracted wires, then fillers. The margin is the
+# functional one, so the shift mode's AXI4-Lite inputs (+5.9 ps at sign-off
+# in 1.1) come up to it.
+TOP_SHIFT_SDC := constraints/handsaw_dce.shift.sdc
+TOP_SHIFT_HOLD_MARGIN := $(TOP_ROUTED_HOLD_MARGIN)
+top_shift_settings := $(top_route_settings) SDC=$(TOP_SHIFT_SDC) ROUTED_HOLD_MARGIN=$(TOP_SHIFT_HOLD_MARGIN)
+
+.PHONY: top-shift-hold
+top-shift-hold: $(TOP_BUILD)/shift_hold/7_shift_hold.odb
+
+$(TOP_BUILD)/shift_hold/inputs.sha: $(TOP_BUILD)/route/7_route.odb FORCE
+	$(call hash_inputs,$(<:.odb=.def) flow/common/shift_hold.tcl $(top_common) $(TOP_SHIFT_SDC) $(top_lane_files) $(TOP_STAGE_HOOKS) $(TOP_ROUTED_HOOKS),$(top_views) $(top_corner_views) $(top_shift_settings))
+$(TOP_BUILD)/shift_hold/7_shift_hold.odb: $(TOP_BUILD)/shift_hold/inputs.sha
+	$(call run_stage,flow/common/shift_hold.tcl,$(@D),$(top_views) $(top_corner_views) $(top_shift_settings) STAGE_IN=$(TOP_BUILD)/route/7_route.odb)
+	$(call check_unmatched,$(@D)/log)
+	cat $(@D)/reports/7_shift_hold_before.corners.rpt $(@D)/reports/7_shift_hold_after.corners.rpt
+
 # Leakage recovery on the routed top, as in the lane. The margin stands above
 # the top's worst setup slack on the router's own extraction (74 ps in 1.0),
 # so the worst paths keep their cells.
@@ -276,11 +314,11 @@ top_leakage_settings := LEAKAGE_SETUP_MARGIN=$(TOP_LEAKAGE_SETUP_MARGIN) LEAKAGE
 .PHONY: top-leakage
 top-leakage: $(TOP_BUILD)/leakage/7_leakage.odb
 
-$(TOP_BUILD)/leakage/inputs.sha: $(TOP_BUILD)/route/7_route.odb FORCE
+$(TOP_BUILD)/leakage/inputs.sha: $(TOP_BUILD)/shift_hold/7_shift_hold.odb FORCE
 	$(call hash_inputs,$(<:.odb=.def) flow/common/leakage.tcl $(top_common) $(top_lane_files),$(top_views) $(top_corner_views) $(TOP_FINAL_CORNERS) $(top_leakage_settings))
 $(TOP_BUILD)/leakage/7_leakage.odb: $(TOP_BUILD)/leakage/inputs.sha
 	$(call run_stage,flow/common/leakage.tcl,$(@D),$(top_views) $(top_corner_views) CORNERS='$(TOP_FINAL_CORNERS)' \
-	  $(top_leakage_settings) STAGE_IN=$(TOP_BUILD)/route/7_route.odb)
+	  $(top_leakage_settings) STAGE_IN=$(TOP_BUILD)/shift_hold/7_shift_hold.odb)
 	$(call check_unmatched,$(@D)/log)
 	cat $(@D)/reports/7_leakage.vt.rpt $(@D)/reports/7_leakage.power.rpt $(@D)/reports/7_leakage.corners.rpt
 

@@ -1,0 +1,51 @@
+# Working on Handsaw-DCE
+
+## Build folder
+
+`build/` is never committed. Make it a link to a folder outside the checkout
+on a disk with room (a full build takes about 7 GB):
+
+    mkdir -p /var/cache/handsaw_dev
+    ln -s /var/cache/handsaw_dev build
+
+Each stage of the flow hashes the contents of its inputs and settings, so a
+stage runs again when what it reads changes, not when a date does. A build
+folder kept from an earlier checkout is reused stage by stage.
+
+Run one `make` at a time on one build folder. Two makes that reach the same
+stage race on its hash file and its work files, and one of them can rebuild
+the stage from half-written inputs. A second build folder is made with
+`LANE_BUILD=` and `TOP_BUILD=` on the command line.
+
+## Threads
+
+`THREADS` (default 4) is passed to every tool. At a fixed `THREADS` the layouts
+repeat exactly; another value gives another, equally valid layout. Releases
+are built at `THREADS=4`.
+
+## Checks while working
+
+- `make ci THREADS=4`: what CI runs.
+- `signoff run signoff/NAME.toml --only slack,electrical,clocks --out DIR`:
+  a few sign-off checks on the current layout. Give each such run its own
+  `--out`, because a run empties its folder first.
+
+## Releasing
+
+A release is signed off from a fresh clone, never from a working folder:
+
+    git clone /path/to/handsaw-dce release && cd release
+    mkdir /var/cache/handsaw_rNN && ln -s /var/cache/handsaw_rNN build
+    make signoff THREADS=4 SIGNOFF_FLAGS=--record > ../rNN.log 2>&1
+
+The recording run rewrites `runs/signoff.csv` with the figures of every level.
+It must end with SIGNOFF PASS at every level and `signoff: every step passed`.
+Commit `runs/signoff.csv` with the run's record in `runs/`, then clone that
+commit afresh into a new, empty build folder and run
+
+    make signoff THREADS=4 SIGNOFF_FLAGS=--release
+
+which applies the release bars, under which nothing may be open. The release is
+the commit of this second run. `make handoff` then gathers the hand-off views
+from its build folder. The README names each release with its commit and
+runs.
