@@ -3,34 +3,34 @@ dce_lane,bench_cordic_stages,16
 dce_lane,bench_read_latency_max,6
 dce_lane,bench_read_latency_min,6
 dce_lane,bench_tile_cycles,11857
-dce_lane,cell_area_um2,4511.59
+dce_lane,cell_area_um2,4562.32
 dce_lane,core_area_um2,7732.88
 dce_lane,die_area_um2,12669.9
 dce_lane,excepted_endpoints,0
 dce_lane,exceptions,4
-dce_lane,hold_slack_ns,0.008615
+dce_lane,hold_slack_ns,0.007385
 dce_lane,period_ns,0.941
-dce_lane,power_mw,76.3381
-dce_lane,setup_slack_ns,0.037937
+dce_lane,power_mw,76.5766
+dce_lane,setup_slack_ns,0.043799
 dce_lane,synth_cells,23357
-dce_lane,timed_endpoints,28268
-dce_lane,wire_length_um,180279
+dce_lane,timed_endpoints,28372
+dce_lane,wire_length_um,180928
 handsaw_dce,bench_cordic_stages,16
 handsaw_dce,bench_read_latency_max,6
 handsaw_dce,bench_read_latency_min,6
 handsaw_dce,bench_tile_cycles,11857
-handsaw_dce,cell_area_um2,5409.97
+handsaw_dce,cell_area_um2,5237.17
 handsaw_dce,core_area_um2,36541
 handsaw_dce,die_area_um2,89639.6
 handsaw_dce,excepted_endpoints,102
 handsaw_dce,exceptions,12
-handsaw_dce,hold_slack_ns,0.005856
+handsaw_dce,hold_slack_ns,0.009465
 handsaw_dce,max_delays_ns,7.823
 handsaw_dce,period_ns,0.941
-handsaw_dce,power_mw,358.804
+handsaw_dce,power_mw,359.165
 handsaw_dce,read_latency_spread,0
-handsaw_dce,setup_slack_ns,0.05362
-handsaw_dce,synth_cells,21728
+handsaw_dce,setup_slack_ns,0.064093
+handsaw_dce,synth_cells,21569
 handsaw_dce,tile_cycle_margin,2143
-handsaw_dce,timed_endpoints,35844
-handsaw_dce,wire_length_um,871891
+handsaw_dce,timed_endpoints,35948
+handsaw_dce,wire_length_um,856041
