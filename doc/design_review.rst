@@ -110,8 +110,8 @@ DR-10 high     A strict sort by leaf arrival makes long QN-to-SI  The order keep
                                                                   is clocked over 5 ps after the launch flop, and  overflow before and after
                                                                   may not lengthen the chains in all.              (r13, r14)
 DR-11 medium   Moving crossbar stage nets to M5 to M7 loads the   No stage net was moved to another layer. The     ``scripts/crossbar_repeaters.py``
-               layers that overflowed in r09, at the hub's edges. repeaters were listed by net and cause first,   on 1.0, global route of the
-                                                                  and most were found to stand on short nets with  top after repair (r13, r14)
+               layers that overflowed in r09, at the hub's        repeaters were listed by net and cause first,    on 1.0, global route of the
+               edges.                                             and most were found to stand on short nets with  top after repair (r13, r14)
                                                                   slack, placed by the timing-driven placement.
 DR-12 high     The power target of 348 mW assumed 56 mW of SRAM   The target is on standard-cell power, at most    ``scripts/power_split.py``
                power; sign-off puts 291.1 mW in the SRAMs, so     64 mW from 67.9 mW. The split by group and kind  on 1.0 (r13) and on 1.1
@@ -121,4 +121,40 @@ DR-13 medium   The plan allowed setup down to +20 ps and hold     Floors of +30 
                down to 0 at each level, which leaves nothing for  level and flat, every trade recorded.            and flat timing (r14, r15)
                the few ps that flat timing loses against a block
                alone.
+===== ======== ================================================== ================================================ ===========================
+
+Review of the release 1.2 and 1.3 plan
+--------------------------------------
+
+The plan for releases 1.2 and 1.3 (:doc:`plan`, Release 1.2 and Release 1.3)
+was reviewed before the spare cells went in. Each finding names the run or
+check that shows the fix.
+
+===== ======== ================================================== ================================================ ===========================
+id    severity failing case                                       fix                                              covered by
+===== ======== ================================================== ================================================ ===========================
+DR-14 high     Spare flops with their scan enable tied off and    Spare flops are stitched into their domain's     ``check-scan-final`` on all
+               left out of the chains fail the project's own scan chains with D tied and SE on ``scan_en``, never  chains, and the lane's
+               checks: the shift simulation fails on scan flops   as a chain's end, and the chains stay within one floorplan check, in the
+               on no chain, and the lane's floorplan check on     flop of each other. No flop is dont_touch.       runs of 1.2 and 1.3
+               chains that do not hold every flop.
+DR-15 high     The planned mix could not build WEAK_FIT. The      Ten spare flops stand on a ring round the        ``check-spares`` (spare
+               clear of ERRORS is registered on the register      register file, two of them on the register       flops within 30 um of the
+               clock and a lane's finished tile is seen one cycle clock, and every cluster holds two hold-delay    register file by clock),
+               after its end, so the change needs a               cells.                                           and the 1.3 record: spares
+               register-clock flop and about five core flops near                                                  used and the new registers'
+               the register file, and every planned spare flop                                                     timing
+               was on the core tree.
+DR-16 high     Routing the patch by plain incremental routing     The changed nets alone are routed, with every    sign-off of
+               moves neighbours' wires and clock trunks, and the  other net held as special wiring, and ``layers`` ``handsaw_dce_eco1``:
+               frozen check holds the layers that ``layers``      names every layer that the patch leaves          frozen, with cells added,
+               names, so a list of the layers the patch uses      unchanged.                                       removed and moved 0 and
+               would fail or freeze too little.                                                                    nets rerouted recorded
+DR-17 medium   A 40 um spare distance over the whole top cannot   The top's distance is measured over the bank     ``check-spares`` on 1.2,
+               be met: the channels between lanes hold port       band's rows. In this floorplan they hold every   and the top's floorplan
+               buffers and repeaters up to a lane's height from   standard cell of the top, since the channels     check
+               the bank band.                                     between the lanes have no rows.
+DR-18 medium   CI took 1,031 s of its 20-minute aim in 1.1. A     CI runs the bench of both copies, and mutants    the time of ``.ci/run`` on
+               second top-level bench with mutants and coverage   and coverage on the patched copy in place of the a clean checkout
+               on the patched copy would overrun it.              base's.
 ===== ======== ================================================== ================================================ ===========================

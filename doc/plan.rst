@@ -569,3 +569,92 @@ level    die (width x height, area)   core (width x height, area)
 lane     126.14 x 100.44 um, 12,670   123.98 x 98.28 um, 12,185
 top      264.33 x 339.12 um, 89,640   264.33 x 339.12 um, 89,640
 ======== ============================ ============================
+
+Release 1.2: spare cells
+------------------------
+
+After tape-out the block is changed by metal only, so release 1.2 is a new
+base that holds spare cells at both levels and drives the ID register's
+revision byte from tie cells. The RTL keeps its function. A change then
+rewires spares and existing nets in metal and leaves every cell in its place.
+
+Spare cells stand in clusters. Each cluster holds 14 cells in one row, two
+free sites apart:
+
+=========================== ===== ==============================================
+cell                        count use in a change
+=========================== ===== ==============================================
+NAND2x1, NOR2x1             1, 1  any two-input function with the inverters
+XOR2x1                      1     a compare or a parity bit
+AOI21x1, OAI21x1            1, 1  a three-input and-or term in one cell, as in
+                                  a sticky bit's next state
+INVx1, INVx2                2     polarity, and the QN of a scan flop
+BUFx2                       1     a long new wire, or a second load group
+HB1xp67 (hold delay)        2     hold on a new short path
+TIELOx1, TIEHIx1            1, 1  the cluster's own constants
+SDFHx1                      2     new state, the scan flop that both levels use
+=========================== ===== ==============================================
+
+Inputs are tied through the cluster's own tie cells: low for the cells that
+pass a 0 and high for the inverting ones, so every output rests at a steady
+level. Outputs stay open. The gates, ties and tie nets are dont_touch, so
+repair, resizing, buffer removal and the leakage stage leave them. The flops
+are not, because a dont_touch flop stops the tree builder. Their D pin is tied
+low, SE is on the scan-enable tree, and they are stitched into the chains of
+their clock domain like any other flop, never as a chain's first or last flop.
+The flops come off the clock before the tree is built and go on the leaf net
+of the nearest working flop of the same clock afterwards. A change therefore
+rewires only D. Every spare is placed fixed after global placement, on free
+sites away from taps, macros and blockages.
+
+The clusters lie on a grid, with more near the control logic where changes
+are most likely. A grid of pitch p leaves no point farther than half the
+diagonal of a grid cell from a cluster. The lane's core is 123.98 x 98.28 um,
+so a 24 um pitch gives 6 x 5 points 20.7 x 19.7 um apart, and at most
+0.5 x sqrt(20.7^2 + 19.7^2) = 14.3 um to the nearest one, within the 25 um
+aim. The top's standard cells all stand in the bank band, 264.33 x 138.24 um
+between the lane pairs, because the channels between the lanes have no rows.
+A 50 um pitch there gives 6 x 3 points 44.1 x 46.1 um apart and at most
+31.9 um, within the 40 um aim. A grid point over a macro moves to the nearest
+free row, and is dropped when that spot is within a third of the pitch of a
+cluster already placed. Each control unit then gets a cluster at the centre of
+its flops: lane control, phase fit and address sequencer in the lane, and the
+AXI4-Lite slave, bank manager, fill, drain and difference collection at the
+top. Five more clusters stand on a ring of 12 um radius round the centre of
+the register file's flops. Two of them put their second flop on the register
+clock, so the register file has ten spare flops next to it, two of them on
+the register clock.
+
+About 26 clusters of 14 cells make 364 spare cells at each level, 1.3% of the
+lane's placed cells and 1.1% of the top's own. ``scripts/spare_cells.py``
+counts the spares on the final layout, measures the largest distance from a
+standard cell to a cluster centre, counts the spare flops within 30 um of the
+register file by clock, and fails if a spare moved, changed cell or went
+missing since global placement (``make check-spares``).
+
+The ID register's revision byte comes from eight kit tie cells behind
+``dce_revision_bit``, each with a tie cell of the other value beside it.
+Synthesis and the layout keep them as they are (dont_touch), so a new
+revision moves a bit's wire from one tie cell to its neighbour.
+
+The flow times the functional mode through routing. In scan shift the
+register-clock gate is held open and every port is timed against the shift
+clock, and there the top's AXI4-Lite inputs came to +5.9 ps at FF in 1.1. A
+stage after routing now repairs hold in shift mode on extracted wires, padding
+only the ends under the routed margin (7 ps lane, 9 ps top), before fillers go
+in.
+
+These are the targets of release 1.2, set for this work:
+
+================================================ ========================= ===========================
+figure                                           1.1 (r14)                 1.2 target
+================================================ ========================= ===========================
+sign-off                                         PASS at both levels       PASS at both levels
+setup at SS, lane / top / flat, both modes       +37.9 / +53.6 / +37.8 ps  at least +30 ps
+hold at FF, lane / top / flat, both modes        +8.6 / +5.9 / +8.7 ps     at least +6 ps
+outlines                                         as frozen                 unchanged
+global route of the top, after repair            128 tracks over           at most 128, or cause found
+spare cells, share of each level's placed cells  none                      1 to 2%
+largest distance, standard cell to a cluster     none                      25 um lane, 40 um top band
+spare flops within 30 um of the register file    none                      8 core, 2 register clock
+================================================ ========================= ===========================
