@@ -8,6 +8,7 @@ include flow/common/kit.mk
 include flow/common/stages.mk
 include flow/lane/lane.mk
 -include flow/top/top.mk
+-include flow/eco/eco.mk
 -include tools/sim.mk
 include flow/common/checks.mk
 
@@ -20,16 +21,22 @@ help:
 # Continuous integration: the function checks of both levels, the lane's flow
 # through placement with its checks, the early constraint runs of both levels
 # and the project's own quick checks. .ci/run calls the steps one by one.
-CI_STEPS := model-test function-top function-lane ci-lane top-synth top-early-synth check-xprop check-scan-lane
+# The base's bench runs on the base RTL, and the patched bench with mutants
+# and coverage on the patched copy of revision 2.
+CI_STEPS := model-test function-top function-eco function-lane ci-lane top-synth top-early-synth check-xprop \
+  check-scan-lane
 
-.PHONY: ci model-test function-top function-lane top-early-synth
+.PHONY: ci model-test function-top function-eco function-lane top-early-synth
 ci: $(CI_STEPS)
 
 model-test:
 	python3 -m pytest -q model
 
 function-top:
-	signoff run signoff/handsaw_dce.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/ci_handsaw_dce
+	signoff run signoff/handsaw_dce.toml --only lock,design,bench -j $(THREADS) --out build/signoff/ci_handsaw_dce
+
+function-eco: eco-src
+	signoff run signoff/$(ECO).toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/ci_$(ECO)
 
 function-lane:
 	signoff run signoff/dce_lane.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci_dce_lane
@@ -41,13 +48,16 @@ top-early-synth: $(TOP_BUILD)/synth/$(TOP).v
 print-ci-steps:
 	@echo $(CI_STEPS)
 
-# Sign-off: both levels from the checkout to GDS, the sign-off command at each
-# level, then the project's own checks. Every step runs; the target fails if
-# any did, and the failures are listed at the end.
-SIGNOFF_STEPS := lane-final lane-views lane-signoff-full top-final top-signoff-full \
-  check-scan-final check-xprop check-flat-timing check-spares lane-floorplan-check top-floorplan-check top-final-crossbar
+# Sign-off: the lane, the base top and the changed top from the checkout to
+# GDS, the sign-off command on the lane and the changed top, then the
+# project's own checks. Every step runs; the target fails if any did, and the
+# failures are listed at the end. The base top is signed off alone by
+# top-signoff-full (release 1.2).
+SIGNOFF_STEPS := lane-final lane-views lane-signoff-full top-final eco-final eco-signoff-full \
+  check-scan-final check-xprop check-xprop-eco check-flat-timing check-spares lane-floorplan-check \
+  top-floorplan-check top-final-crossbar
 
-.PHONY: signoff lane-signoff-full top-signoff-full
+.PHONY: signoff lane-signoff-full top-signoff-full eco-signoff-full
 signoff:
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -59,11 +69,11 @@ signoff:
 	echo "signoff: every step passed"
 
 # Scan shift on the routed netlists, after the clock tree, hold repair and
-# port buffers: the lane's four chains, the top's four, and all twenty with the
-# lane's routed netlist under each lane instance
+# port buffers: the lane's four chains, the changed top's four, and all twenty
+# with the lane's routed netlist under each lane instance
 .PHONY: check-scan-final
-check-scan-final: lane-final top-final
-	$(MAKE) --no-print-directory check-scan SCAN_LANE_NETLIST=$(lane_final).v SCAN_TOP_NETLIST=$(top_final).v
+check-scan-final: lane-final eco-final
+	$(MAKE) --no-print-directory check-scan SCAN_LANE_NETLIST=$(lane_final).v SCAN_TOP_NETLIST=$(eco_final).v
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
 # the figures; SIGNOFF_FLAGS=--release applies the release bars.
@@ -75,8 +85,12 @@ lane-signoff-full:
 top-signoff-full:
 	signoff run signoff/handsaw_dce.toml --out build/signoff/handsaw_dce -j $(THREADS) $(SIGNOFF_FLAGS)
 
+eco-signoff-full:
+	signoff run signoff/$(ECO).toml --out build/signoff/$(ECO) -j $(THREADS) $(SIGNOFF_FLAGS)
+
 # Hand-off views for chip integration, gathered in build/handoff: the lane's
-# abstract, timing views and GDS, both levels' netlists, the assembled GDS,
+# abstract, timing views and GDS, the lane's and the changed top's netlists,
+# the assembled GDS of the changed top,
 # the extracted parasitics of each level's sign-off run, the constraints and
 # the port budgets. scripts/handoff.py refuses the lot if any view is missing
 # or differs from what its level's sign-off run read, so a rebuilt layout
@@ -85,27 +99,29 @@ HANDOFF := build/handoff
 BUDGETS := build/budgets
 
 handoff_sdc = $(foreach mode,func shift,constraints/$(1).$(mode).sdc)
-handoff_spef = $(foreach corner,SS TT FF,build/signoff/$(1)/parasitics/$(corner).spef:$(1).$(corner).spef)
+handoff_spef = $(foreach corner,SS TT FF,build/signoff/$(1)/parasitics/$(corner).spef:$(TOP_OF_$(1)).$(corner).spef)
+TOP_OF_$(LANE) := $(LANE)
+TOP_OF_$(ECO) := $(TOP)
 handoff_views = \
   $(addprefix --view $(LANE)=,$(lane_views_dir)/$(LANE).lef $(foreach c,SS TT FF,$(lane_views_dir)/$(LANE)_$(c).lib) \
     $(lane_final).gds $(lane_final).v $(call handoff_spef,$(LANE))) \
-  $(addprefix --view $(TOP)=,$(top_final).gds $(top_final).v $(call handoff_spef,$(TOP)))
+  $(addprefix --view $(TOP)=,$(eco_final).gds $(eco_final).v $(call handoff_spef,$(ECO)))
 budget_files := $(BUDGETS)/$(TOP).budgets.csv $(BUDGETS)/$(LANE).budgets.csv
 
 $(budget_files) &: scripts/port_budgets.py $(call handoff_sdc,$(TOP)) $(call handoff_sdc,$(LANE)) \
-  $(top_final).v $(lane_final).v
+  $(eco_final).v $(lane_final).v
 	python3 scripts/port_budgets.py --out $(BUDGETS) \
-	  --top-sdc $(call handoff_sdc,$(TOP)) --top-netlist $(top_final).v \
+	  --top-sdc $(call handoff_sdc,$(TOP)) --top-netlist $(eco_final).v \
 	  --lane-sdc $(call handoff_sdc,$(LANE)) --lane-netlist $(lane_final).v
 
 .PHONY: handoff budgets
 budgets: $(budget_files)
 
-handoff: lane-final lane-views top-final $(budget_files)
+handoff: lane-final lane-views eco-final $(budget_files)
 	rm -rf $(HANDOFF)
 	python3 scripts/handoff.py --out $(HANDOFF) \
 	  --signoff $(LANE)=build/signoff/$(LANE) --layout $(LANE)=$(lane_final).def \
-	  --signoff $(TOP)=build/signoff/$(TOP) --layout $(TOP)=$(top_final).def \
+	  --signoff $(TOP)=build/signoff/$(ECO) --layout $(TOP)=$(eco_final).def \
 	  $(handoff_views) \
 	  $(foreach level,$(LANE) $(TOP),$(addprefix --constraint $(level)=,$(call handoff_sdc,$(level)))) \
 	  $(foreach level,$(LANE) $(TOP),--generated $(level)=$(BUDGETS)/$(level).budgets.csv)

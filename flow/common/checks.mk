@@ -55,6 +55,12 @@ check-xprop: $(XPROP_RTL) $(XPROP_TB)
 	test -n '$(XPROP_CELLS)'
 	$(call xprop_run,$(XPROP_BUILD),$(XPROP_RTL))
 
+# The same on the patched copy of revision 2
+.PHONY: check-xprop-eco
+check-xprop-eco: eco-src $(XPROP_TB)
+	test -n '$(XPROP_CELLS)'
+	$(call xprop_run,$(XPROP_BUILD)_eco,$(addprefix $(ECO_SRC)/,$(filter rtl/%,$(XPROP_RTL))) $(filter-out rtl/%,$(XPROP_RTL)))
+
 # Flat timing of both levels, setup at SS and hold at FF in each mode, one
 # corner a session. The real run takes the routed netlists and each level's
 # SPEF. The dry run takes the placed netlists with SPEF estimated from the
@@ -62,9 +68,9 @@ check-xprop: $(XPROP_RTL) $(XPROP_TB)
 # Each level's final netlist with the parasitics that its own sign-off run
 # extracted, one corner a session
 FLAT_LANE_NETLIST ?= $(LANE_BUILD)/final/$(LANE).v
-FLAT_TOP_NETLIST  ?= $(TOP_BUILD)/final/$(TOP).v
+FLAT_TOP_NETLIST  ?= $(eco_final).v
 FLAT_LANE_PARASITICS ?= build/signoff/$(LANE)/parasitics
-FLAT_TOP_PARASITICS  ?= build/signoff/$(TOP)/parasitics
+FLAT_TOP_PARASITICS  ?= build/signoff/$(ECO)/parasitics
 FLAT_LANE_LEF     ?= $(TOP_LANE_LEF)
 FLAT_MAX_UNANNOTATED_PCT := 2
 FLAT_RUNS := func:setup:SS func:hold:FF shift:setup:SS shift:hold:FF
