@@ -52,6 +52,52 @@ run             what it shows
                 test bank behind tile 1 until after its own inverse transform
 =============== ================================================================
 
+Revision 2 tests
+~~~~~~~~~~~~~~~~
+
+Revision 2 (release 1.3, :doc:`interface`, Revisions) adds six tests to a
+patched copy of the testbench (``eco/weak_fit.tb.patch``). The sign-off
+command allows twelve runs, so ``+test=`` takes a list in the copy, and two
+of its runs carry the new tests:
+``+test=dr5,weak_fit_lanes,weak_fit_normal,weak_fit_same_cycle`` and
+``+test=registers,weak_fit_id,weak_fit_clear,weak_fit_reset``.
+
+========================= ==========================================================
+test                      what it shows
+========================= ==========================================================
+``weak_fit_id``           ID reads 0x44434532 and ignores a write; ERRORS reads 0
+                          after reset and after a write of all ones
+``weak_fit_lanes``        each lane alone sets WEAK_FIT through ``dx_low`` (a line
+                          tile of the fit's floor cases) and through ``dy_low``;
+                          the bit reads 1 at the first ERRORS read after the
+                          LANE_STATUS read that counts the tile, and clears
+``weak_fit_normal``       eight tiles with neither flag over all four lanes leave
+                          ERRORS at 0, then a uniform tile sets the bit
+``weak_fit_clear``        writes of 0, of bit 2 without strobe 0 and of every
+                          other bit leave it set; bits 0, 1 and 2 clear apart
+``weak_fit_same_cycle``   a clear in the cycle of a new event leaves the bit set,
+                          on every lane; one 32 cycles later clears it
+``weak_fit_reset``        during a core reset ERRORS and LANE_STATUS answer
+                          SLVERR and ID OKAY; after it ERRORS reads 0, and a weak
+                          tile sets it again
+========================= ==========================================================
+
+All six fail on the base RTL, on the ID, and pass on the patched copy with
+the other runs. The same-cycle test works from the ports alone: it holds
+m_diff TREADY low until the lane stalls, releases it at a chosen edge and
+times the clear write from two constants measured once in a scratch copy
+with probes inside the design (the last beat three edges after the release,
+the clear eight core edges after the write). Each timed tile checks its own
+release-to-last-beat count, but a change of depth in the difference
+collection or the register write path would need the constants measured
+again, and from the ports a set that wins in the clear's cycle looks the same
+as a clear that wins with the set one cycle later. Whether a register-domain
+reset alone touches the bit is not tested, since the specification does not
+say. In the patched copy a failed check also ends the run with ``$error``.
+
+The base's twelve runs pass unchanged on the base RTL. CI runs them, and the
+patched copy's runs with mutants and coverage (``make function-eco``).
+
 Mutants
 -------
 
@@ -150,6 +196,18 @@ hand-off views match the    ``make handoff`` (``scripts/handoff.py``)
 signed-off layouts
 floorplan and scan targets  ``lane-floorplan-check``, ``top-floorplan-check``
 crossbar stage wire length  ``top-crossbar``
+spare cells: share,         ``check-spares`` (``scripts/spare_cells.py``)
+distance to a cluster, spare
+flops by the register file,
+unchanged since placement
+no unknown control output   ``check-xprop-eco``
+in the patched copy
+the metal-only change: its  the change stage (``eco/weak_fit.eco.tcl``,
+logic against the RTL's     ``flow/eco/metal_eco.tcl``)
+equations, opens and rules
+of the changed nets
+new wiring in sign-off's    ``scripts/eco_drc_cover.py``, a report
+DRC windows
 SLVT share                  ``scripts/cell_counts.py`` after synthesis
 clock tree insertion and    ``scripts/clock_tree.py``
 skew
@@ -165,7 +223,9 @@ they cannot read or on counts that do not add up, and ``power_split.py`` stops
 unless its groups add up to sign-off's ``power_mw`` within 0.1%. The power
 and hold scripts were run by hand on a cut table, a netlist with a line of
 junk and a changed total, and the repeater list on a DEF with a broken
-coordinate, and each stopped. The scan order of the flow (``flow/common/scan_order.py``) stops
+coordinate, and each stopped. The spare check failed when it asked for three register-clock spare flops by
+the register file, and the change stage stopped when its patch was given a
+wrong equation for the read term of ``core_read[2]``. The scan order of the flow (``flow/common/scan_order.py``) stops
 on a chain file with a short line or fewer than three flops, and
 ``check-scan-final`` shifts the chains it produced.
 
