@@ -197,9 +197,10 @@ signed-off layouts
 floorplan and scan targets  ``lane-floorplan-check``, ``top-floorplan-check``
 crossbar stage wire length  ``top-crossbar``
 spare cells: share,         ``check-spares`` (``scripts/spare_cells.py``)
-distance to a cluster, spare
-flops by the register file,
-unchanged since placement
+distance to a cluster,
+spare flops by the register
+file, unchanged since
+placement
 no unknown control output   ``check-xprop-eco``
 in the patched copy
 the metal-only change: its  the change stage (``eco/weak_fit.eco.tcl``,
