@@ -658,3 +658,54 @@ spare cells, share of each level's placed cells  none                      1 to 
 largest distance, standard cell to a cluster     none                      25 um lane, 40 um top band
 spare flops within 30 um of the register file    none                      8 core, 2 register clock
 ================================================ ========================= ===========================
+
+Release 1.3: revision 2 by metal only
+-------------------------------------
+
+Revision 2 adds the sticky error bit WEAK_FIT in ``ERRORS[2]`` and reads
+0x44434532 from ``ID`` (:doc:`interface`, Revisions). It is the first change
+made on the base of release 1.2 by metal only: the base layers of the top are
+frozen, the lanes are unchanged, and the change rewires spare cells and
+existing nets.
+
+The RTL change and the bench's new tests are patches in ``eco/``, which make
+applies to a copy in ``build/handsaw_dce_eco1/src``. The base's RTL, bench
+and scripts stay as they are, so make still rebuilds the base top, and the
+copy is synthesized only to prove the changed layout against it. A lane's
+``dx_low`` and ``dy_low`` take a finished tile's flags at the edge that ends
+its ``lane_tile_done`` cycle, so the bit takes them through a one-cycle
+delay of the four tile ends. The change therefore needs six flops: four for
+that delay, ``errors[2]`` on the core clock and its clear on the register
+clock.
+
+``eco/weak_fit.eco.tcl`` builds the change from 30 spare cells of the top:
+the six flops, OAI21 and inverter pairs for each lane's term, NAND2 and NOR2
+for the OR of the four lanes and the sticky bit, a NAND2 and NOR2 for the
+read select, an AOI21 and inverter that join the read term to the OR in front
+of ``core_read[2]`` at its input with the most slack, and buffers on three
+long new nets. It finds every net that it taps by structure or logic, checks
+each, and proves the new logic against the RTL's equations before anything
+is routed. The revision bits 0 and 1 move to the tie cells beside them. The
+change stage (``flow/eco/metal_eco.tcl``) then routes the changed nets alone
+on M2 and M3, in a scratch session where every other net is held as special
+wiring, and copies the new wiring back. A net that only gained pins keeps
+its wiring and gets branches. A net that lost pins is routed again, so the
+used clusters' tie nets and the old input net of the read term give up the
+M4 hops and V3 vias they had.
+
+The sign-off configuration ``signoff/handsaw_dce_eco1.toml`` has the top's
+limits, the patched copy, and a ``[frozen]`` table on the 1.2 top's routed
+DEF from the same build: base layers, pins, pin order and outline, and every
+metal and via layer but M1 to M4 and V1 to V3.
+
+================================================ ==========================
+figure                                           1.3 target
+================================================ ==========================
+sign-off of the lane and the changed top         PASS
+cells added, removed and moved                   0
+nets rerouted                                    recorded
+flat setup at SS, both modes                     at least +30 ps
+flat hold at FF, both modes                      at least +6 ps
+base's bench runs on the base RTL                pass unchanged
+mutants of the new logic                         every one killed
+================================================ ==========================
