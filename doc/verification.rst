@@ -55,12 +55,12 @@ run             what it shows
 Revision 2 tests
 ~~~~~~~~~~~~~~~~
 
-Revision 2 (release 1.3, :doc:`interface`, Revisions) adds six tests to a
+Revision 2 (release 1.3, :doc:`interface`, Revisions) adds seven tests to a
 patched copy of the testbench (``eco/weak_fit.tb.patch``). The sign-off
 command allows twelve runs, so ``+test=`` takes a list in the copy, and two
 of its runs carry the new tests:
 ``+test=dr5,weak_fit_lanes,weak_fit_normal,weak_fit_same_cycle`` and
-``+test=registers,weak_fit_id,weak_fit_clear,weak_fit_reset``.
+``+test=registers,weak_fit_id,weak_fit_clear,weak_fit_reset,weak_fit_reg_reset``.
 
 ========================= ==========================================================
 test                      what it shows
@@ -82,7 +82,7 @@ test                      what it shows
                           tile sets it again
 ========================= ==========================================================
 
-All six fail on the base RTL, on the ID, and pass on the patched copy with
+All of them fail on the base RTL, on the ID, and pass on the patched copy with
 the other runs. The same-cycle test works from the ports alone: it holds
 m_diff TREADY low until the lane stalls, releases it at a chosen edge and
 times the clear write from two constants measured once in a scratch copy
@@ -94,6 +94,30 @@ again, and from the ports a set that wins in the clear's cycle looks the same
 as a clear that wins with the set one cycle later. Whether a register-domain
 reset alone touches the bit is not tested, since the specification does not
 say. In the patched copy a failed check also ends the run with ``$error``.
+
+A seventh test, ``weak_fit_reg_reset``, asserts the register reset right
+behind the write that clears WEAK_FIT, lets a weak tile finish while the
+register domain is held in reset, and expects the bit set after it. It runs
+in the ``registers`` run.
+
+The sign-off command's mutant draw on the patched copy placed one mutant in
+the new logic, which was caught. Fourteen hand mutants of the new logic were
+also run, one edit each in a copy of the patched RTL, against the two runs
+that hold the new tests. Twelve were caught by the first six tests: the delay
+of the tile ends left out, the ``dx_low``, ``dy_low`` or lane 3 term
+dropped, the flags ANDed, the clear taken from bit 1, the clear winning over
+a same-cycle event, bit 2 left out of the core reset, the read of bit 2 stuck
+at 0, the revision left at 0x31, and the tile ends rotated by a lane or tied
+low. The clear of bit 2 left out of the register reset survived them, and
+``weak_fit_reg_reset`` was written for it: the mutant then fails at the
+offset where the reset lands on the register-clock edge after the clear was
+loaded. The clear acting without the register tick survives, because the
+clear is held for a whole register-clock period and a read only ever sees
+the state after its second core cycle. It differs at the ports only if
+``reg_phase`` pauses the register clock, which the integration notes rule
+out (run beside the unmutated register file on random stimulus, the two
+differed inside in about 12,300 of a million cycles and never at a
+register-clock edge).
 
 The base's twelve runs pass unchanged on the base RTL. CI runs them, and the
 patched copy's runs with mutants and coverage (``make function-eco``).

@@ -63,7 +63,7 @@
        diff_hold--;
        diff_ready_next = 0;
      end else if (diff_seq == diff_stall_seq && diff_beat == 0) begin
-@@ -1804,25 +1821,327 @@
+@@ -1804,25 +1821,368 @@
      $display("check grant_order: test spectra of tiles 2 and 3 intact after waiting behind tile 1");
    endtask
  
@@ -218,8 +218,7 @@
 +      end
 +    end
 +    check_lanes_after(tiles, "weak_fit_normal");
- 
--    case (test_name)
++
 +    // The same check would pass on a bit that never sets
 +    set_stalls(0, 0);
 +    lane_tile(2, case_with_flags(2'b11, 0), WEAK_FIT);
@@ -398,6 +397,48 @@
 +    expect_read(ADDR_ERRORS, 0, '1, RESP_OKAY, "ERRORS after writing ones");
 +    $display("check weak_fit_id: ID reads 44434532");
 +  endtask
+ 
+-    case (test_name)
++  // Register reset asserted right behind a write that clears WEAK_FIT, then a
++  // weak tile finishes while the register domain is held in reset
++  task automatic run_weak_fit_reg_reset();
++    int seq;
++    logic [31:0] data;
++    logic [1:0]  resp;
++    fresh_bench("dr5", 200000);
++    start_design(4'h0);
++    for (int offset = 0; offset < 4; offset++) begin
++      send_tile(0, case_with_flags(2'b01, 0), seq);
++      diff_frozen = 1;
++      while (!(spec_seq > seq && diff_seq == seq && m_diff_tvalid)) begin
++        @(posedge clk);
++      end
++      core_cycles(64);
++      fork
++        u_master.write(ADDR_ERRORS, WEAK_FIT, 4'h1, resp);
++        begin
++          do begin
++            @(posedge clk);
++          end while (!(master_clk && s_axil_awvalid && s_axil_awready && s_axil_wvalid && s_axil_wready));
++          core_cycles(offset);
++          reg_reset_request = 1;
++        end
++      join
++      core_cycles(8);
++      diff_frozen = 0;
++      wait_outputs(seq + 1);
++      core_cycles(64);
++      reg_reset_request = 0;
++      core_cycles(8);
++      reg_read(ADDR_ERRORS, data, resp);
++      $display("weak_fit_reg_reset: offset %0d, ERRORS %h after the tile finished in the register reset", offset, data);
++      if (data[2] !== 1'b1) begin
++        fail($sformatf("weak_fit_reg_reset offset %0d: WEAK_FIT lost, ERRORS %h", offset, data));
++      end
++      expect_write(ADDR_ERRORS, WEAK_FIT, 4'h1, RESP_OKAY, "ERRORS");
++    end
++    $display("check weak_fit_reg_reset: done");
++  endtask
 +
 +  // Run selection. A comma-separated list runs several in turn.
 +  task automatic run_named(input string name);
@@ -405,7 +446,7 @@
        "workload": run_workload();
        "dr1": run_dr1();
        "dr2": run_dr2();
-@@ -1835,8 +2154,41 @@
+@@ -1835,8 +2195,42 @@
        "malformed": run_malformed();
        "registers": run_registers();
        "lanes": run_lanes();
@@ -416,6 +457,7 @@
 +      "weak_fit_same_cycle": run_weak_fit_same_cycle();
 +      "weak_fit_reset": run_weak_fit_reset();
 +      "weak_fit_id": run_weak_fit_id();
++      "weak_fit_reg_reset": run_weak_fit_reg_reset();
 +      default: fail({"unknown test ", name});
      endcase
 +  endtask
@@ -459,7 +501,7 @@
     "+test=dr6_dr7 +seed=1",
     "+test=malformed +seed=1",
 -   "+test=registers +seed=1",
-+   "+test=registers,weak_fit_id,weak_fit_clear,weak_fit_reset +seed=1",
++   "+test=registers,weak_fit_id,weak_fit_clear,weak_fit_reset,weak_fit_reg_reset +seed=1",
     "+test=lanes +seed=1"
    ]
   },
