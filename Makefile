@@ -85,7 +85,7 @@ lane-signoff-full:
 top-signoff-full:
 	signoff run signoff/handsaw_dce.toml --out build/signoff/handsaw_dce -j $(THREADS) $(SIGNOFF_FLAGS)
 
-eco-signoff-full:
+eco-signoff-full: eco-src eco-synth
 	signoff run signoff/$(ECO).toml --out build/signoff/$(ECO) -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # Hand-off views for chip integration, gathered in build/handoff: the lane's
