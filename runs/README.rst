@@ -50,6 +50,9 @@ r15  both levels, clean make    sign-off     lane +37.9 0         lane +8.6 128 
 r16  both levels, spare cells,  sign-off     lane +43.8 0         lane +7.4 30       0        SIGNOFF PASS,
      shift-mode hold repair,                 top +64.1            top +9.5  tracks            146,162 cells
      recording (release 1.2)
+r17  both levels, clean make    sign-off     lane +43.8 0         lane +7.4 30       0        SIGNOFF PASS
+     signoff with the release                top +64.1            top +9.5  tracks            at both levels
+     bars (release 1.2)
 ==== ========================== ============ ========== ========= ========= ======== ======== =====================
 
 Overflow is the top's global route after repair, over the routing reserve
