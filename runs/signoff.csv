@@ -34,3 +34,22 @@ handsaw_dce,synth_cells,21569
 handsaw_dce,tile_cycle_margin,2143
 handsaw_dce,timed_endpoints,35948
 handsaw_dce,wire_length_um,856041
+handsaw_dce_eco1,bench_cordic_stages,16
+handsaw_dce_eco1,bench_read_latency_max,6
+handsaw_dce_eco1,bench_read_latency_min,6
+handsaw_dce_eco1,bench_tile_cycles,11857
+handsaw_dce_eco1,cell_area_um2,5237.17
+handsaw_dce_eco1,core_area_um2,36541
+handsaw_dce_eco1,die_area_um2,89639.6
+handsaw_dce_eco1,excepted_endpoints,104
+handsaw_dce_eco1,exceptions,12
+handsaw_dce_eco1,hold_slack_ns,0.009466
+handsaw_dce_eco1,max_delays_ns,7.823
+handsaw_dce_eco1,period_ns,0.941
+handsaw_dce_eco1,power_mw,359.168
+handsaw_dce_eco1,read_latency_spread,0
+handsaw_dce_eco1,setup_slack_ns,0.064091
+handsaw_dce_eco1,synth_cells,21588
+handsaw_dce_eco1,tile_cycle_margin,2143
+handsaw_dce_eco1,timed_endpoints,35960
+handsaw_dce_eco1,wire_length_um,857206
