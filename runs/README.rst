@@ -53,6 +53,12 @@ r16  both levels, spare cells,  sign-off     lane +43.8 0         lane +7.4 30  
 r17  both levels, clean make    sign-off     lane +43.8 0         lane +7.4 30       0        SIGNOFF PASS
      signoff with the release                top +64.1            top +9.5  tracks            at both levels
      bars (release 1.2)
+r18  lane, base top, changed    sign-off     lane +43.8 -         lane +7.4 30       0        lane PASS; changed
+     top, recording (release    (failed)                                    tracks            top's sign-off found
+     1.3)                                                                                     no design file
+r19  lane, base top, changed    sign-off     lane +43.8 0         lane +7.4 30       0        SIGNOFF PASS, 0
+     top, recording (release                 top +64.1            top +9.5  tracks            cells added, 71
+     1.3)                                                                                     nets rerouted
 ==== ========================== ============ ========== ========= ========= ======== ======== =====================
 
 Overflow is the top's global route after repair, over the routing reserve
