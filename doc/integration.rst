@@ -5,8 +5,8 @@ Handsaw-DCE integration notes
    report of those layouts name their run through these two substitutions,
    which are the one place to change for a new release.
 
-.. |lane-run| replace:: r15
-.. |top-run| replace:: r15
+.. |lane-run| replace:: r19
+.. |top-run| replace:: r19
 
 The image computer carries four Handsaw-DCE subsystems, one for each sensor
 tap. Each one sits between the front end (north) and the defect classifier
@@ -23,11 +23,31 @@ The lane's views come from its sign-off run |lane-run|, and the top's from run
 ``SIGNOFF PASS``. Run |top-run| was one ``make signoff`` from a clean checkout,
 which built and signed off both levels and then ran the flat timing and scan
 checks on them. Sign-off timing uses 5% OCV (10% on the SRAMs) and 28 ps setup
-and 8 ps hold uncertainty. The top has +53.6 ps of setup slack at SS and
-+5.9 ps of hold slack at FF (|top-run|, in shift mode; +9.0 ps in functional
-mode), and the lane +37.9 ps and +8.6 ps (|lane-run|). Timed flat, with the
-lane's netlist and parasitics under each lane instance, the block has +37.8 ps
-setup at SS and +8.7 ps hold at FF (|top-run|, on the same two layouts).
+and 8 ps hold uncertainty. The top has +64.1 ps of setup slack at SS and
++9.5 ps of hold slack at FF in both modes (|top-run|), and the lane +43.8 ps
+and +7.4 ps (|lane-run|). Timed flat, with the lane's netlist and parasitics
+under each lane instance, the block has +48.3 ps setup at SS and +9.1 ps hold
+at FF (|top-run|, on the same two layouts).
+
+Revisions and spare cells
+-------------------------
+
+Release 1.3 is revision 2 of the top, made from release 1.2 by metal only
+(:doc:`Handsaw-DCE interface <interface>`, Revisions). For the integrator:
+
+* ``ID`` reads 0x44434532, and ``ERRORS[2]`` is the sticky WEAK_FIT bit.
+  Software that masks ``ERRORS`` to bits 0 and 1 sees no other change.
+* Outline, pins, pin order, supply straps, the lanes, the clock tree and
+  every cell and its place are those of release 1.2. The GDS differs on M1 to
+  M4 and V1 to V3 only, where 71 nets were wired again (M4 and V3 only lose
+  shapes), and sign-off's frozen check held every other layer to 1.2's
+  routed layout (|top-run|).
+* The hand-off views to take are the changed top's netlist, GDS and SPEF
+  (``make handoff``). The lane's views are unchanged.
+* Both levels carry spare-cell clusters for later changes by metal only. The
+  top has 26 clusters of 14 cells, of which revision 2 uses 30 cells, and
+  each lane 26 clusters, all unused. Spare gates are tied to their cluster's
+  tie cells, and spare flops shift in the scan chains.
 
 Outline and pins
 ----------------
@@ -96,42 +116,42 @@ with a clock latency:
 ========== =================================== ======== ======== ======== ==========
 clock      where                               SS       TT       FF       run
 ========== =================================== ======== ======== ======== ==========
-clk_core   mean at the top's 877 port          355.6 ps 263.3 ps 213.6 ps |top-run|
-           registers
-clk_core   largest distance of one of them     33.8 ps  26.6 ps  26.1 ps  |top-run|
+clk_core   mean at the top's port registers    328.4 ps 246.2 ps 201.8 ps |top-run|
+clk_core   largest distance of one of them     23.0 ps  -        -        |top-run|
            from that mean
-clk_reg    mean at the 92 register-clock port  370.6 ps 273.0 ps 219.0 ps |top-run|
+clk_reg    mean at the register-clock port     314.6 ps 236.6 ps 193.5 ps |top-run|
            registers
-clk_core   mean at the lane's 801 port         177.6 ps 130.7 ps 106.1 ps |lane-run|
+clk_core   mean at the lane's 801 port         185.2 ps 138.3 ps 113.1 ps |lane-run|
            registers, from the lane's pin
 ========== =================================== ======== ======== ======== ==========
 
 Example at SS: if the chip's registers beside the block see a clock edge at
-time T, the block's ``clk`` pin must see it at T - 355.6 ps. An
+time T, the block's ``clk`` pin must see it at T - 328.4 ps. An
 ``m_diff_tdata`` bit then leaves its port register at T and has its 380 ps
 budget outside the block. With the pin balanced to T instead, the outputs
-would start 356 ps late and no output budget would hold.
+would start 328 ps late and no output budget would hold.
 
 Inside, the top feeds each lane's ``clk`` pin from the tree net that arrives one
 lane insertion delay ahead of the top's registers, so that the lanes' registers
-fall near the top's. The tree's tap points leave them 7 to 28 ps after the
-top's mean at SS. A lane whose pin still came more than 8 ps early gets a
-delay buffer ahead of its clock buffer (two lanes in |top-run|). The crossbar
+fall near the top's. The tree's tap points leave them 32 to 50 ps after the
+top's mean at SS, since the top's registers now sit earlier on its tree than
+in 1.1 (7 to 28 ps). A lane whose pin still came more than 8 ps early gets a
+delay buffer ahead of its clock buffer (none in |top-run|). The crossbar
 stages across the lane edge absorb the rest (the flat timing's worst such
-path has 98.8 ps of setup and 64.5 ps of hold slack, |top-run|). The final
+path has 82.7 ps of setup and 30.5 ps of hold slack, |top-run|). The final
 flow report of |top-run|
 (``8_final.lane_clocks.rpt``) gives the arrival at each lane's pin and where
 the lane's registers then fall against the top's mean, which that report puts
-at 354.7 ps at SS:
+at 326.8 ps at SS:
 
 ======== ============== ==================== ============== ==============
 lane     pin at SS      lane registers       pin at TT      pin at FF
                         against the top, SS
 ======== ============== ==================== ============== ==============
-u_lane0  196.2 ps       +19.3 ps             147.0 ps       120.6 ps
-u_lane1  204.5 ps       +27.5 ps             156.8 ps       129.9 ps
-u_lane2  184.2 ps       +7.2 ps              137.7 ps       111.8 ps
-u_lane3  199.3 ps       +22.4 ps             150.7 ps       123.9 ps
+u_lane0  188.2 ps       +47.2 ps             146.2 ps       123.8 ps
+u_lane1  172.4 ps       +31.5 ps             131.4 ps       109.7 ps
+u_lane2  191.2 ps       +50.3 ps             149.1 ps       126.6 ps
+u_lane3  179.2 ps       +38.3 ps             137.7 ps       115.6 ps
 ======== ============== ==================== ============== ==============
 
 Register clock
@@ -168,10 +188,10 @@ In scan shift the same ``clk`` pin carries ``clk_shift`` at up to 100 MHz
 (10 ns), with ``scan_en`` and ``test_mode`` high. ``test_mode`` holds the
 register-clock gate and the inferred clock gates open, and one clock shifts
 all twenty chains. Each port has half the shift period outside the block. Shift
-timing at sign-off has +4.50 ns of setup slack at SS and +5.9 ps of hold slack
-at FF (|top-run|). The worst hold path is an AXI4-Lite input: in shift mode
-those inputs are budgeted against the core port registers' mean clock, and
-the register-clock flops that capture them see the clock 15 ps later.
+timing at sign-off has +4.52 ns of setup slack at SS and +9.5 ps of hold slack
+at FF (|top-run|). In shift mode the AXI4-Lite inputs are budgeted against the
+core port registers' mean clock and captured behind the open register-clock
+gate, so the flow repairs hold in shift mode as well after routing.
 
 Port budgets
 ------------
@@ -271,11 +291,11 @@ SRAM, 2 mW a bank), and any figure that contains it is an estimate.
 ====================== =========== ========== ==========================================
 part                   power       run        note
 ====================== =========== ========== ==========================================
-one lane               76.3 mW     |lane-run| estimate, 62.8 mW of it in the SRAMs
-four lanes             305.4 mW    |top-run|  estimate, each lane at 76.3 mW
+one lane               76.6 mW     |lane-run| estimate, 62.8 mW of it in the SRAMs
+four lanes             306.3 mW    |top-run|  estimate, each lane at 76.6 mW
 eight bank SRAMs       39.9 mW     |top-run|  estimate
-the top's cells        13.5 mW     |top-run|
-whole block            358.8 mW    |top-run|  estimate
+the top's cells        13.0 mW     |top-run|
+whole block            359.2 mW    |top-run|  estimate
 ====================== =========== ========== ==========================================
 
 The supply pins are the top's M7 straps (|top-run|), 0.544 um wide. Over the
@@ -298,7 +318,7 @@ as supply points.
 The static drop of each rail is budgeted at 3% in all and shared between the
 levels, because their drops add: 1% inside the lane, from its M6 supply pins
 inward, and 2% in the top, from the M7 straps to the lanes' pins and the top's
-cells. In the top's analysis each lane draws the 76.3 mW of its sign-off run.
+cells. In the top's analysis each lane draws the 76.6 mW of its sign-off run.
 
 ======== ========= ================================== ==========
 level    budget    measured, worst rail               run
@@ -315,8 +335,9 @@ Test
 ----
 
 The block is full scan. All functional flops are scan flops except the first
-stages of the two reset synchronizers. Each chain stays in one clock domain and
-needs no lock-up latch.
+stages of the two reset synchronizers, and the spare flops stand in the chains
+of their clock domain too. Each chain stays in one clock domain and needs no
+lock-up latch.
 
 ====== ========= =========== ============================================================
 mode   scan_en   test_mode   what it constrains
@@ -336,12 +357,12 @@ flops delivers the complement of what went in.
 ============= ========================== ======================================= ======= ========
 chain         ports                      flops                                   length  inverts
 ============= ========================== ======================================= ======= ========
-0             ``scan_in[0]``,            the top's register-clock flops          123     yes
+0             ``scan_in[0]``,            the top's register-clock flops          125     yes
               ``scan_out[0]``
-1             ``[1]``                    the top's core flops                    2,447   yes
-2, 3          ``[2]``, ``[3]``           the top's core flops                    2,448   no
-4+4l          ``[4+4l]``                 chain 0 of lane l                       1,547   yes
-5+4l to 7+4l  ``[5+4l]`` to ``[7+4l]``   chains 1 to 3 of lane l                 1,548   no
+1, 2          ``[1]``, ``[2]``           the top's core flops                    2,464   no
+3             ``[3]``                    the top's core flops                    2,465   yes
+4+4l          ``[4+4l]``                 chain 0 of lane l                       1,560   no
+5+4l to 7+4l  ``[5+4l]`` to ``[7+4l]``   chains 1 to 3 of lane l                 1,561   yes
 ============= ========================== ======================================= ======= ========
 
 The chains hold 32,230 flops, 7,466 of the top and 6,191 in each lane. The
@@ -423,9 +444,11 @@ Not checked, and estimates
   it rest on the same views. These figures are estimates (|lane-run|,
   |top-run|).
 * The DRC deck ran on sampled windows, 36 of 143 in the lane (|lane-run|) and
-  184 of 918 in the top (|top-run|), and on three more draws of each (run r15
-  lists the windows). Markers in the rule classes that the kit's own blocks
-  break too (25,009 in the lane, 155,439 in the top) are not judged.
+  184 of 918 in the top (|top-run|). 58% of the wiring that revision 2 added
+  lies in the top's windows; the rest was checked by the router's own rule
+  check only. Three more draws of each level ran on the layouts of 1.1 (run
+  r15 lists the windows). Markers in the rule classes that the kit's own
+  blocks break too (25,234 in the lane, 152,434 in the top) are not judged.
 * The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the
   cells' pins without extracting devices, and traced the lanes inside the top to
   their pins only. The kit has no antenna rules.
