@@ -59,6 +59,9 @@ r18  lane, base top, changed    sign-off     lane +43.8 -         lane +7.4 30  
 r19  lane, base top, changed    sign-off     lane +43.8 0         lane +7.4 30       0        SIGNOFF PASS, 0
      top, recording (release                 top +64.1            top +9.5  tracks            cells added, 71
      1.3)                                                                                     nets rerouted
+r20  lane, base top, changed    sign-off     -          -         -         -        -        stopped: disk full
+     top, release bars (1.3)    (failed)                                                      during the lane's
+                                                                                              sign-off
 ==== ========================== ============ ========== ========= ========= ======== ======== =====================
 
 Overflow is the top's global route after repair, over the routing reserve
