@@ -3,10 +3,14 @@
 ## Build folder
 
 `build/` is never committed. Make it a link to a folder outside the checkout
-on a disk with room (a full build takes about 7 GB):
+on a disk with room:
 
     mkdir -p /var/cache/handsaw_dev
     ln -s /var/cache/handsaw_dev build
+
+A build with both sign-off runs and the changed top takes about 8 GB. Keep
+some 20 GB free for each `make signoff` that runs at once: a full disk stops
+sign-off's tools in the middle of a check (run r20).
 
 Each stage of the flow hashes the contents of its inputs and settings, so a
 stage runs again when what it reads changes, not when a date does. A build
