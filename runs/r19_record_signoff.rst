@@ -89,8 +89,11 @@ to the tie cells beside them.
 
 DRC: sign-off's deck drew 184 windows of 10 um. 58 of the 68 changed nets
 that carry wiring have some inside a window, 1,285 of their 2,212 um (58%),
-by ``scripts/eco_drc_cover.py``. The rest of the new wiring was checked by
-the router's own rule check in the change stage only.
+by ``scripts/eco_drc_cover.py``. A second draw on the same layout
+(``signoff run signoff/handsaw_dce_eco1.toml --only drc --seed 2``) passed
+with 0 violations on 184 other windows; the two draws together hold 64 of the
+68 nets and 1,712 um (77%) of the new wiring. The rest was checked by the
+router's own rule check in the change stage only.
 
 Timing
 ------

@@ -72,7 +72,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('--def', dest='def_file', required=True, help='final DEF of the changed layout')
     parser.add_argument('--nets', required=True, help='eco_nets.txt of the change stage')
-    parser.add_argument('--drc', required=True, help="a sign-off run's drc/ folder")
+    parser.add_argument('--drc', required=True, action='append',
+                        help="a sign-off run's drc/ folder; give several for several draws")
     parser.add_argument('--window', type=float, default=10.0, help="side of the deck's windows in microns")
     parser.add_argument('--span', type=float, default=20.0, help='largest layer extent that places a window')
     args = parser.parse_args()
@@ -82,7 +83,7 @@ def main():
         for line in handle:
             if line.strip():
                 names.append(line.split()[0].strip('{}').replace('\\', ''))
-    boxes = clip_boxes(args.drc, args.span, args.window)
+    boxes = [box for folder in args.drc for box in clip_boxes(folder, args.span, args.window)]
     segments = net_segments(args.def_file, names)
 
     bare = sorted(name for name, pieces in segments.items() if not pieces)
