@@ -445,8 +445,8 @@ Not checked, and estimates
   |top-run|).
 * The DRC deck ran on sampled windows, 36 of 143 in the lane (|lane-run|) and
   184 of 918 in the top (|top-run|). 58% of the wiring that revision 2 added
-  lies in the top's windows; the rest was checked by the router's own rule
-  check only. Three more draws of each level ran on the layouts of 1.1 (run
+  lies in the top's windows, and 77% with a second draw on the same layout;
+  the rest was checked by the router's own rule check only. Three more draws of each level ran on the layouts of 1.1 (run
   r15 lists the windows). Markers in the rule classes that the kit's own
   blocks break too (25,234 in the lane, 152,434 in the top) are not judged.
 * The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the
