@@ -62,6 +62,9 @@ r19  lane, base top, changed    sign-off     lane +43.8 0         lane +7.4 30  
 r20  lane, base top, changed    sign-off     -          -         -         -        -        stopped: disk full
      top, release bars (1.3)    (failed)                                                      during the lane's
                                                                                               sign-off
+r21  lane, base top, changed    sign-off     lane +43.8 0         lane +7.4 30       0        SIGNOFF PASS
+     top, release bars (1.3)                 top +64.1            top +9.5  tracks            for the lane and
+                                                                                              the changed top
 ==== ========================== ============ ========== ========= ========= ======== ======== =====================
 
 Overflow is the top's global route after repair, over the routing reserve

@@ -130,3 +130,21 @@ path runs from lane 0's ``stat_dx_low`` pin across the band to ``errors[2]``.
 
 Not checked here: DRC of the new wiring outside the deck's windows (above),
 and the new nets' antenna ratios, since the kit has no antenna rules.
+
+Release run (r20, r21)
+----------------------
+
+r20, the first run with the release bars on 5e3c7bc, stopped during the
+lane's sign-off when the build disk filled (``No space left on device`` from
+the simulator's compile and the timing sessions). After old build folders
+were cleared, r21 ran ``make signoff THREADS=4 SIGNOFF_FLAGS=--release``
+uninterrupted from a fresh clone of 5e3c7bc into a new, empty folder in
+4,828 s::
+
+    SIGNOFF PASS dce_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS handsaw_dce_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+    signoff: every step passed
+
+The changed top's DEF is byte for byte that of r19, so the figures above
+stand for release 1.3. ``make handoff`` on the r21 build gathered 20 views
+and the MANIFEST, the top's from the changed top.
