@@ -74,6 +74,8 @@ proc spare_row_fit {row x width busy} {
   set start [$box xMin]
   foreach span [lsort -integer -index 0 $busy] {
     lassign $span bx1 bx2
+    # A busy span beyond the row's end still ends the row's last free stretch
+    set bx1 [expr {min($bx1, [$box xMax])}]
     if {$bx1 > $start} { lappend free [list $start $bx1] }
     set start [expr {max($start, $bx2)}]
   }
