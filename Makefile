@@ -6,11 +6,20 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/common/kit.mk
 include flow/common/stages.mk
+# A speed grade other than the product's 1.0625 GHz (GRADE=1188) sets its own
+# build folders and constraints before the levels' makefiles are read
+GRADE ?=
+ifneq ($(strip $(GRADE)),)
+include flow/grade/$(GRADE).mk
+endif
 include flow/lane/lane.mk
 -include flow/top/top.mk
 -include flow/eco/eco.mk
 -include tools/sim.mk
 include flow/common/checks.mk
+ifneq ($(strip $(GRADE)),)
+include flow/grade/grade.mk
+endif
 
 .PHONY: help
 help:
@@ -22,9 +31,11 @@ help:
 # through placement with its checks, the early constraint runs of both levels
 # and the project's own quick checks. .ci/run calls the steps one by one.
 # The base's bench runs on the base RTL, and the patched bench with mutants
-# and coverage on the patched copy of revision 2.
+# and coverage on the patched copy of revision 2. The 1.1875 GHz grade adds
+# its early checks (ci-grade); it has no RTL patch of its own, so its bench,
+# mutants and coverage are those of the same revision-2 copy (function-eco).
 CI_STEPS := model-test function-top function-eco function-lane ci-lane top-synth top-early-synth check-xprop \
-  check-scan-lane
+  check-scan-lane ci-grade
 
 .PHONY: ci model-test function-top function-eco function-lane top-early-synth
 ci: $(CI_STEPS)
@@ -43,6 +54,13 @@ function-lane:
 
 top-early-synth: $(TOP_BUILD)/synth/$(TOP).v
 	signoff run signoff/$(TOP).toml --early $< -j $(THREADS) --out $(TOP_BUILD)/early_synth
+
+# Early checks of the 1.1875 GHz grade: its top synthesized under the 842 ps
+# constraints, and the 1.2 lane's netlist under the grade's lane constraints
+.PHONY: ci-grade
+ci-grade: lane-synth
+	$(if $(wildcard eco/*.1188.patch),$(error the grade has a patch of its own: add its function checks to CI))
+	$(MAKE) --no-print-directory GRADE=1188 grade-early
 
 .PHONY: print-ci-steps
 print-ci-steps:

@@ -72,6 +72,8 @@ FLAT_TOP_NETLIST  ?= $(eco_final).v
 FLAT_LANE_PARASITICS ?= build/signoff/$(LANE)/parasitics
 FLAT_TOP_PARASITICS  ?= build/signoff/$(ECO)/parasitics
 FLAT_LANE_LEF     ?= $(TOP_LANE_LEF)
+FLAT_SDC_func     ?= constraints/$(TOP).func.sdc
+FLAT_SDC_shift    ?= constraints/$(TOP).shift.sdc
 FLAT_MAX_UNANNOTATED_PCT := 2
 FLAT_RUNS := func:setup:SS func:hold:FF shift:setup:SS shift:hold:FF
 FLAT_PHYSICAL_CELLS := TAPCELL* FILLER* DECAP*
@@ -83,7 +85,7 @@ flat_common = LANE_INSTANCES='u_lane0 u_lane1 u_lane2 u_lane3' PHYSICAL_CELLS='$
 flat_field = $(word $(1),$(subst :, ,$(2)))
 define flat_session
 	$(call run_timing,scripts/flat_timing.tcl,$(1)/$(call flat_field,1,$(3))_$(call flat_field,2,$(3)),$(flat_common) \
-	  LIBS='$(call corner_libs,$(call flat_field,3,$(3)))' SDC=constraints/$(TOP).$(call flat_field,1,$(3)).sdc \
+	  LIBS='$(call corner_libs,$(call flat_field,3,$(3)))' SDC=$(FLAT_SDC_$(call flat_field,1,$(3))) \
 	  CHECK=$(call flat_field,2,$(3)) $(flat_$(2)))
 endef
 

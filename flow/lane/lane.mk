@@ -5,6 +5,9 @@ LANE_BUILD := build/$(LANE)
 LANE_RTL   := $(sort $(wildcard rtl/lane/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/lane/*.sv)))
 LANE_SDC   := constraints/dce_lane.func.sdc
 LANE_SHIFT_SDC := constraints/dce_lane.shift.sdc
+# The netlist that the layout starts from: the lane's own synthesis, or that
+# of another build (a speed grade lays out the 1.2 lane's netlist again)
+LANE_NETLIST := $(LANE_BUILD)/synth/$(LANE).v
 
 # Synthesis runs against a clock about 90 ps shorter than the 941 ps of the SDC,
 # because placement wires add 60 to 100 ps that the estimate does not see.
@@ -78,10 +81,10 @@ $(LANE_BUILD)/synth/$(LANE).v: $(LANE_BUILD)/synth/inputs.sha
 	python3 scripts/cell_counts.py $@ $(addprefix --macro ,$(LANE_MACROS)) --out $(@D)/cell_counts.txt
 
 # Floorplan
-$(LANE_BUILD)/floorplan/inputs.sha: $(LANE_BUILD)/synth/$(LANE).v FORCE
+$(LANE_BUILD)/floorplan/inputs.sha: $(LANE_NETLIST) FORCE
 	$(call hash_inputs,$< flow/lane/floorplan.tcl $(lane_common),$(lane_views) $(lane_floorplan_settings))
 $(LANE_BUILD)/floorplan/1_floorplan.odb: $(LANE_BUILD)/floorplan/inputs.sha
-	$(call run_stage,flow/lane/floorplan.tcl,$(@D),$(lane_views) $(lane_floorplan_settings) NETLIST=$(LANE_BUILD)/synth/$(LANE).v)
+	$(call run_stage,flow/lane/floorplan.tcl,$(@D),$(lane_views) $(lane_floorplan_settings) NETLIST=$(LANE_NETLIST))
 	$(call check_unmatched,$(@D)/log)
 
 # Power grid
@@ -117,7 +120,7 @@ lane-check: $(LANE_BUILD)/global_place/4_global_place.odb
 
 lane-floorplan-check: $(LANE_BUILD)/place/5_place.odb
 	python3 scripts/check_floorplan.py --def $(<:.odb=.def) --settings flow/lane/lane.mk \
-	  --netlist $(LANE_BUILD)/synth/$(LANE).v $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(LANE_MACRO_LEFS))
+	  --netlist $(LANE_NETLIST) $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(LANE_MACRO_LEFS))
 
 lane-equivalence: $(LANE_BUILD)/global_place/4_global_place.odb
 	$(call run_equivalence,$(realpath $(LANE_BUILD))/equivalence,$(LANE),$(LANE_RTL),$(<:.odb=.v),$(LANE_BUILD)/synth/hints,$(CELL_LIBS_SS) $(LANE_MACRO_LIBS),scan_out)

@@ -250,6 +250,46 @@ proc attach_timed_clocks {detached buffer_cell scene wire_delay leads} {
     lappend candidates [list $net $arrival $x $y]
   }
 
+  # With LANE_CLOCK_ROOT_BUFFER set, each lane may also hang from a buffer of
+  # its own on the root net, beside the tree's root buffer: one level earlier
+  # than any register branch, without loading the root buffer's net with the
+  # lanes' long wires. Only its own lane may take it.
+  set lane_roots [dict create]
+  if {[info exists ::env(LANE_CLOCK_ROOT_BUFFER)] && $::env(LANE_CLOCK_ROOT_BUFFER) ne ""} {
+    set root_net [$block findNet [lindex $detached 0 1]]
+    set root_buffer ""
+    foreach iterm [$root_net getITerms] {
+      if {![$iterm isOutputSignal] && [is_tree_buffer [$iterm getInst]]} { set root_buffer [$iterm getInst] }
+    }
+    if {$root_buffer eq ""} { error "clock: no tree buffer on [$root_net getName]" }
+    set root_master [[ord::get_db] findMaster $::env(LANE_CLOCK_ROOT_BUFFER)]
+    if {$root_master eq "NULL"} { error "clock: no cell $::env(LANE_CLOCK_ROOT_BUFFER)" }
+    lassign [$root_buffer getLocation] rx ry
+    set step [[$root_buffer getMaster] getWidth]
+    foreach entry $detached {
+      set inst [[lindex $entry 0] getInst]
+      if {[[$inst getMaster] getName] ne $::env(LANE_MASTER)} continue
+      set suffix [regsub -all {[^A-Za-z0-9]+} [$inst getName] _]
+      set buffer [odb::dbInst_create $block $root_master clkbuf_lane_root_$suffix]
+      set net [odb::dbNet_create $block clknet_lane_root_$suffix]
+      $net setSigType CLOCK
+      $buffer setLocation [expr {$rx + $step}] $ry
+      set step [expr {$step + [$root_master getWidth]}]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $root_net
+      [$buffer findITerm Y] connect $net
+      dict set lane_roots [$inst getName] $net
+    }
+    estimate_parasitics -placement
+    dict for {lane net} $lane_roots {
+      set driver [$net getFirstOutput]
+      lassign [$driver getAvgXY] found x y
+      set arrival [clock_arrival_at [get_pins [[$driver getInst] getName]/Y] $scene]
+      lappend candidates [list $net $arrival $x $y]
+      puts [format "clock: lane root buffer for %s beside %s, %.1f ps" $lane [$root_buffer getName] $arrival]
+    }
+  }
+
   set macros {}
   foreach entry $detached {
     set iterm [lindex $entry 0]
@@ -274,8 +314,11 @@ proc attach_timed_clocks {detached buffer_cell scene wire_delay leads} {
       lassign $macro name buffer x y pin aim
       if {[dict exists $correction $name]} { set aim [expr {$aim - [dict get $correction $name]}] }
       set best ""
+      set own_root [expr {[dict exists $lane_roots $name] ? [dict get $lane_roots $name] : ""}]
+      set lane_root_nets [dict values $lane_roots]
       foreach candidate $candidates {
         lassign $candidate net arrival cx cy
+        if {$net in $lane_root_nets && $net ne $own_root} continue
         set distance [expr {(abs($cx - $x) + abs($cy - $y)) / double($dbu)}]
         set miss [expr {abs($arrival + $wire_delay * $distance - $aim)}]
         if {$best eq "" || $miss < $best_miss} {
@@ -283,6 +326,9 @@ proc attach_timed_clocks {detached buffer_cell scene wire_delay leads} {
           set best_miss $miss
         }
       }
+      # A lane with a root buffer of its own always takes it: it is the
+      # earliest feed, and the delay buffers below bring the lane to its aim
+      if {$own_root ne ""} { set best $own_root }
       set input [$buffer findITerm A]
       if {[$input getNet] ne "NULL"} { $input disconnect }
       $input connect $best

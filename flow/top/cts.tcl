@@ -59,7 +59,10 @@ estimate_parasitics -placement
 # registers meet the top's. The banks' SRAMs lead by BANK_CLOCK_LEAD, which
 # covers their 50 ps hold at the request side while the read side keeps its
 # access time as hold margin.
-set leads [dict create $::env(LANE_MASTER) [dict get [lane_insertion $::env(LANE_CLOCK_ARRIVALS)] ss] \
+# LANE_CLOCK_EARLY, where set, brings the lanes' registers that many ps
+# ahead of the top's, for the lane-to-hub crossbar stage.
+set lane_early [expr {[info exists ::env(LANE_CLOCK_EARLY)] && $::env(LANE_CLOCK_EARLY) ne "" ? $::env(LANE_CLOCK_EARLY) : 0}]
+set leads [dict create $::env(LANE_MASTER) [expr {[dict get [lane_insertion $::env(LANE_CLOCK_ARRIVALS)] ss] + $lane_early}] \
   $::env(BANK_MASTER) $::env(BANK_CLOCK_LEAD)]
 attach_timed_clocks [concat $lane_clocks $bank_clocks] $::env(MACRO_CLOCK_BUFFER) ss $::env(MACRO_CLOCK_WIRE_DELAY) $leads
 

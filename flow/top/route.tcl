@@ -25,7 +25,12 @@ report_corners 7_global_route
 global_route -start_incremental
 repair_mode_nets
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+# GLOBAL_ROUTE_HOLD 0 leaves hold to the tree stage and the repair on
+# extracted wires: where the global route's estimate of a clock net runs far
+# from its extraction, this repair pads paths that meet hold once routed.
+if {$::env(GLOBAL_ROUTE_HOLD)} {
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/7_route.congestion_repair.rpt
 estimate_parasitics -global_routing

@@ -21,6 +21,11 @@ else
 TOP_SYNTH_RTL := rtl/lane/dce_lane_pkg.sv $(TOP_RTL)
 TOP_BLACKBOXES :=
 endif
+# Where synthesis reads the RTL: the checkout, or a patched copy under build/
+# (TOP_SRC, ending in a slash), which TOP_SRC_READY makes first
+TOP_SRC :=
+TOP_SRC_READY :=
+top_synth_files = $(addprefix $(TOP_SRC),$(TOP_SYNTH_RTL))
 
 # The reset synchronizers' first stages are the top's only flops with an
 # asynchronous clear, so the kit's list keeps its clear flop here.
@@ -122,13 +127,13 @@ top-global-place: $(TOP_BUILD)/global_place/4_global_place.odb
 top-place: $(TOP_BUILD)/place/5_place.odb
 
 # Synthesis, lanes as black boxes or by their timing view, banks as macros
-$(TOP_BUILD)/synth/inputs.sha: FORCE
-	$(call hash_inputs,$(TOP_SYNTH_RTL) $(TOP_SDC) $(TOP_LANE_LIB) tools/synth.tcl tools/tools.mk,$(CELL_LIBS_SS) $(TOP_MACRO_LIBS) $(TOP_DONT_USE) $(CLOCK_GATE) $(TOP_BLACKBOXES) $(TOP_REVISION_TIES))
+$(TOP_BUILD)/synth/inputs.sha: $(TOP_SRC_READY) FORCE
+	$(call hash_inputs,$(top_synth_files) $(TOP_SDC) $(TOP_LANE_LIB) tools/synth.tcl tools/tools.mk,$(CELL_LIBS_SS) $(TOP_MACRO_LIBS) $(TOP_DONT_USE) $(CLOCK_GATE) $(TOP_BLACKBOXES) $(TOP_REVISION_TIES))
 $(TOP_BUILD)/synth/$(TOP).v: export SYNTH_BLACKBOXES = $(TOP_BLACKBOXES)
 $(TOP_BUILD)/synth/$(TOP).v: DONT_USE := $(TOP_DONT_USE)
 $(TOP_BUILD)/synth/$(TOP).v: SYNTH_KEEP_CELLS := $(TOP_REVISION_TIES)
 $(TOP_BUILD)/synth/$(TOP).v: $(TOP_BUILD)/synth/inputs.sha
-	$(call run_synthesis,$(@D),$(TOP),$(TOP_SYNTH_RTL),$(TOP_SDC),$(CELL_LIBS_SS),$(TOP_MACRO_LIBS))
+	$(call run_synthesis,$(@D),$(TOP),$(top_synth_files),$(TOP_SDC),$(CELL_LIBS_SS),$(TOP_MACRO_LIBS))
 	python3 scripts/cell_counts.py $@ --macro fakeram_256x128 --macro dce_lane --out $(@D)/cell_counts.txt
 
 # Floorplan: lanes, banks, keep-outs, taps and pins
@@ -210,6 +215,10 @@ TOP_BANK_CLOCK_LEAD := 50
 # registers were clocked 39 ps before their aim.
 TOP_MACRO_CLOCK_TRIM := 8
 TOP_MACRO_CLOCK_DELAY_CELL := BUFx4_ASAP7_75t_L
+# An early feed for the lanes' clock buffers on the root net, and an aim for
+# the lanes' registers ahead of the top's; both unused at 1.0625 GHz
+TOP_LANE_CLOCK_ROOT_BUFFER :=
+TOP_LANE_CLOCK_EARLY :=
 TOP_PORT_BUFFER    := BUFx4_ASAP7_75t_L
 # Slew and capacitance keep 20% of their limits in hand. At 10% the sign-off
 # extraction read two nets 2% over the 320 ps limit at SS.
@@ -243,6 +252,7 @@ top_cts_settings := SIGNAL_LAYERS='$(TOP_SIGNAL_LAYERS)' CLOCK_LAYER=$(TOP_CLOCK
   MACRO_CLOCK_BUFFER=$(TOP_MACRO_CLOCK_BUFFER) MACRO_CLOCK_WIRE_DELAY=$(TOP_MACRO_CLOCK_WIRE_DELAY) \
   BANK_MASTER=fakeram_256x128 BANK_CLOCK_LEAD=$(TOP_BANK_CLOCK_LEAD) \
   MACRO_CLOCK_TRIM=$(TOP_MACRO_CLOCK_TRIM) MACRO_CLOCK_DELAY_CELL=$(TOP_MACRO_CLOCK_DELAY_CELL) \
+  LANE_CLOCK_ROOT_BUFFER=$(TOP_LANE_CLOCK_ROOT_BUFFER) LANE_CLOCK_EARLY=$(TOP_LANE_CLOCK_EARLY) \
   PORT_BUFFER=$(TOP_PORT_BUFFER) REPAIR_MARGIN=$(TOP_REPAIR_MARGIN) \
   SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
   LANE_CLOCK_ARRIVALS=$(TOP_LANE_CLOCKS) STAGE_HOOKS='$(TOP_STAGE_HOOKS)' \
@@ -270,7 +280,10 @@ TOP_PIN_LAYERS        := M2-M3
 TOP_PIN_ADJUSTMENT    := 0.25
 TOP_UPPER_LAYERS      := M4-M7
 TOP_UPPER_ADJUSTMENT  := 0.10
+# Hold repair on the global route's estimate, ahead of detailed routing
+TOP_GLOBAL_ROUTE_HOLD := 1
 top_route_settings := CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) ROUTED_HOOKS='$(TOP_ROUTED_HOOKS)' \
+  GLOBAL_ROUTE_HOLD=$(TOP_GLOBAL_ROUTE_HOLD) \
   ROUTED_HOLD_MARGIN=$(TOP_ROUTED_HOLD_MARGIN) \
   PIN_LAYERS=$(TOP_PIN_LAYERS) PIN_ADJUSTMENT=$(TOP_PIN_ADJUSTMENT) \
   UPPER_LAYERS=$(TOP_UPPER_LAYERS) UPPER_ADJUSTMENT=$(TOP_UPPER_ADJUSTMENT) \
