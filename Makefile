@@ -56,11 +56,14 @@ top-early-synth: $(TOP_BUILD)/synth/$(TOP).v
 	signoff run signoff/$(TOP).toml --early $< -j $(THREADS) --out $(TOP_BUILD)/early_synth
 
 # Early checks of the 1.1875 GHz grade: its top synthesized under the 842 ps
-# constraints, and the 1.2 lane's netlist under the grade's lane constraints
+# constraints, the 1.2 lane's netlist under the grade's lane constraints, and
+# the grade's bench at 842 ps. The grade's own patch touches the bench only
+# (eco/bench_period.1188.patch), so the grade's RTL is the revision-2 copy's,
+# whose mutants and coverage function-eco runs.
 .PHONY: ci-grade
 ci-grade: lane-synth
-	$(if $(wildcard eco/*.1188.patch),$(error the grade has a patch of its own: add its function checks to CI))
-	$(MAKE) --no-print-directory GRADE=1188 grade-early
+	! grep -l '^+++ b/rtl/' $(wildcard eco/*.1188.patch) /dev/null
+	$(MAKE) --no-print-directory GRADE=1188 grade-early grade-bench
 
 .PHONY: print-ci-steps
 print-ci-steps:

@@ -709,3 +709,82 @@ flat hold at FF, both modes                      at least +6 ps
 base's bench runs on the base RTL                pass unchanged
 mutants of the new logic                         every one killed
 ================================================ ==========================
+
+Release 1.4: the 1.1875 GHz grade
+---------------------------------
+
+Release 1.4 is a second speed grade of the release 1.3 product: the same
+function (revision 2), ports and outlines, with the core clock at 842 ps at
+SS and the register clock at 1,684 ps. Both levels are laid out again as
+``dce_lane_1188`` and ``handsaw_dce_1188`` (``make ... GRADE=1188``, with the
+settings in ``flow/grade/1188.mk``); the 1.0625 GHz part stays as it is and
+rebuilds byte for byte.
+
+* The lane is the 1.2 lane's synthesized netlist (revision 2 leaves the lane
+  as it is), laid out again in the 1.2 outline at 54% starting utilization.
+  Its floorplan and grid come out byte for byte those of 1.2, pins included;
+  no pin moved.
+* The top is the grade's copy of the RTL (the base with revision 2's
+  patches), synthesized under the 842 ps constraints and laid out with the
+  1.2 top's floorplan settings. The grade has no RTL patch of its own: the
+  timing study of release 1.3 at 842 ps (``runs/s02_grade_study.rst``) found
+  a cell choice that layout can still make on every path with a gap.
+
+Port budgets of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's budgets are the specification's shares of the period (376 ps for
+``s_pix``, 448 for ``s_ref`` and ``m_spec``, 341 for ``m_diff``, ``fe_`` and
+``reg_phase``, 842 of the register clock's 1,684 for AXI4-Lite, half the
+period for the scan ports).
+
+The lane's crossings are split again over the 814 ps that the period leaves
+after the 28 ps uncertainty. At 941 ps they were 470 ps outside and 443 ps
+inside (913 ps). Scaled alone they would be 419 and 395 ps. The study timed
+what each side uses at 842 ps:
+
+====================== ================== ================== =====================================
+crossing               lane side used     top side used      split at 842 ps (outside / inside)
+====================== ================== ================== =====================================
+lane outputs           325 ps             about 505 ps       500 / 314 ps
+(``xbar_req``,                                               (the lane saves 11 ps with faster
+``diff_``, ``pix_``)                                         port flops and buffers)
+lane inputs            220 ps             under 300 ps       419 / 395 ps (scaled)
+``diff_ready``         426 ps             under 200 ps       375 / 439 ps (520 ps of 941 scaled,
+                                                             rounded up)
+``scan_out``           148 ps             to the pad         652 ps output delay: the lane keeps
+                                                             190 ps (162 after uncertainty), the
+                                                             top 231 ps of the 421 ps that the
+                                                             chip's port leaves
+====================== ================== ================== =====================================
+
+The lane-to-hub stage's flat sum (325 + 505 = 830 ps) was 16 ps over the
+814 ps. The lanes' registers were clocked 20 to 38 ps after the top's in
+1.3, and that lateness is the stage's to lose, since the six-cycle read
+leaves it no further register. The lanes' clock taps therefore have an aim:
+each lane's registers within -25 to +10 ps of the top's registers on the
+mean at SS, flat, on sign-off's parasitics (``make grade-check-lane-clocks
+GRADE=1188``). An earlier lane would help the lane-to-hub stage further, but
+costs hold on the short paths from the lanes' difference outputs into the
+top's queue, and the hub-to-lane stage needs no help (+240 ps in the study).
+
+Targets of the grade
+~~~~~~~~~~~~~~~~~~~~
+
+================================================ ===============================================
+figure                                           1.4 target
+================================================ ===============================================
+sign-off of ``dce_lane_1188``, ``handsaw_dce_1188`` PASS with the release bars
+flat setup at SS, both modes                     at least 0; aim +10 ps at each level and flat
+flat hold at FF, both modes                      at least 0; aim +6 ps at each level and flat
+SLVT                                             at most 28% of each level's standard cells
+lanes' registers against the top's (SS, flat)    -25 to +10 ps
+sustained rate                                   at most 14,000 cycles a tile a lane and 6
+                                                 cycles for every bank read (the bench's
+                                                 cycle counts do not change with the period)
+footprint                                        the 1.2 top's outline, pins and pin order
+                                                 (frozen); the 1.2 lane's outline
+IR drop                                          lane 1%, top 2%, with the SRAMs' power scaled
+                                                 with the clock (1.12 and 2.24 mW)
+CI                                               ``.ci/run`` under 1,200 s on a clean checkout
+================================================ ===============================================

@@ -215,6 +215,47 @@ foreach candidate $candidates {
     puts $swap_file "$name\t$original\t$final"
   }
 }
+
+# With FLOP_SPEEDUP_SLACK set, registers whose output paths keep less setup
+# slack than it at SS go down to SLVT, one at a time, where that improves
+# their own setup and keeps the hold of every path out of them at the hold
+# margin (or at what it was, if less). A register's clock-to-output is the one
+# part of such a path that the repairs above leave as synthesis chose it.
+set speedups 0
+if {[info exists ::env(FLOP_SPEEDUP_SLACK)] && $::env(FLOP_SPEEDUP_SLACK) ne ""} {
+  set limit $::env(FLOP_SPEEDUP_SLACK)
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[cell_flavour $inst] ni {R L} || [$inst isDoNotTouch]} continue
+    set cell [sta::find_instance [$inst getName]]
+    if {![get_property $cell is_sequential] || [get_property $cell is_clock_gate]} continue
+    set outputs [get_pins -of_objects $cell -filter "direction == output"]
+    if {![llength $outputs]} continue
+    set slack [lindex [pin_slacks $outputs] 0]
+    if {$slack < $limit} { lappend flops [list $slack [$inst getName] $cell $outputs] }
+  }
+  foreach entry [lsort -real -index 0 $flops] {
+    lassign $entry slack name cell outputs
+    set inst [$block findInst $name]
+    set current [[$inst getMaster] getName]
+    regsub {_ASAP7_75t_(R|L)$} $current {_ASAP7_75t_SL} next
+    if {[[ord::get_db] findMaster $next] eq "NULL" || [get_lib_cells -quiet */$next] eq ""} continue
+    lassign [pin_slacks $outputs] setup_before hold_before
+    set pins [get_pins -of_objects $cell]
+    set own_setup_before [lindex [pin_slacks $pins] 0]
+    replace_cell $cell $next
+    lassign [pin_slacks $outputs] setup_after hold_after
+    set own_setup_after [lindex [pin_slacks $pins] 0]
+    if {$setup_after <= $setup_before || $own_setup_after < min($own_setup_before, $setup_after)
+        || $hold_after < min($hold_margin, $hold_before)} {
+      replace_cell $cell $current
+      continue
+    }
+    incr speedups
+    puts $swap_file "$name\t$current\t$next"
+  }
+  puts "leakage: $speedups of [llength $flops] registers under $limit ps of setup slack went to SLVT"
+}
 close $swap_file
 set seconds [expr {([clock milliseconds] - $start) / 1000.0}]
 puts [format "leakage: %d SL to L, %d L to R, %d steps taken back, %.1f s" \
@@ -249,6 +290,7 @@ puts $out "held_clock\t[dict get $held clock]"
 puts $out "held_dont_touch\t[dict get $held dont_touch]"
 puts $out "held_no_higher_flavour\t[dict get $held top_flavour]"
 puts $out "held_under_margin\t[dict get $held short]"
+puts $out "registers_to_slvt\t$speedups"
 puts $out "setup_margin\t$setup_margin"
 puts $out "hold_margin\t$hold_margin"
 puts $out [format "swap_seconds\t%.1f" $seconds]

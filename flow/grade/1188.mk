@@ -57,3 +57,9 @@ override TOP_LANE_CLOCK_EARLY := 0
 # to the difference queue, -3.1 ps at sign-off with 157 ps of hold buffers).
 # The tree stage's repair and the repair on extracted wires stay.
 override TOP_GLOBAL_ROUTE_HOLD := 0
+
+# Registers on paths that keep under 30 ps of setup slack at SS go to SLVT in
+# the leakage stage. The flat worst path of the first routed top was the top's
+# scan chain 2 into scan_out[2] (+5.5 ps flat, +22 ps at the top alone), from
+# an RVT scan flop with 120 ps clock-to-output.
+override TOP_FLOP_SPEEDUP_SLACK := 50

@@ -46,6 +46,11 @@ grade-early: grade-src $(TOP_BUILD)/synth/$(TOP).v
 	signoff run signoff/$(GRADE_TOP).toml --early $(TOP_BUILD)/synth/$(TOP).v -j $(THREADS) --out $(TOP_BUILD)/early_synth
 	signoff run signoff/$(GRADE_LANE).toml --early $(LANE_NETLIST) -j $(THREADS) --out $(LANE_BUILD)/early_synth
 
+# The grade's bench on its copy of the RTL, at the grade's period
+.PHONY: grade-bench
+grade-bench: grade-src
+	signoff run signoff/$(GRADE_TOP).toml --only lock,design,bench -j $(THREADS) --out build/signoff/ci_$(GRADE_TOP)
+
 # Sign-off of the grade's levels
 .PHONY: grade-lane-signoff-full grade-top-signoff-full
 grade-lane-signoff-full: grade-src

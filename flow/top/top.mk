@@ -321,8 +321,11 @@ $(TOP_BUILD)/shift_hold/7_shift_hold.odb: $(TOP_BUILD)/shift_hold/inputs.sha
 # so the worst paths keep their cells.
 TOP_LEAKAGE_SETUP_MARGIN := 75
 TOP_LEAKAGE_MAX_SLEW := 256
+# Registers on paths under this much setup slack go to SLVT (unused at
+# 1.0625 GHz)
+TOP_FLOP_SPEEDUP_SLACK :=
 top_leakage_settings := LEAKAGE_SETUP_MARGIN=$(TOP_LEAKAGE_SETUP_MARGIN) LEAKAGE_MAX_SLEW=$(TOP_LEAKAGE_MAX_SLEW) \
-  HOLD_MARGIN=$(TOP_HOLD_MARGIN)
+  HOLD_MARGIN=$(TOP_HOLD_MARGIN) FLOP_SPEEDUP_SLACK=$(TOP_FLOP_SPEEDUP_SLACK)
 
 .PHONY: top-leakage
 top-leakage: $(TOP_BUILD)/leakage/7_leakage.odb
