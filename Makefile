@@ -116,33 +116,36 @@ eco-signoff-full: eco-src eco-synth
 # the port budgets. scripts/handoff.py refuses the lot if any view is missing
 # or differs from what its level's sign-off run read, so a rebuilt layout
 # needs its sign-off again before it can be handed off.
-HANDOFF := build/handoff
-BUDGETS := build/budgets
+# A speed grade sets the folders, its levels' sign-off runs and its top's
+# final layout (flow/grade/GRADE.mk).
+HANDOFF ?= build/handoff
+BUDGETS ?= build/budgets
+HANDOFF_LANE_LEVEL ?= $(LANE)
+HANDOFF_TOP_LEVEL  ?= $(ECO)
+HANDOFF_TOP_FINAL  ?= $(eco_final)
 
-handoff_sdc = $(foreach mode,func shift,constraints/$(1).$(mode).sdc)
-handoff_spef = $(foreach corner,SS TT FF,build/signoff/$(1)/parasitics/$(corner).spef:$(TOP_OF_$(1)).$(corner).spef)
-TOP_OF_$(LANE) := $(LANE)
-TOP_OF_$(ECO) := $(TOP)
+handoff_sdc = $(if $(filter $(LANE),$(1)),$(LANE_SDC) $(LANE_SHIFT_SDC),$(TOP_SDC) $(TOP_SHIFT_SDC))
+handoff_spef = $(foreach corner,SS TT FF,build/signoff/$(1)/parasitics/$(corner).spef:$(2).$(corner).spef)
 handoff_views = \
   $(addprefix --view $(LANE)=,$(lane_views_dir)/$(LANE).lef $(foreach c,SS TT FF,$(lane_views_dir)/$(LANE)_$(c).lib) \
-    $(lane_final).gds $(lane_final).v $(call handoff_spef,$(LANE))) \
-  $(addprefix --view $(TOP)=,$(eco_final).gds $(eco_final).v $(call handoff_spef,$(ECO)))
+    $(lane_final).gds $(lane_final).v $(call handoff_spef,$(HANDOFF_LANE_LEVEL),$(LANE))) \
+  $(addprefix --view $(TOP)=,$(HANDOFF_TOP_FINAL).gds $(HANDOFF_TOP_FINAL).v $(call handoff_spef,$(HANDOFF_TOP_LEVEL),$(TOP)))
 budget_files := $(BUDGETS)/$(TOP).budgets.csv $(BUDGETS)/$(LANE).budgets.csv
 
 $(budget_files) &: scripts/port_budgets.py $(call handoff_sdc,$(TOP)) $(call handoff_sdc,$(LANE)) \
-  $(eco_final).v $(lane_final).v
+  $(HANDOFF_TOP_FINAL).v $(lane_final).v
 	python3 scripts/port_budgets.py --out $(BUDGETS) \
-	  --top-sdc $(call handoff_sdc,$(TOP)) --top-netlist $(eco_final).v \
+	  --top-sdc $(call handoff_sdc,$(TOP)) --top-netlist $(HANDOFF_TOP_FINAL).v \
 	  --lane-sdc $(call handoff_sdc,$(LANE)) --lane-netlist $(lane_final).v
 
 .PHONY: handoff budgets
 budgets: $(budget_files)
 
-handoff: lane-final lane-views eco-final $(budget_files)
+handoff: lane-final lane-views $(HANDOFF_TOP_FINAL).gds $(budget_files)
 	rm -rf $(HANDOFF)
 	python3 scripts/handoff.py --out $(HANDOFF) \
-	  --signoff $(LANE)=build/signoff/$(LANE) --layout $(LANE)=$(lane_final).def \
-	  --signoff $(TOP)=build/signoff/$(ECO) --layout $(TOP)=$(eco_final).def \
+	  --signoff $(LANE)=build/signoff/$(HANDOFF_LANE_LEVEL) --layout $(LANE)=$(lane_final).def \
+	  --signoff $(TOP)=build/signoff/$(HANDOFF_TOP_LEVEL) --layout $(TOP)=$(HANDOFF_TOP_FINAL).def \
 	  $(handoff_views) \
 	  $(foreach level,$(LANE) $(TOP),$(addprefix --constraint $(level)=,$(call handoff_sdc,$(level)))) \
 	  $(foreach level,$(LANE) $(TOP),--generated $(level)=$(BUDGETS)/$(level).budgets.csv)

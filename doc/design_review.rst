@@ -158,3 +158,38 @@ DR-18 medium   CI took 1,031 s of its 20-minute aim in 1.1. A     CI runs the be
                second top-level bench with mutants and coverage   and coverage on the patched copy in place of the a clean checkout
                on the patched copy would overrun it.              base's.
 ===== ======== ================================================== ================================================ ===========================
+
+Review of the release 1.4 plan
+------------------------------
+
+The plan for release 1.4 (:doc:`plan`, Release 1.4) was reviewed before the
+first layout of the grade. Each finding names the run or check that shows the
+fix.
+
+===== ======== ================================================== ================================================ ===========================
+id    severity failing case                                       fix                                              covered by
+===== ======== ================================================== ================================================ ===========================
+DR-19 high     The lane's floorplan sets the core from the        The grade's lane is laid out from the 1.2 lane's ``lane-floorplan-check``
+               synthesized netlist at 54%, and the top takes its  synthesized netlist in the 1.2 outline at 54%    on the grade's build; the
+               width from the lane's abstract. A lane             (``LANE_NETLIST``); the layout makes up the      top's ``frozen`` (outline,
+               synthesized for 842 ps grows both outlines, which  synthesis margin. Its floorplan and grid come    pins, pin order) and both
+               fails the frozen outline and both die-area goals.  out byte for byte those of 1.2.                  die-area goals, in the
+                                                                                                                   grade's sign-off (r23)
+DR-20 high     Every register path loses 99 ps at 842 ps: the     The 1.3 layouts were timed at 842 ps first       flat timing at SS and FF in
+               TILES_OUT carry and the flat lane-to-hub stage end (s02), the lanes' crossings split again over     both modes
+               near -17 ps, the lanes' registers are clocked 31   814 ps, and the lanes' clock taps got an aim of  (``check-flat-timing``), the
+               to 50 ps after the top's, and the lane's           -25 to +10 ps against the top's registers. Each  classes of the study and the
+               ``scan_out`` path fails; the rule for RTL changes  lane's clock buffer hangs from a root buffer of  lanes' clock arrival
+               named only register paths.                         its own. Lane pins may move where a report       (``grade-check-lane-clocks``)
+                                                                  shows it; none had to.                           in the grade's sign-off (r23)
+DR-21 medium   A timing patch of 1.4 applied to the revision-2    The grade has a copy of its own                  ``make signoff`` of 1.3 with
+               copy would break the 1.3 sign-off, and a lane      (``build/handsaw_dce_1188/src``): revision 2's   the grade's patch in the
+               patch would fail its levels check.                 patches, then its own. Its own patch fixes the   tree: the 1.2 and 1.3 DEFs
+                                                                  bench's clock period (bench only); there is no   byte for byte those of r21
+                                                                  RTL patch.                                       (dev build); the record
+                                                                                                                   runs' comparison
+DR-22 medium   CI took 1,036 s of its 20 minutes, and two more    The grade's early checks run on the 1.2 lane's   the time of ``.ci/run`` on
+               levels with their early sign-off would overrun it. netlist and the grade's synthesis; the          a clean checkout
+                                                                  revision-2 copy's mutants and coverage serve
+                                                                  both grades, since their RTL is the same.
+===== ======== ================================================== ================================================ ===========================

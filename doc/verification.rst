@@ -236,6 +236,15 @@ DRC windows
 SLVT share                  ``scripts/cell_counts.py`` after synthesis
 clock tree insertion and    ``scripts/clock_tree.py``
 skew
+SLVT share of placed and    ``grade-check-vt`` (``scripts/vt_share.py``),
+routed layouts, 1.1875 GHz  at most 28% of each level's standard cells
+grade
+lanes' registers against    ``grade-check-lane-clocks``
+the top's, and the worst    (``scripts/grade_study.tcl``,
+path of each class, 1.1875  ``scripts/lane_clocks.py``)
+GHz grade
+no unknown control output   ``grade-check-xprop``
+in the grade's copy
 =========================== ==================================================
 
 Each was seen to fail once on a bad input (``make check-selftest`` repeats the
@@ -253,6 +262,26 @@ the register file, and the change stage stopped when its patch was given a
 wrong equation for the read term of ``core_read[2]``. The scan order of the flow (``flow/common/scan_order.py``) stops
 on a chain file with a short line or fewer than three flops, and
 ``check-scan-final`` shifts the chains it produced.
+
+The SLVT count was seen to fail on a ceiling of 5% and on a missing DEF, and
+the lanes' clock check on the 1.3 layouts, whose lanes lie 20 to 38 ps after
+the top at 842 ps (``runs/s02_grade_study.rst``).
+
+The bench at another period
+---------------------------
+
+The bench takes ``+period_ns``, and sign-off adds the design's period to
+every run. Its clock generator, though, read ``period_ns`` at time zero,
+before the run sequence took the plusarg, so every run applied the default
+of 941 ps whatever the plusarg said. At 1.0625 GHz the default is the
+period, and nothing showed it. The first sign-off of the 1.1875 GHz lane
+found it: bench failed its clock item (the runs applied 0.941 ns against
+0.842 ns) and power its workload's period. The bench in ``tb/`` is locked
+and stays as it is. The grade's copy takes ``eco/bench_period.1188.patch``,
+which reads the plusarg in the clock generator as well; with it, all 15
+bench items pass at 842 ps, and the grade's sign-off runs (and ``ci-grade``)
+use that copy. This is a defect of the locked bench, listed here: a run of
+the locked bench at any other period would apply 941 ps.
 
 Unit testbenches
 ----------------

@@ -63,3 +63,10 @@ override TOP_GLOBAL_ROUTE_HOLD := 0
 # scan chain 2 into scan_out[2] (+5.5 ps flat, +22 ps at the top alone), from
 # an RVT scan flop with 120 ps clock-to-output.
 override TOP_FLOP_SPEEDUP_SLACK := 50
+
+# Hand-off of the grade's views, beside the product's
+override HANDOFF := build/handoff_1188
+override BUDGETS := build/budgets_1188
+HANDOFF_LANE_LEVEL := $(GRADE_LANE)
+HANDOFF_TOP_LEVEL  := $(GRADE_TOP)
+HANDOFF_TOP_FINAL   = $(TOP_BUILD)/final/$(TOP)
