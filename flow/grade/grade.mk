@@ -34,9 +34,12 @@ $(GRADE_LANE_JSON): $(GRADE_SRC)/patched scripts/eco_design.py $(LANE_SDC)
 	  --bench-only --period clk=$(GRADE_PERIOD_NS) --out $@
 
 # The 1.2 layouts that the grade starts from: the lane's synthesized netlist
-# and the routed top, whose DEF is the frozen check's start
+# and the routed top, whose DEF is the frozen check's start. The top reads
+# the 1.2 lane's views, which its makefile finds when it is read, so the lane
+# and its views come first, in a make of their own.
 grade-base:
-	$(MAKE) --no-print-directory GRADE= lane-synth top-final
+	$(MAKE) --no-print-directory GRADE= lane-final lane-views
+	$(MAKE) --no-print-directory GRADE= top-final
 
 # Early checks of the grade for CI: the top's synthesis under the grade's
 # constraints (the lanes as black boxes until the grade's lane views exist)
