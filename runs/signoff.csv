@@ -15,6 +15,22 @@ dce_lane,setup_slack_ns,0.043799
 dce_lane,synth_cells,23357
 dce_lane,timed_endpoints,28372
 dce_lane,wire_length_um,180928
+dce_lane_1188,bench_cordic_stages,16
+dce_lane_1188,bench_read_latency_max,6
+dce_lane_1188,bench_read_latency_min,6
+dce_lane_1188,bench_tile_cycles,11857
+dce_lane_1188,cell_area_um2,4616.58
+dce_lane_1188,core_area_um2,7732.88
+dce_lane_1188,die_area_um2,12669.9
+dce_lane_1188,excepted_endpoints,0
+dce_lane_1188,exceptions,4
+dce_lane_1188,hold_slack_ns,0.00882
+dce_lane_1188,period_ns,0.842
+dce_lane_1188,power_mw,85.8199
+dce_lane_1188,setup_slack_ns,0.03012
+dce_lane_1188,synth_cells,23357
+dce_lane_1188,timed_endpoints,28372
+dce_lane_1188,wire_length_um,184392
 handsaw_dce,bench_cordic_stages,16
 handsaw_dce,bench_read_latency_max,6
 handsaw_dce,bench_read_latency_min,6
@@ -34,6 +50,25 @@ handsaw_dce,synth_cells,21569
 handsaw_dce,tile_cycle_margin,2143
 handsaw_dce,timed_endpoints,35948
 handsaw_dce,wire_length_um,856041
+handsaw_dce_1188,bench_cordic_stages,16
+handsaw_dce_1188,bench_read_latency_max,6
+handsaw_dce_1188,bench_read_latency_min,6
+handsaw_dce_1188,bench_tile_cycles,11857
+handsaw_dce_1188,cell_area_um2,5307.82
+handsaw_dce_1188,core_area_um2,36541
+handsaw_dce_1188,die_area_um2,89639.6
+handsaw_dce_1188,excepted_endpoints,104
+handsaw_dce_1188,exceptions,12
+handsaw_dce_1188,hold_slack_ns,0.007966
+handsaw_dce_1188,max_delays_ns,7.526
+handsaw_dce_1188,period_ns,0.842
+handsaw_dce_1188,power_mw,402.99
+handsaw_dce_1188,read_latency_spread,0
+handsaw_dce_1188,setup_slack_ns,0.022177
+handsaw_dce_1188,synth_cells,21568
+handsaw_dce_1188,tile_cycle_margin,2143
+handsaw_dce_1188,timed_endpoints,35972
+handsaw_dce_1188,wire_length_um,876820
 handsaw_dce_eco1,bench_cordic_stages,16
 handsaw_dce_eco1,bench_read_latency_max,6
 handsaw_dce_eco1,bench_read_latency_min,6
