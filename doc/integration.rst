@@ -7,6 +7,7 @@ Handsaw-DCE integration notes
 
 .. |lane-run| replace:: r19
 .. |top-run| replace:: r19
+.. |grade-run| replace:: r23
 
 The image computer carries four Handsaw-DCE subsystems, one for each sensor
 tap. Each one sits between the front end (north) and the defect classifier
@@ -48,6 +49,55 @@ Release 1.3 is revision 2 of the top, made from release 1.2 by metal only
   top has 26 clusters of 14 cells, of which revision 2 uses 30 cells, and
   each lane 26 clusters, all unused. Spare gates are tied to their cluster's
   tie cells, and spare flops shift in the scan chains.
+
+The 1.1875 GHz grade
+--------------------
+
+Release 1.4 adds a second speed grade, ``handsaw_dce_1188``: the same
+function (revision 2), ports, outline, pins and pin order as the 1.2 and 1.3
+tops, with four ``dce_lane_1188``. Sign-off's frozen check holds its ports,
+pin shapes, pin order and outline to the routed 1.2 top of the same build
+(|grade-run|), so it drops into the same place on the chip. What differs for
+the integrator:
+
+=============================== ===================================== =====================================
+item                            1.0625 GHz (1.3)                      1.1875 GHz (1.4)
+=============================== ===================================== =====================================
+core clock ``clk``              941 ps                                842 ps
+register clock ``clk_reg``      1,882 ps                              1,684 ps
+scan shift clock                up to 100 MHz                         up to 100 MHz
+``s_pix_*`` budget outside      420 ps                                376 ps
+``s_ref_*``, ``m_spec_*``       500 ps                                448 ps
+``m_diff_*``, ``fe_*``,         380 ps                                341 ps
+``reg_phase``
+``s_axil_*``                    940 ps of the register clock          842 ps of the register clock
+scan ports (functional mode)    470.5 ps                              421 ps
+``rst_n`` / ``s_axil_aresetn``  941 / 1,882 ps                        842 / 1,684 ps
+reach
+mean clock arrival at the top's 328.4 / 246.2 / 201.8 ps              336.1 / 248.1 / 201.5 ps
+port registers, SS / TT / FF                                          (|grade-run|)
+``clk_reg`` port registers, SS  314.6 ps                              328.5 ps (|grade-run|)
+lanes' registers against the    +20 to +38 ps at 842 ps (s02)         -3.9 to +0.7 ps (|grade-run|)
+top's, SS, flat
+power, whole block (estimate)   359.2 mW (r19)                        see Power and supplies
+timing views of the lane        ``build/dce_lane/views``              ``build/dce_lane_1188/views``
+hand-off                        ``make handoff``                      ``make handoff GRADE=1188``, in
+                                                                      ``build/handoff_1188``
+=============================== ===================================== =====================================
+
+* No lane pin moved: the grade's lane is the 1.2 lane's netlist in the 1.2
+  floorplan, whose pins the floorplan stage places as in 1.2, and every
+  crossing closed with them (``runs/s02_grade_study.rst``,
+  |grade-run|). The lane's abstract is the same; its Liberty views differ.
+* Inside, each lane's clock buffer hangs from a root buffer of its own beside
+  the top's root buffer, so the lanes' registers fall on the top's. The
+  chip sees this only through the mean arrival above.
+* The lanes' own port budgets are split again over the 814 ps that the
+  period leaves after uncertainty (:doc:`plan`, Release 1.4): outputs 500 ps
+  outside and 314 ps inside, inputs 419 and 395 ps, ``diff_ready`` 375 and
+  439 ps, and ``scan_out`` keeps 190 ps of the lane's side.
+* The IR analysis takes 1.12 mW for each lane SRAM and 2.24 mW for each bank
+  SRAM, their 1.0625 GHz allowances scaled with the clock.
 
 Outline and pins
 ----------------

@@ -65,6 +65,12 @@ r20  lane, base top, changed    sign-off     -          -         -         -   
 r21  lane, base top, changed    sign-off     lane +43.8 0         lane +7.4 30       0        SIGNOFF PASS
      top, release bars (1.3)                 top +64.1            top +9.5  tracks            for the lane and
                                                                                               the changed top
+r22  the 1.1875 GHz grade in     sign-off     lane +30.1 0         lane +8.8 187      0        levels all pass but
+     the development build      (failed)     top +22.2            top +8.0  tracks            the lane's bench and
+                                                                                              power: the bench ran
+                                                                                              941 ps
+r23  the 1.1875 GHz grade,      sign-off     lane +30.1 0         lane +8.8 187      0        SIGNOFF PASS at both
+     recording (release 1.4)                 top +22.2            top +8.0  tracks            levels, 147,928 cells
 ==== ========================== ============ ========== ========= ========= ======== ======== =====================
 
 Overflow is the top's global route after repair, over the routing reserve
