@@ -79,7 +79,8 @@ port registers, SS / TT / FF                                          (|grade-ru
 ``clk_reg`` port registers, SS  314.6 ps                              328.5 ps (|grade-run|)
 lanes' registers against the    +20 to +38 ps at 842 ps (s02)         -3.9 to +0.7 ps (|grade-run|)
 top's, SS, flat
-power, whole block (estimate)   359.2 mW (r19)                        see Power and supplies
+power, whole block (estimate)   359.2 mW (r19)                        403.0 mW (|grade-run|), see Power
+                                                                      and supplies
 timing views of the lane        ``build/dce_lane/views``              ``build/dce_lane_1188/views``
 hand-off                        ``make handoff``                      ``make handoff GRADE=1188``, in
                                                                       ``build/handoff_1188``
@@ -347,6 +348,19 @@ eight bank SRAMs       39.9 mW     |top-run|  estimate
 the top's cells        13.0 mW     |top-run|
 whole block            359.2 mW    |top-run|  estimate
 ====================== =========== ========== ==========================================
+
+At the 1.1875 GHz grade the workload runs at 842 ps, and the SRAMs'
+allowances scale with the clock (1.12 mW a lane SRAM, 2.24 mW a bank):
+
+====================== =========== ============ ==========================================
+part                   power       run          note
+====================== =========== ============ ==========================================
+one lane               85.8 mW     |grade-run|  estimate, 70.1 mW of it in the SRAMs
+eight bank SRAMs       44.5 mW     |grade-run|  estimate
+the top's cells        15.2 mW     |grade-run|
+standard cells, block  78.0 mW     |grade-run|  67.9 mW at 1.0625 GHz
+whole block            403.0 mW    |grade-run|  estimate
+====================== =========== ============ ==========================================
 
 The supply pins are the top's M7 straps (|top-run|), 0.544 um wide. Over the
 lanes there is one strap of each net every 5.4 um: 49 VSS straps centred at

@@ -774,7 +774,7 @@ Targets of the grade
 ================================================ ===============================================
 figure                                           1.4 target
 ================================================ ===============================================
-sign-off of ``dce_lane_1188``, ``handsaw_dce_1188`` PASS with the release bars
+sign-off of both levels of the grade             PASS with the release bars
 flat setup at SS, both modes                     at least 0; aim +10 ps at each level and flat
 flat hold at FF, both modes                      at least 0; aim +6 ps at each level and flat
 SLVT                                             at most 28% of each level's standard cells

@@ -65,7 +65,7 @@ r20  lane, base top, changed    sign-off     -          -         -         -   
 r21  lane, base top, changed    sign-off     lane +43.8 0         lane +7.4 30       0        SIGNOFF PASS
      top, release bars (1.3)                 top +64.1            top +9.5  tracks            for the lane and
                                                                                               the changed top
-r22  the 1.1875 GHz grade in     sign-off     lane +30.1 0         lane +8.8 187      0        levels all pass but
+r22  the 1.1875 GHz grade in    sign-off     lane +30.1 0         lane +8.8 187      0        all checks pass but
      the development build      (failed)     top +22.2            top +8.0  tracks            the lane's bench and
                                                                                               power: the bench ran
                                                                                               941 ps

@@ -29,27 +29,27 @@ lane: address sequencing    +131.9 ps ``count[0]`` to ``state[0]``              
 lane: control               +28.3 ps  ``stat_tiles[0]`` to ``stat_tiles[15]``          none
 lane port: ``scan_out``     +2.8 ps   ``readout_user[25]`` to ``scan_out[3]``          budget: the lane uses 148 ps of the
                                                                                        period; it keeps 190 ps
-lane port: ``xbar_`` out    +70.3 ps  ``xbar_req_wdata[120]``                           budget: the lane uses 325 ps; it
+lane port: ``xbar_`` out    +70.3 ps  ``xbar_req_wdata[120]``                          budget: the lane uses 325 ps; it
                                                                                        keeps 314 ps, the rest from a faster
                                                                                        flop and port buffer
-lane port: ``xbar_`` in     +175.5 ps ``xbar_rsp_data[106]``                            none
-lane port: ``pix_`` in/out  +146.7 /  ``pix_valid``, ``pix_ready``                      none
+lane port: ``xbar_`` in     +175.5 ps ``xbar_rsp_data[106]``                           none
+lane port: ``pix_`` in/out  +146.7 /  ``pix_valid``, ``pix_ready``                     none
                             +173.3 ps
 lane port: ``diff_`` in/out +12.7 /   ``diff_ready`` to ``credits_used[3]``,           threshold on the credit counter
                             +143.8 ps ``diff_data[29]``
-flat: lane to hub           -16.3 ps  lane 3 ``xbar_req_wdata[107]`` to                 the lanes' clock taps (the launching
+flat: lane to hub           -16.3 ps  lane 3 ``xbar_req_wdata[107]`` to                the lanes' clock taps (the launching
                                       ``hub_wdata[491]``                               lane is clocked 86 ps after the hub
                                                                                        register), and LVT or SLVT for the
                                                                                        stage's RVT repeaters and muxes
-flat: hub to lane           +239.6 ps ``return_data[3]`` to lane 0                      none
-flat: ``scan_out``          +37.1 ps  lane 1 ``readout_user[25]`` to ``scan_out[11]``   none
+flat: hub to lane           +239.6 ps ``return_data[3]`` to lane 0                     none
+flat: ``scan_out``          +37.1 ps  lane 1 ``readout_user[25]`` to ``scan_out[11]``  none
 flat: whole                 -49.5 ps  lane 1 CORDIC                                    the lane's register paths
-top: registers              -29.1 ps  ``read_word[3]`` (register clock) to            synthesis at 842 ps and threshold:
+top: registers              -29.1 ps  ``read_word[3]`` (register clock) to             synthesis at 842 ps and threshold:
                                       ``core_read[8]``                                 the register read path, launched
                                                                                        49 ps after the core registers
 top: TILES_OUT carry        -17.0 ps  ``tiles_out[1]`` to ``tiles_out[31]``            synthesis at 842 ps and threshold
 top: ``m_spec_tready``      +2.6 ps   into ``u_drain.u_queue.count[1]``                synthesis at 842 ps
-top: ports in / out         -4.3 /    ``s_pix_tvalid`` to ``buffers_used[3][1]``,       synthesis at 842 ps
+top: ports in / out         -4.3 /    ``s_pix_tvalid`` to ``buffers_used[3][1]``,      synthesis at 842 ps
                             +27.6 ps  ``fe_out[39]``
 register clock, into it     +159.6 ps ``scan_in[0]`` to ``write_strobe[1]``            none
 register clock, out of it   -29.1 ps  as "top: registers"                              as "top: registers"
