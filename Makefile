@@ -134,7 +134,7 @@ budget_files := $(BUDGETS)/$(TOP).budgets.csv $(BUDGETS)/$(LANE).budgets.csv
 
 $(budget_files) &: scripts/port_budgets.py $(call handoff_sdc,$(TOP)) $(call handoff_sdc,$(LANE)) \
   $(HANDOFF_TOP_FINAL).v $(lane_final).v
-	python3 scripts/port_budgets.py --out $(BUDGETS) \
+	python3 scripts/port_budgets.py --out $(BUDGETS) --top-design $(TOP) --lane-design $(LANE) \
 	  --top-sdc $(call handoff_sdc,$(TOP)) --top-netlist $(HANDOFF_TOP_FINAL).v \
 	  --lane-sdc $(call handoff_sdc,$(LANE)) --lane-netlist $(lane_final).v
 

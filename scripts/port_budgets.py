@@ -499,17 +499,25 @@ def main():
     parser.add_argument("--lane-sdc", nargs="+", required=True, help="the lane's SDC of each mode")
     parser.add_argument("--lane-netlist", required=True)
     parser.add_argument("--out", required=True, help="folder for <design>.budgets.csv")
+    parser.add_argument("--top-design", help="the top's design name, where its SDC files are named apart "
+                        "(a speed grade's functional SDC beside the base's scan-shift one)")
+    parser.add_argument("--lane-design", help="the lane's design name, likewise")
     args = parser.parse_args()
 
-    def design_of(paths):
+    def design_of(paths, given):
         names = {Path(p).name.split(".")[0] for p in paths}
+        if given:
+            strays = sorted(name for name in names if not name.startswith(given))
+            if strays:
+                raise SdcError(f"SDC files not of {given}: {' '.join(strays)}")
+            return given
         if len(names) != 1:
             raise SdcError(f"SDC files of more than one design: {' '.join(paths)}")
         return names.pop()
 
     try:
-        top_design = design_of(args.top_sdc)
-        lane_design = design_of(args.lane_sdc)
+        top_design = design_of(args.top_sdc, args.top_design)
+        lane_design = design_of(args.lane_sdc, args.lane_design)
         top_ports = read_ports(args.top_netlist, top_design)
         lane_ports = read_ports(args.lane_netlist, lane_design)
         top_modes = {mode.name: mode for mode in (Mode(p, top_ports) for p in args.top_sdc)}
