@@ -29,7 +29,7 @@ are built at `THREADS=4`.
 
 ## Checks while working
 
-- `make ci THREADS=4`: what CI runs.
+- `make ci THREADS=8`: what CI runs.
 - `signoff run signoff/NAME.toml --only slack,electrical,clocks --out DIR`:
   a few sign-off checks on the current layout. Give each such run its own
   `--out`, because a run empties its folder first.
@@ -53,3 +53,26 @@ which applies the release bars, under which nothing may be open. The release is
 the commit of this second run. `make handoff` then gathers the hand-off views
 from its build folder. The README names each release with its commit and
 runs.
+
+## Speed grades
+
+A speed grade lays out both levels again in build folders of their own
+(`flow/grade/GRADE.mk`, `flow/grade/grade.mk`); `GRADE=1188` is the
+1.1875 GHz grade of release 1.4. Every target above takes it:
+
+    make signoff GRADE=1188 THREADS=4 SIGNOFF_FLAGS=--record
+    make signoff GRADE=1188 THREADS=4 SIGNOFF_FLAGS=--release
+    make handoff GRADE=1188
+
+The grade's `make signoff` builds the 1.2 lane and top first (the grade's
+lane is the 1.2 lane's netlist, and the 1.2 top's DEF is the start of the
+frozen check), and `make signoff` without `GRADE` still signs off release
+1.3. Keep one make per build folder at a time: a grade's make runs sub-makes
+in the product's folders too (`grade-base`). A check that depends on a
+level's final files rebuilds that level if its inputs changed; run such
+checks only once the layouts are as wanted.
+
+A grade's copy of the RTL and bench (`build/handsaw_dce_GRADE/src`) takes
+revision 2's patches and then `eco/*.GRADE.patch`. A patch that touches
+`rtl/` also needs its own mutants and coverage in CI (`ci-grade` refuses
+it until they are added).
