@@ -126,6 +126,9 @@ Worst paths
   +22.2 ps (the scan ports keep half the period in functional mode).
 * Lane at SS: ``u_buffer_a.write0_valid_q`` into its SRAM's write mask,
   +30.1 ps.
+* Flat crossbar stages (DR-20), from ``check-flat-timing``'s own reports:
+  lane-to-hub +81.5 ps setup at SS and +96.5 ps hold at FF, hub-to-lane
+  +202.9 ps setup and +63.0 ps hold, in both modes.
 * Flat at SS: ``scan_in[7]`` to ``u_lane0/tag_delay[2][26]`` (SI), +24.4 ps.
   The classes of the timing study on r23's data
   (``build/checks_1188/study/summary.txt``): lane-to-hub +81.5 ps,
