@@ -189,7 +189,7 @@ DR-21 medium   A timing patch of 1.4 applied to the revision-2    The grade has 
                                                                   RTL patch.                                       (dev build); the record
                                                                                                                    runs' comparison
 DR-22 medium   CI took 1,036 s of its 20 minutes, and two more    The grade's early checks run on the 1.2 lane's   the time of ``.ci/run`` on
-               levels with their early sign-off would overrun     netlist and the grade's synthesis; the           a clean checkout
-               it.                                                revision-2 copy's mutants and coverage serve
+               levels with their early sign-off would overrun     netlist and the grade's synthesis; the           a clean checkout: 836 s
+               it.                                                revision-2 copy's mutants and coverage serve     at 8 threads (aa5d21f)
                                                                   both grades, since their RTL is the same.
 ===== ======== ================================================== ================================================ ===========================
