@@ -71,6 +71,9 @@ r22  the 1.1875 GHz grade in    sign-off     lane +30.1 0         lane +8.8 187 
                                                                                               941 ps
 r23  the 1.1875 GHz grade,      sign-off     lane +30.1 0         lane +8.8 187      0        SIGNOFF PASS at both
      recording (release 1.4)                 top +22.2            top +8.0  tracks            levels, 147,928 cells
+r24  the 1.1875 GHz grade,      sign-off     lane +30.1 0         lane +8.8 187      0        SIGNOFF PASS at both
+     release bars (1.4)                      top +22.2            top +8.0  tracks            levels, same DEFs as
+                                                                                              r23
 ==== ========================== ============ ========== ========= ========= ======== ======== =====================
 
 Overflow is the top's global route after repair, over the routing reserve

@@ -1,5 +1,5 @@
-Recording run of release 1.4 (r22, r23)
-=======================================
+Recording and release runs of release 1.4 (r22, r23, r24)
+=========================================================
 
 Release 1.4 is the 1.1875 GHz speed grade (``doc/plan.rst``, Release 1.4).
 ``make signoff GRADE=1188`` builds the 1.2 lane and top that the grade starts
@@ -182,3 +182,25 @@ Checks of the grade
 
 The pictures are ``layout_1188.png`` (the top) and ``dce_lane_1188.png``
 (the lane), both of r23.
+
+r24, the release run
+--------------------
+
+r24, ``make signoff GRADE=1188 THREADS=4 SIGNOFF_FLAGS=--release`` from a
+fresh clone of aa5d21f (the commit with r23's figures in
+``runs/signoff.csv``) with ``build/`` a link to a new, empty folder, took
+5,453 s, with CI's clean checkout beside it for 836 s::
+
+    SIGNOFF PASS dce_lane_1188: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS handsaw_dce_1188: 31 passed; not applicable: antenna, rebuilt, faults
+    signoff: every step passed
+
+Its record check compared every figure with r23's rows. All four DEFs of r24
+(the 1.2 lane and top, the grade's lane and top) are byte for byte those of
+r23, and the flat timing, lane-clock, SLVT, spare, scan, four-state,
+floorplan and crossbar checks gave r23's figures.
+
+``make handoff GRADE=1188`` needed the budget script's design names
+(d226eeb), which came after aa5d21f and change no layout input. On r24's
+build, at 4470d06, it gathered 20 files and the MANIFEST in
+``build/handoff_1188``.
