@@ -12,6 +12,15 @@ GRADE ?=
 ifneq ($(strip $(GRADE)),)
 include flow/grade/$(GRADE).mk
 endif
+# A derivative of the product (DERIVATIVE=c8, the eight-stage part) sets its
+# own build folders and copy of the RTL the same way
+DERIVATIVE ?=
+ifneq ($(strip $(DERIVATIVE)),)
+ifneq ($(strip $(GRADE)),)
+$(error GRADE and DERIVATIVE name two different parts: set one)
+endif
+include flow/derivative/$(DERIVATIVE).mk
+endif
 include flow/lane/lane.mk
 -include flow/top/top.mk
 -include flow/eco/eco.mk
@@ -19,6 +28,9 @@ include flow/lane/lane.mk
 include flow/common/checks.mk
 ifneq ($(strip $(GRADE)),)
 include flow/grade/grade.mk
+endif
+ifneq ($(strip $(DERIVATIVE)),)
+include flow/derivative/derivative.mk
 endif
 
 .PHONY: help

@@ -4,6 +4,9 @@ LANE       := dce_lane
 LANE_BUILD := build/$(LANE)
 LANE_RTL   := $(sort $(wildcard rtl/lane/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/lane/*.sv)))
 LANE_SDC   := constraints/dce_lane.func.sdc
+# A stamp that a copy of the RTL under build/ makes before synthesis reads
+# it (a derivative's), or nothing for the checkout's own RTL
+LANE_SRC_READY :=
 LANE_SHIFT_SDC := constraints/dce_lane.shift.sdc
 # The netlist that the layout starts from: the lane's own synthesis, or that
 # of another build (a speed grade lays out the 1.2 lane's netlist again)
@@ -74,7 +77,7 @@ lane-global-place: $(LANE_BUILD)/global_place/4_global_place.odb
 lane-place: $(LANE_BUILD)/place/5_place.odb
 
 # Synthesis
-$(LANE_BUILD)/synth/inputs.sha: FORCE
+$(LANE_BUILD)/synth/inputs.sha: $(LANE_SRC_READY) FORCE
 	$(call hash_inputs,$(LANE_RTL) $(LANE_SDC) tools/synth.tcl tools/tools.mk,$(CELL_LIBS_SS) $(LANE_MACRO_LIBS) $(DONT_USE) $(CLOCK_GATE) $(CLOCK_GATE_MIN_BITS) $(LANE_SYNTH_PERIOD))
 $(LANE_BUILD)/synth/$(LANE).v: $(LANE_BUILD)/synth/inputs.sha
 	$(call run_synthesis,$(@D),$(LANE),$(LANE_RTL),$(LANE_SDC),$(CELL_LIBS_SS),$(LANE_MACRO_LIBS),$(LANE_SYNTH_PERIOD))

@@ -1,0 +1,43 @@
+# Derivative c8: the eight-stage part of release 1.5 (make TARGET DERIVATIVE=c8).
+# A copy of the base RTL and bench takes revision 2's patches and the
+# derivative's own (eco/*.c8.patch, CORDIC_STAGES = 8). Both levels are
+# synthesized from that copy and laid out anew, in outlines of their own that
+# the 1.2 floorplan rules derive from the netlists, under the base's 941 ps
+# constraints. flow/derivative/derivative.mk adds the copy, the design
+# descriptions, sign-off and checks. Settings here are read before the level
+# makefiles, and `override` keeps them against the base's values.
+
+DERIVATIVE_LANE := dce_lane_c8
+DERIVATIVE_TOP  := handsaw_dce_c8
+
+override LANE_BUILD := build/$(DERIVATIVE_LANE)
+override TOP_BUILD  := build/$(DERIVATIVE_TOP)
+DERIVATIVE_SRC := $(TOP_BUILD)/src
+
+# Lane: synthesized from the copy with the base's synthesis settings; the
+# floorplan settings (54% starting utilization, aspect 1.26, margins, SRAM
+# row and pin edge) are the base's, applied to the derivative's netlist
+override LANE_RTL := $(addprefix $(DERIVATIVE_SRC)/,$(sort $(wildcard rtl/lane/*_pkg.sv)) \
+  $(filter-out %_pkg.sv,$(sort $(wildcard rtl/lane/*.sv))))
+override LANE_SRC_READY := $(DERIVATIVE_SRC)/patched
+
+# Top: synthesized from the copy (revision 2 with the eight-stage package),
+# with the derivative lane's views, on the 1.2 floorplan rules
+override TOP_SRC       := $(DERIVATIVE_SRC)/
+override TOP_SRC_READY := $(DERIVATIVE_SRC)/patched
+
+# Checks of the derivative's layouts, in a folder of their own
+override CHECKS_BUILD := build/checks_c8
+
+# Flat timing of the derivative's two levels on their own sign-off
+# parasitics, with the base's constraints
+override FLAT_TOP_NETLIST     = $(TOP_BUILD)/final/$(TOP).v
+override FLAT_LANE_PARASITICS = build/signoff/$(DERIVATIVE_LANE)/parasitics
+override FLAT_TOP_PARASITICS  = build/signoff/$(DERIVATIVE_TOP)/parasitics
+
+# Hand-off of the derivative's views, beside the product's
+override HANDOFF := build/handoff_c8
+override BUDGETS := build/budgets_c8
+HANDOFF_LANE_LEVEL := $(DERIVATIVE_LANE)
+HANDOFF_TOP_LEVEL  := $(DERIVATIVE_TOP)
+HANDOFF_TOP_FINAL   = $(TOP_BUILD)/final/$(TOP)

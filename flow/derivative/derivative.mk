@@ -1,0 +1,79 @@
+# Rules of a derivative (DERIVATIVE set): its copy of the RTL and bench, its
+# design descriptions, its early and function checks, sign-off of both levels
+# and the project's checks on its layouts. flow/derivative/$(DERIVATIVE).mk
+# names the levels and build folders.
+
+# Revision 2's patches, then the derivative's own (eco/*.DERIVATIVE.patch)
+DERIVATIVE_PATCHES := $(ECO_RTL_PATCH) $(ECO_BENCH_PATCH) $(sort $(wildcard eco/*.$(DERIVATIVE).patch))
+DERIVATIVE_COPIED  := rtl tb designs
+derivative_copied_files = $(sort $(shell find $(DERIVATIVE_COPIED) -type f))
+DERIVATIVE_TOP_JSON  := $(TOP_BUILD)/$(TOP).json
+DERIVATIVE_LANE_JSON := $(LANE_BUILD)/$(LANE).json
+
+.PHONY: derivative-src derivative-base
+derivative-src: $(DERIVATIVE_TOP_JSON) $(DERIVATIVE_LANE_JSON)
+
+$(DERIVATIVE_SRC)/inputs.sha: FORCE
+	$(call hash_inputs,$(DERIVATIVE_PATCHES) $(derivative_copied_files),$(DERIVATIVE_COPIED))
+$(DERIVATIVE_SRC)/patched: $(DERIVATIVE_SRC)/inputs.sha
+	rm -rf $(addprefix $(DERIVATIVE_SRC)/,$(DERIVATIVE_COPIED))
+	cp -r $(DERIVATIVE_COPIED) $(DERIVATIVE_SRC)/
+	set -e; for patch in $(DERIVATIVE_PATCHES); do patch -p1 -s -d $(DERIVATIVE_SRC) < $$patch; done
+	touch $@
+
+# Design descriptions of both levels with the copy's RTL and bench
+$(DERIVATIVE_TOP_JSON): $(DERIVATIVE_SRC)/patched scripts/eco_design.py
+	python3 scripts/eco_design.py --design $(DERIVATIVE_SRC)/designs/$(TOP).json --copy $(DERIVATIVE_SRC) --out $@
+$(DERIVATIVE_LANE_JSON): $(DERIVATIVE_SRC)/patched scripts/eco_design.py
+	@mkdir -p $(@D)
+	python3 scripts/eco_design.py --design $(DERIVATIVE_SRC)/designs/$(LANE).json --copy $(DERIVATIVE_SRC) --out $@
+
+# The 1.2 layouts that the derivative's pins are measured against
+derivative-base:
+	$(MAKE) --no-print-directory DERIVATIVE= lane-final lane-views
+	$(MAKE) --no-print-directory DERIVATIVE= top-final
+
+# Early checks for CI: each level's synthesized netlist under its sign-off
+# configuration (the top's lanes as black boxes until the lane's views exist)
+.PHONY: derivative-early derivative-function
+derivative-early: derivative-src $(LANE_BUILD)/synth/$(LANE).v $(TOP_BUILD)/synth/$(TOP).v
+	signoff run signoff/$(DERIVATIVE_LANE).toml --early $(LANE_BUILD)/synth/$(LANE).v -j $(THREADS) --out $(LANE_BUILD)/early_synth
+	signoff run signoff/$(DERIVATIVE_TOP).toml --early $(TOP_BUILD)/synth/$(TOP).v -j $(THREADS) --out $(TOP_BUILD)/early_synth
+
+# The copy's bench, mutants and coverage through the top
+derivative-function: derivative-src
+	signoff run signoff/$(DERIVATIVE_TOP).toml --only lock,design,bench,mutants,coverage -j $(THREADS) \
+	  --out build/signoff/ci_$(DERIVATIVE_TOP)
+
+# Sign-off of the derivative's levels
+.PHONY: derivative-lane-signoff-full derivative-top-signoff-full
+derivative-lane-signoff-full: derivative-src
+	signoff run signoff/$(DERIVATIVE_LANE).toml --out build/signoff/$(DERIVATIVE_LANE) -j $(THREADS) $(SIGNOFF_FLAGS)
+
+derivative-top-signoff-full: derivative-src
+	signoff run signoff/$(DERIVATIVE_TOP).toml --out build/signoff/$(DERIVATIVE_TOP) -j $(THREADS) $(SIGNOFF_FLAGS)
+
+# The project's checks on the derivative's layouts
+.PHONY: derivative-check-scan-final derivative-check-xprop derivative-check-vt
+derivative-check-scan-final: lane-final top-final
+	$(MAKE) --no-print-directory check-scan SCAN_LANE_NETLIST=$(lane_final).v SCAN_TOP_NETLIST=$(top_final).v
+
+derivative-check-xprop: $(DERIVATIVE_SRC)/patched $(XPROP_TB)
+	test -n '$(XPROP_CELLS)'
+	$(call xprop_run,$(XPROP_BUILD),$(addprefix $(DERIVATIVE_SRC)/,$(filter rtl/%,$(XPROP_RTL))) $(filter-out rtl/%,$(XPROP_RTL)))
+
+# Threshold-voltage mix of each level at placement and after routing,
+# against the release's SLVT ceiling
+DERIVATIVE_MAX_SLVT_PCT := 28
+DERIVATIVE_VT_BUILD := $(CHECKS_BUILD)/vt
+derivative-check-vt: $(LANE_BUILD)/place/5_place.def $(lane_final).def $(TOP_BUILD)/place/5_place.def $(top_final).def
+	mkdir -p $(DERIVATIVE_VT_BUILD)
+	python3 scripts/vt_share.py --max-slvt-pct $(DERIVATIVE_MAX_SLVT_PCT) --report $(DERIVATIVE_VT_BUILD)/vt_share.rpt \
+	  --def $(DERIVATIVE_LANE):placed=$(LANE_BUILD)/place/5_place.def --def $(DERIVATIVE_LANE):routed=$(lane_final).def \
+	  --def $(DERIVATIVE_TOP):placed=$(TOP_BUILD)/place/5_place.def --def $(DERIVATIVE_TOP):routed=$(top_final).def
+
+# Sign-off of the derivative: both levels from the checkout to GDS, both
+# sign-off runs and the project's checks
+override SIGNOFF_STEPS := lane-final lane-views derivative-lane-signoff-full top-final \
+  derivative-top-signoff-full derivative-check-scan-final derivative-check-xprop check-flat-timing \
+  check-spares derivative-check-vt lane-floorplan-check top-floorplan-check top-final-crossbar

@@ -1,0 +1,77 @@
+# Lane partition with eight CORDIC stages (dce_lane_c8): the derivative's copy of
+# the RTL synthesized and laid out in an outline of its own under the base's
+# constraints; its modes, macros and port budgets are the base lane's
+include = "signoff/dce_lane_c8.limits.toml"
+design = "$design_json"
+
+[vars]
+design_json = "build/dce_lane_c8/dce_lane.json"
+
+[files]
+synth = "build/dce_lane_c8/synth/dce_lane.v"
+def = "build/dce_lane_c8/final/dce_lane.def"
+gds = "build/dce_lane_c8/final/dce_lane.gds"
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_256x32.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x32.lib" }
+model = ["models/fakeram7_256x32.sv"]
+
+# The bank SRAM of the top, which the top-level testbench needs
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dce_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dce_lane.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Port budgets in functional mode. Every lane port is a register at the lane, and the
+# top's register for it stands within about 150 um, so each side gets about half of
+# the 941 ps period. diff_ready goes into logic at the lane, which keeps 520 ps for it.
+[[timing.port]]
+name = "diff_ready"
+modes = ["func"]
+input_ns = [0.0, 0.421]
+
+# scan_out runs on through the top to the die edge, so the lane keeps only 200 ps
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.741]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+# Every port in scan shift: half the shift period
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+# Drivers and loads of the top, every mode
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
