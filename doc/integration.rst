@@ -100,6 +100,63 @@ hand-off                        ``make handoff``                      ``make han
 * The IR analysis takes 1.12 mW for each lane SRAM and 2.24 mW for each bank
   SRAM, their 1.0625 GHz allowances scaled with the clock.
 
+The eight-stage derivative
+--------------------------
+
+Release 1.5 adds ``handsaw_dce_c8``, a derivative for taps that need less
+than the full rate. It has the function of revision 2, the same ports,
+clocks, modes, port budgets and supplies as the 1.3 top, and four
+``dce_lane_c8`` lanes whose CORDIC has eight stages instead of 16. Each vector
+goes round the eight stages twice, so results are the same bit for bit and a
+tile takes more cycles (:doc:`plan`, Release 1.5). ``PARAMS`` reads 8, so
+software can tell the two parts apart.
+
+Both levels are laid out anew in smaller outlines, so the derivative needs a
+slot of its own on the chip:
+
+=============================== ============================ ============================
+item                            1.3 (1.2 outline)            1.5 derivative
+=============================== ============================ ============================
+die                             264.33 x 339.12 um, 89,640   258.50 x 334.80 um, 86,545
+lane                            126.14 x 100.44 um, 12,670   123.23 x 98.28 um, 12,111
+channel between the lanes       11.976 um                    12.000 um
+band                            y = 100.44 to 238.68 um      y = 98.28 to 236.52 um
+timing views of the lane        ``build/dce_lane/views``     ``build/dce_lane_c8/views``
+hand-off                        ``make handoff``             ``make handoff DERIVATIVE=c8``,
+                                                             in ``build/handoff_c8``
+=============================== ============================ ============================
+
+Every pin keeps its edge, layer, pitch and order. The front-end bus stays
+centred on the channel, which moves west with the narrower lanes, and each
+``fe_in`` pin stands straight above its ``fe_out`` pin, so a column of
+derivatives passes the bus straight through as the 1.2 tops do. A neighbour
+built for the 1.2 top meets the bus 2.916 um (81 M3 tracks) further west.
+The table gives each pin group's move from its place in the 1.2 top, taken
+from the pin centres of the two layouts by ``scripts/pin_offsets.py``, which
+also checks this table against the routed derivative
+(``make derivative-check-pins DERIVATIVE=c8``). A group whose pins moved by
+different amounts gives the range. The south pins skip the supply straps, so
+their moves differ by a few M7 tracks.
+
+.. pin-offsets begin
+
+============================= ===== ==== ================ =============
+group                         edge  pins x offset (um)    y offset (um)
+============================= ===== ==== ================ =============
+pixel stream                  west  67   +0.000           -2.160
+reference stream              west  136  +0.000           -2.160
+difference stream             east  99   -5.832           -2.160
+spectrum stream               east  136  -5.832           -2.160
+front-end bus in              north 192  -2.916           -4.320
+front-end bus out             south 192  -2.916           +0.000
+clock, resets, test           south 5    -3.648 to -2.880 +0.000
+scan chains 0 to 7, 12 to 15  south 24   -4.160 to -2.880 +0.000
+scan chains 8 to 11, 16 to 19 south 16   -3.968 to -2.944 +0.000
+AXI4-Lite                     south 107  -3.968 to -2.944 +0.000
+============================= ===== ==== ================ =============
+
+.. pin-offsets end
+
 Outline and pins
 ----------------
 

@@ -28,10 +28,17 @@ $(DERIVATIVE_LANE_JSON): $(DERIVATIVE_SRC)/patched scripts/eco_design.py
 	@mkdir -p $(@D)
 	python3 scripts/eco_design.py --design $(DERIVATIVE_SRC)/designs/$(LANE).json --copy $(DERIVATIVE_SRC) --out $@
 
-# The 1.2 layouts that the derivative's pins are measured against
+# The 1.2 top's floorplan, which the derivative's pin offsets count from.
+# Its pins are placed there and stay fixed to the end of the flow.
+DERIVATIVE_BASE_PINS := build/$(TOP)/floorplan/1_floorplan.def
 derivative-base:
-	$(MAKE) --no-print-directory DERIVATIVE= lane-final lane-views
-	$(MAKE) --no-print-directory DERIVATIVE= top-final
+	$(MAKE) --no-print-directory DERIVATIVE= lane-views
+	$(MAKE) --no-print-directory DERIVATIVE= top-floorplan
+
+# The integration notes' pin table against the routed top's pins
+.PHONY: derivative-check-pins
+derivative-check-pins: derivative-base $(top_final).def scripts/pin_offsets.py
+	python3 scripts/pin_offsets.py --base $(DERIVATIVE_BASE_PINS) --def $(top_final).def --check doc/integration.rst
 
 # Early checks for CI: each level's synthesized netlist under its sign-off
 # configuration (the top's lanes as black boxes until the lane's views exist)
@@ -76,4 +83,5 @@ derivative-check-vt: $(LANE_BUILD)/place/5_place.def $(lane_final).def $(TOP_BUI
 # sign-off runs and the project's checks
 override SIGNOFF_STEPS := lane-final lane-views derivative-lane-signoff-full top-final \
   derivative-top-signoff-full derivative-check-scan-final derivative-check-xprop check-flat-timing \
-  check-spares derivative-check-vt lane-floorplan-check top-floorplan-check top-final-crossbar
+  check-spares derivative-check-vt lane-floorplan-check top-floorplan-check top-final-crossbar \
+  derivative-check-pins

@@ -115,7 +115,7 @@ set pair_gap $::env(PAIR_GAP)
 set hub_width $::env(HUB_WIDTH)
 set pair_width [expr {2 * $bank_width + $bank_channel}]
 set end_strip [expr {($die_width - $hub_width) / 2 - 2 * $pair_width - $pair_gap}]
-if {$end_strip < 2 * $strip / 3} {
+if {$end_strip < $::env(END_STRIP_MIN)} {
   error "band too short for the banks: $end_strip um left at each end"
 }
 set pair_x [list \

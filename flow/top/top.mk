@@ -46,6 +46,10 @@ TOP_BAND_STRIP   := 26
 TOP_BANK_CHANNEL := 10
 TOP_PAIR_GAP     := 2.16
 TOP_HUB_WIDTH    := 48
+# The band's west and east ends hold the stream pins and their first
+# registers. They take what the lanes' width leaves: 19.2 um each with the
+# 16-stage lane and 16.2 um with the eight-stage one.
+TOP_END_STRIP_MIN := 16
 TOP_MACRO_HALO   := 1.0
 TOP_TAP_DISTANCE := 25
 TOP_MIN_ROUTING_LAYER := M2
@@ -105,6 +109,7 @@ top_grid_settings := M7_STRAP_WIDTH=$(TOP_M7_STRAP_WIDTH) M7_STRAP_PITCH=$(TOP_M
   M7_STRAP_OFFSET=$(TOP_M7_STRAP_OFFSET) V6_CUT_PITCH=$(TOP_V6_CUT_PITCH)
 top_floorplan_settings := LANE_CHANNEL=$(TOP_LANE_CHANNEL) BAND_STRIP=$(TOP_BAND_STRIP) \
   BANK_CHANNEL=$(TOP_BANK_CHANNEL) PAIR_GAP=$(TOP_PAIR_GAP) HUB_WIDTH=$(TOP_HUB_WIDTH) \
+  END_STRIP_MIN=$(TOP_END_STRIP_MIN) \
   MACRO_HALO=$(TOP_MACRO_HALO) TAP_DISTANCE=$(TOP_TAP_DISTANCE) $(top_grid_settings) \
   REVISION_TIES='$(TOP_REVISION_TIES)'
 top_place_settings := PLACE_DENSITY=$(TOP_PLACE_DENSITY) PLACE_SEED=$(TOP_PLACE_SEED) \
