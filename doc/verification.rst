@@ -286,6 +286,299 @@ the locked bench at any other period would apply 941 ps.
 Unit testbenches
 ----------------
 
-``tests/unit/`` holds self-checking Verilator testbenches of the complex
-multiplier, the CORDIC (at 8 to 16 stages), the shift fit, the subtractor and
-the lane on its own with a behavioural crossbar. They are not part of CI.
+``tests/unit/`` holds self-checking testbenches of the complex multiplier,
+the CORDIC (at 8 to 16 stages), the shift fit, the subtractor and the lane on
+its own with a behavioural crossbar. ``make check-unit`` runs the CORDIC and
+lane testbenches in the simulator at both depths (see below), and CI runs
+it. The other unit testbenches are not part of CI.
+
+Release 1.5: eight CORDIC stages
+--------------------------------
+
+The c8 derivative is revision 2 with ``CORDIC_STAGES`` = 8
+(``eco/cordic_stages.c8.patch``). Every vector goes round the eight stages
+twice, which must give the model's results bit for bit at half the CORDIC's
+rate (:doc:`plan`, CORDIC). Logic that 16 stages leave dead is live here: the
+return from stage 8 to stage 1 with the second-pass shifts and arctangents,
+the input hold-off (``in_ready`` low in the cycle before a first-pass vector
+returns to stage 1), the ramp's held angle while ``in_ready`` is low, and the
+band products' four-cycle period. The runs below take the copy that
+``make DERIVATIVE=c8 derivative-src`` makes, at both levels.
+
+Sign-off runs
+~~~~~~~~~~~~~
+
+Each run is ``signoff run signoff/CONFIG --only GROUPS -j 4 --out build/signoff/FOLDER``:
+
+============================== ============================== ================================ ======= ==========
+CONFIG                         GROUPS                         FOLDER                           result  wall time
+============================== ============================== ================================ ======= ==========
+``handsaw_dce_c8.toml``        lock,design,bench,mutants,     ``v_handsaw_dce_c8``             5 pass  11 min 25 s
+                               coverage
+``dce_lane_c8.toml``, without  lock,design,bench,mutants,     ``v_dce_lane_c8``                5 pass  8 min 37 s
+the extra testbench            coverage
+``dce_lane_c8.toml``           lock,design,bench,mutants,     ``v_dce_lane_c8_extra``          5 pass  9 min 12 s
+                               coverage
+``handsaw_dce_eco1.toml``      lock,design,bench,coverage     ``v_handsaw_dce_eco1``           4 pass  3 min 35 s
+(16 stages)
+============================== ============================== ================================ ======= ==========
+
+The runs shared the machine with a layout run of the lane. Each ends with
+SIGNOFF PARTIAL, because ``--only`` leaves the other checks out.
+
+All twelve runs of the locked testbench pass at eight stages (15 of 15 bench
+items). From the top's ``workload`` run::
+
+    workload: 84 steady-state tile intervals measured
+    FIGURE tile_cycles 13033
+    FIGURE cordic_stages 8
+    check read latency: 32 of 32 lane-bank pairs seen
+    FIGURE read_latency_min 6
+    FIGURE read_latency_max 6
+
+=============================== =========== ============ ======================
+figure                          8 stages    16 stages    bar at 8 stages
+=============================== =========== ============ ======================
+``bench_tile_cycles``           13,033      11,857       at most 16,000
+``bench_cordic_stages``         8           16           exactly 8
+``bench_read_latency_min``      6           6
+``bench_read_latency_max``      6           6            at most 6, spread 0
+=============================== =========== ============ ======================
+
+Every lane finished each tile 13,033 cycles after its previous one, against
+the plan's estimate of 13,218 (:doc:`plan`, Tile sequence and cycle budget),
+which leaves 2,967 cycles of margin. These bars belong to the goals check,
+which the runs above leave out, so the figures were compared with them by
+hand.
+
+Mutants at eight stages
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The top caught 28 of 30 (18 of 20 in control logic), with mutant 12 proved
+equivalent. Its four survivors are the ones that the top's 16-stage run of
+revision 2 lists (same numbers, read from its mutants list), and none of them
+touches the CORDIC or the band period, so the reasons under Mutants above
+hold unchanged:
+
+* 16, ``dce_ramp.sv:76``: ``minus_dx`` loaded in every cycle but the start.
+* 23, ``dce_crossbar_port.sv:111``: bit 1 of the second stamp's bank stuck
+  at 1. At the top the hub returns every read in six cycles, so the second
+  stamp is never loaded. The same change made by hand in a copy of the lane
+  is caught by the lane testbench at ten-cycle reads (below), which reports
+  banks 0 and 2 seen after a copy from bank 0.
+* 97, ``dce_bank_manager.sv:233``: the reference exponent loaded in every
+  cycle.
+* 99, ``dce_phase_fit.sv:159``: the x operands loaded in the idle state.
+
+The lane's own run caught 27 of 30 (17 of 20 in control logic) without the
+extra testbench. Mutant 7 was proved equivalent and 16 set aside as a RAM
+address bit. Six survived:
+
+======= =============================== ====================================================
+mutant  place and change                answer
+======= =============================== ====================================================
+9       ``dce_crossbar_port.sv:88``,    caught by ``dce_lane_tb +latency=10``, the extra
+        head stamp loaded while a read  testbench below
+        is in flight
+19      ``dce_lane.sv:605``,            the in-flight count never reaches 256 (as in 1.3)
+        ``inflight[8]`` stuck at 0
+26      ``dce_subtractor.sv:65``, tile  the two TUSER slots are never both in use (as in
+        parity not toggling             1.3)
+90      ``dce_ramp.sv:84``,             the ramp's held cycles come in runs of exactly
+        ``generated[6]`` inverted in    eight, see below
+        every cycle without an advance
+92      ``dce_band_products.sv:145``,   every tile leaves one cycle sooner, 13,032 cycles
+        settle counter cleared to 1     instead of 13,033 in the lane testbench (as in 1.3)
+101     ``dce_cordic.sv:182``,          a stray vector leaves while the lane is idle, see
+        ``stage_valid[4]`` without      below
+        reset
+======= =============================== ====================================================
+
+Mutant 90 flips bit 6 of the ramp's count in every cycle in which the ramp
+does not advance. While the ramp runs, it is the CORDIC's only user, and it
+offers a new angle in every cycle. The CORDIC then takes eight angles and
+holds off for eight cycles, because each of the eight comes back to stage 1
+for its second pass. A probe of the held cycles in a copy of the lane saw
+4,064 runs of held cycles over the 32 tiles of the workload case, every one
+exactly eight cycles long. Each run flips the bit an even number of times
+and leaves the count as it was. The pattern follows from the CORDIC's depth
+and not from any input, so no test can change it. The mutant made by hand
+gave the same log, line for line, as the unchanged lane in the lane
+testbench (shift and workload cases, 20% back-pressure). The lane's earlier
+16-stage run lists the same mutant as proved equivalent.
+
+Mutant 101 takes the reset off the valid bit of CORDIC stage 4, so the bit
+also holds its value during reset. A vector that sits in stage 4 when the
+reset comes, or a start value of 1, leaves the CORDIC within two passes
+after the reset. At that time every consumer of the CORDIC's output is gated
+by a lane phase (``phase_band``, ``phase_ramp``) that the reset has cleared,
+and the band products are held in their idle state, where the stray result
+changes no counter. A new tile needs 128 pixel beats before the CORDIC is
+used again. The mutant made by hand, run with the locked testbench in the
+simulator, left a stray vector in all four lanes after a reset in
+``reset_both``, and that run passed. Note that ten of the twelve runs fail
+there, because the four-state simulator starts the bit unknown, and the
+unknown then circulates in the two-pass loop forever. In hardware the bit
+starts at 0 or 1, and the sign-off command's check runs in two states.
+
+Extra testbench of the lane
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/dce_lane_c8.toml`` adds ``tests/unit/dce_lane_tb.sv`` as an
+``[[extra_bench]]`` with two runs: ``+latency=10`` (the shift case) and
+``+latency=9 +case=tests/cases/dr5 +stall=30 +hold=300``. Its crossbar model
+returns reads nine or ten edges after the request register, longer than the
+eight-cycle bank period, so two reads of a lane are in flight and the latency
+monitor's second stamp is used. The lane interface states six edges, and the
+monitor keeps two stamps for the case where a read takes a bank period or
+more. The testbench checks at each reference release that the banks seen by
+the monitor are exactly the banks read so far, and that each of them reads
+the crossbar model's latency.
+
+With it, the lane's run catches mutant 9 (28 of 30, 17 of 20), and coverage
+reaches the load of the second stamp (``dce_crossbar_port.sv:111`` to 113).
+An ``[[extra_bench]]`` does not count at a release. The locked testbench
+alone gives 90% and 85% on the lane's mutants and 99.2% and 98.3% on its
+lines and branches, which still pass the bars. The only verdicts that rest on
+the extra testbench are mutant 9 caught, and the reach of
+``dce_crossbar_port.sv:111``. The top's configuration has no extra testbench.
+
+The lane testbench now also takes ``+period_ns`` (default 10 ns) and reads
+lane outputs only once ``rst_n`` is high. Before that change it failed in
+Verilator from a random start, on a release pulse and bank writes seen before
+the reset had acted. It was built and run in Verilator as the sign-off
+command runs it, from random starts with two seeds, on the shift, dr5, dr6
+and workload cases at latencies of 6 to 12.
+
+Hand mutants of the eight-stage logic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off draw placed only mutants 90 and 101 in logic that is live at
+eight stages alone. Fifteen more were made by hand, one edit each in a copy
+of the c8 RTL, and run with the CORDIC and lane testbenches and the locked
+testbench's twelve runs, all in the simulator:
+
+============================================== ================================================
+change                                         result
+============================================== ================================================
+``in_ready`` tied high                         caught by all three
+``in_ready`` from stage 6 instead of stage 7   caught by all three
+``in_ready`` low for any vector in stage 7,    caught only by the CORDIC testbench, see below
+second pass included
+return to stage 1 after the second pass too    caught by all three
+second pass shifts by the first-pass amount    caught by all three
+second pass takes the arctangent one entry     caught by all three
+early
+first-pass results leave as well               caught by all three
+returning vector takes the mode of stage 0     caught by all three
+returning vector takes the tag of stage 0      caught by all three
+band period 2 at eight stages                  caught by the lane testbench and 12 runs
+band period 3                                  not caught, see below
+band queue pops without ``in_ready``           caught by the lane testbench and 12 runs
+band queue head replaced on a push at one      not caught, see below
+entry without a pop
+ramp advances without ``rotate_ready``         caught by the lane testbench and 12 runs
+ramp drops ``rotate_valid`` while held off     caught by the lane testbench and 12 runs
+============================================== ================================================
+
+Holding off for second-pass vectors as well costs about 8% of the lane's
+rate (14,050 cycles a tile in the lane testbench) and changes no result, so
+it passed every testbench at first. The CORDIC testbench now checks
+``in_ready`` in every cycle: with fewer than 16 stages it must be low
+exactly when a vector taken ``CORDIC_STAGES`` cycles before returns to stage
+1, which is the plan's half rate under full demand. The mutant then fails
+with 14,293 errors.
+
+A band period of three cycles gives the same results and a tile 80 cycles
+shorter (12,953 in the lane testbench). The products then reach the CORDIC
+three cycles apart and meet hold-offs of one cycle only. The four-cycle
+period is a margin, and only a test of the exact tile time could tell the
+two apart, which the plan does not give. The band queue never holds more
+than one product at either depth, because products come four cycles apart
+and a hold-off lasts one cycle, so its second entry is never used and the
+queue change cannot be seen.
+
+Coverage at eight stages
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+======================================= ========== ==========
+run                                     lines      branches
+======================================= ========== ==========
+top, 8 stages                           99.45%     98.75%
+top, 16 stages (revision 2)             99.45%     98.74%
+lane, 8 stages, locked testbench        99.20%     98.28%
+lane, 8 stages, with extra testbench    99.46%     98.44%
+======================================= ========== ==========
+
+The uncovered lists of the top at 8 and at 16 stages are identical: the
+clamp and saturation arms of the multiplier and subtractor,
+``dce_band_products.sv:83``, ``dce_crossbar_port.sv:111`` and
+``dce_lane_control.sv:123``. The top at eight stages counts 1,631 lines and
+883 branches, against 1,628 and 871 at 16, and every added point is
+reached. Compared point by point, these are live
+only at eight stages:
+
+================================= ===================================================
+place                             what it is
+================================= ===================================================
+``dce_cordic.sv:136`` to 140      stage 1 takes mode, x, y, z and tag from stage 8
+                                  when a first-pass vector returns (constant at 16)
+``dce_cordic.sv:158`` to 160      second-pass shifts and arctangent, both arms (not
+                                  built at 16)
+``dce_ramp.sv:69``                ``rotate_valid`` held while the CORDIC holds off
+                                  (constant at 16)
+================================= ===================================================
+
+Three more pieces are live only at eight stages but carry no coverage point,
+because they are continuous assignments or constants: ``recirculate`` and
+``in_ready`` (``dce_cordic.sv:67`` and 68), ``final_valid``
+(``dce_cordic.sv:205``) and the period itself (``dce_band_products.sv:54``
+and 109). The hand mutants above test them. The hold arm of each stage
+(``dce_cordic.sv:191`` to 193) is constant at both depths and not counted.
+
+Unit testbenches at both depths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-unit`` runs in the simulator:
+
+============== ===================== =============================================
+target         RTL                   pass lines
+============== ===================== =============================================
+unit-cordic-16 ``rtl/lane``          ``PASS dce_cordic``, ``CORDIC_STAGES 16:``
+unit-cordic-8  the c8 copy           ``PASS dce_cordic``, ``CORDIC_STAGES 8:``
+unit-lane-16   ``rtl/lane``          ``PASS dce_lane``, latency 6 and latency 10
+unit-lane-8    the c8 copy           ``PASS dce_lane``, latency 6 and latency 10
+============== ===================== =============================================
+
+The eight-stage targets first run ``make DERIVATIVE=c8 derivative-src``,
+which makes the copy again only when its inputs change. ``UNIT_LANE_16`` and
+``UNIT_LANE_8`` name other RTL folders. A run fails on the simulator's exit
+status, and again if its log lacks the pass line. All four pass. At eight
+stages the CORDIC testbench took 19,901 of 34,298 offers, and the lane
+testbench gives 13,033 cycles a tile (11,857 at 16).
+
+The target was seen to fail twice. With ``UNIT_LANE_8`` set to a copy of the
+c8 lane whose ``in_ready`` is tied high, ``unit-cordic-8`` reported 48,695
+errors and make exited 2. With ``UNIT_LANE_16`` set to the c8 copy,
+``unit-cordic-16`` passed its testbench but found no ``CORDIC_STAGES 16:``
+line and failed. The hand copy of lane mutant 9 fails ``unit-lane-8`` at
+latency 10 with bank latencies of 2.
+
+Not run or not reached
+~~~~~~~~~~~~~~~~~~~~~~
+
+* Only the function groups were run. The goals, gate-level simulation and
+  every layout check of the derivative are not part of this record.
+* The hand mutants, the probe for mutant 90 and the run of mutant 101 were
+  run in the simulator (four states), not in Verilator. The lane testbench's
+  changes were also run in Verilator.
+* Lane mutants 19, 26, 90, 92 and 101 and top mutants 16, 23, 97 and 99
+  survive. Mutant 92 and the hand-made band period of three show at the
+  lane's and top's ports only in the tile time, which the plan gives as a
+  budget. The hold-off for second-pass vectors shows there the same way, and
+  only the CORDIC testbench catches it.
+* The lane's coverage at eight stages was compared with the earlier
+  16-stage sign-off folder of the lane (``build/signoff/dce_lane``), which
+  was read and not run again. It shows the same differences as the top.
+* CI runs ``check-unit``. The unit testbenches of the complex multiplier,
+  the shift fit and the subtractor are not part of CI.

@@ -75,3 +75,11 @@ output_pct = [0.0, 50.0]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
+
+# The lane alone with a behavioural crossbar whose reads take nine and ten
+# edges. The top's hub returns every read in six, so a lane there never has
+# two reads in flight and the latency monitor's second stamp stays unused.
+[[extra_bench]]
+top = "dce_lane_tb"
+files = ["tests/unit/dce_lane_tb.sv"]
+plusargs = ["+latency=10", "+latency=9 +case=tests/cases/dr5 +stall=30 +hold=300"]

@@ -123,6 +123,7 @@ module dce_cordic_tb;
   longint expect_first [int];
   longint expect_second [int];
   int     expect_tag [int];
+  bit     taken [int];
   int     errors = 0;
   int     vectors = 0;
   int     rotations = 0;
@@ -176,9 +177,17 @@ module dce_cordic_tb;
       in_tag = 12'(tag);
       #1;
       if (CORDIC_STAGES >= 16 && in_ready !== 1'b1) report($sformatf("cycle %0d: in_ready low with 16 stages", cycle));
+
+      // Two passes: in_ready must be low exactly when a vector taken
+      // CORDIC_STAGES cycles earlier returns to stage 1. Holding off more
+      // often keeps every result right and only loses rate.
+      if (CORDIC_STAGES < 16 && in_ready !== !taken.exists(cycle - CORDIC_STAGES)) begin
+        report($sformatf("cycle %0d: in_ready %b, expected %b", cycle, in_ready, !taken.exists(cycle - CORDIC_STAGES)));
+      end
       if (in_valid) demand++;
       if (in_valid && !in_ready) not_ready++;
       if (in_valid && in_ready) begin
+        taken[cycle] = 1'b1;
         if (in_rotate) begin
           golden_rotation(longint'($signed(in_angle)), first, second);
           rotations++;

@@ -49,7 +49,14 @@ module dce_lane_tb;
   logic [3:0]   scan_in = '0;
   logic [3:0]   scan_out;
 
-  always #5 clk = !clk;
+  real period_ns;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 10.0;
+    end
+    forever #(period_ns / 2.0) clk = !clk;
+  end
 
   dce_lane dut (.*);
 
@@ -59,6 +66,7 @@ module dce_lane_tb;
   int          hold;
   int          ref_delay;
   int          test_delay;
+  int          latency;
   logic [31:0] count_words [1];
   logic [63:0] pix_words   [128*MAX_TILES];
   logic [127:0] ref_words  [256*MAX_TILES];
@@ -85,6 +93,12 @@ module dce_lane_tb;
     end
     if (!$value$plusargs("test_delay=%d", test_delay)) begin
       test_delay = 5;
+    end
+    if (!$value$plusargs("latency=%d", latency)) begin
+      latency = 6;
+    end
+    if (latency < 3 || latency > 15) begin
+      $fatal(1, "FAIL dce_lane: read latency %0d outside 3 to 15", latency);
     end
     $readmemh({folder, "/count.hex"}, count_words);
     tiles = int'(count_words[0]);
@@ -114,12 +128,16 @@ module dce_lane_tb;
     xbar_slot <= 3'((LANE + cycle + 2) % 8);
   end
 
-  // Banks, with six edges from request register to port register
+  // Banks, with latency edges (six at the top) from request register to
+  // port register. Above eight, two reads of a lane are in flight at once,
+  // which the latency monitor must keep apart. From here on, lane outputs are
+  // read only while rst_n is high, because a run from a random state shows
+  // random outputs until the reset has acted.
   logic [127:0] bank [8][256];
   logic [2:0]   slot_history [1:2];
-  logic         read_pipe_valid [0:3];
-  logic [2:0]   read_pipe_bank  [0:3];
-  logic [7:0]   read_pipe_addr  [0:3];
+  logic         read_pipe_valid [0:12];
+  logic [2:0]   read_pipe_bank  [0:12];
+  logic [7:0]   read_pipe_addr  [0:12];
   logic [2:0]   granted_ref_bank;
   logic [2:0]   granted_test_bank;
   int           reads_seen = 0;
@@ -128,17 +146,17 @@ module dce_lane_tb;
   always @(posedge clk) begin
     slot_history[1] <= xbar_slot;
     slot_history[2] <= slot_history[1];
-    read_pipe_valid[0] <= xbar_req_valid && !xbar_req_write;
+    read_pipe_valid[0] <= rst_n && xbar_req_valid && !xbar_req_write;
     read_pipe_bank[0] <= slot_history[2];
     read_pipe_addr[0] <= xbar_req_addr;
-    for (int k = 1; k < 4; k++) begin
+    for (int k = 1; k <= 12; k++) begin
       read_pipe_valid[k] <= read_pipe_valid[k-1];
       read_pipe_bank[k] <= read_pipe_bank[k-1];
       read_pipe_addr[k] <= read_pipe_addr[k-1];
     end
-    xbar_rsp_valid <= read_pipe_valid[3];
-    xbar_rsp_data <= read_pipe_valid[3] ? bank[read_pipe_bank[3]][read_pipe_addr[3]] : 128'd0;
-    if (xbar_req_valid && xbar_req_write) begin
+    xbar_rsp_valid <= read_pipe_valid[latency-3];
+    xbar_rsp_data <= read_pipe_valid[latency-3] ? bank[read_pipe_bank[latency-3]][read_pipe_addr[latency-3]] : 128'd0;
+    if (rst_n && xbar_req_valid && xbar_req_write) begin
       bank[slot_history[2]][xbar_req_addr] <= xbar_req_wdata;
       writes_seen <= writes_seen + 1;
       if (slot_history[2] != granted_test_bank) begin
@@ -146,7 +164,7 @@ module dce_lane_tb;
         errors <= errors + 1;
       end
     end
-    if (xbar_req_valid && !xbar_req_write) begin
+    if (rst_n && xbar_req_valid && !xbar_req_write) begin
       reads_seen <= reads_seen + 1;
       if (slot_history[2] != granted_ref_bank) begin
         $display("ERROR read of bank %0d, reference bank is %0d", slot_history[2], granted_ref_bank);
@@ -164,7 +182,7 @@ module dce_lane_tb;
     granted_test_bank = 3'd4;
     forever begin
       @(posedge clk);
-      if (job_ref_req && !job_ref_grant) begin
+      if (rst_n && job_ref_req && !job_ref_grant) begin
         repeat (ref_delay) @(posedge clk);
         ref_tile = int'(job_ref_seq);
         granted_ref_bank <= 3'(ref_tile % 4);
@@ -184,7 +202,7 @@ module dce_lane_tb;
   initial begin
     forever begin
       @(posedge clk);
-      if (job_test_req && !job_test_grant) begin
+      if (rst_n && job_test_req && !job_test_grant) begin
         repeat (test_delay) @(posedge clk);
         test_tile = int'(job_test_seq);
         granted_test_bank <= 3'(4 + test_tile % 4);
@@ -199,12 +217,31 @@ module dce_lane_tb;
 
   int releases = 0;
   int spectra_checked = 0;
+  logic [7:0] banks_read = '0;
 
   always @(posedge clk) begin
-    if (job_ref_release) begin
-      releases <= releases + 1;
+    if (rst_n && xbar_req_valid && !xbar_req_write) begin
+      banks_read[slot_history[2]] <= 1'b1;
     end
-    if (job_test_done) begin
+  end
+
+  // Each reference copy ends with its last response, so by its release the
+  // monitor has measured every read so far
+  always @(posedge clk) begin
+    if (rst_n && job_ref_release) begin
+      releases <= releases + 1;
+      if (stat_latency_seen !== banks_read) begin
+        $display("ERROR release %0d: banks seen %b, read %b", releases, stat_latency_seen, banks_read);
+        errors <= errors + 1;
+      end
+      for (int b = 0; b < 8; b++) begin
+        if (banks_read[b] && stat_latency[4*b +: 4] !== 4'(latency)) begin
+          $display("ERROR release %0d: bank %0d latency %0d, expected %0d", releases, b, stat_latency[4*b +: 4], latency);
+          errors <= errors + 1;
+        end
+      end
+    end
+    if (rst_n && job_test_done) begin
       automatic int bad = 0;
       for (int j = 0; j < 256; j++) begin
         if (bank[granted_test_bank][j] !== spec_words[256*test_tile + j]) begin
@@ -261,7 +298,7 @@ module dce_lane_tb;
   int held = 0;
 
   always @(posedge clk) begin
-    if (diff_valid && beats % 256 == 0 && held < hold) begin
+    if (rst_n && diff_valid && beats % 256 == 0 && held < hold) begin
       held <= held + 1;
       diff_ready <= 1'b0;
     end else begin
@@ -273,7 +310,7 @@ module dce_lane_tb;
   end
 
   always @(posedge clk) begin
-    if (diff_valid && diff_ready) begin
+    if (rst_n && diff_valid && diff_ready) begin
       if (diff_data !== diff_words[beats]) begin
         if (errors < 20) begin
           $display("ERROR tile %0d beat %0d: %h, expected %h", beats / 256, beats % 256, diff_data, diff_words[beats]);
@@ -306,7 +343,7 @@ module dce_lane_tb;
   logic diff_end_seen = 1'b0;
 
   always @(posedge clk) begin
-    diff_end_seen <= diff_valid && diff_ready && diff_last;
+    diff_end_seen <= rst_n && diff_valid && diff_ready && diff_last;
     if (diff_end_seen) begin
       if ({stat_dy_low, stat_dx_low} !== flag_words[tiles_out - 1][1:0]) begin
         $display("ERROR tile %0d low flags %b%b, expected %b", tiles_out - 1, stat_dy_low, stat_dx_low, flag_words[tiles_out - 1][1:0]);
@@ -345,16 +382,18 @@ module dce_lane_tb;
     for (int b = 0; b < 4; b++) begin
       if (stat_latency_seen[b]) begin
         $display("read latency bank %0d: %0d", b, stat_latency[4*b +: 4]);
-        if (stat_latency[4*b +: 4] != 4'd6) begin
+        if (stat_latency[4*b +: 4] != 4'(latency)) begin
           errors++;
         end
       end
     end
     $display("FIGURE tile_cycles %0d", longest);
     if (errors != 0) begin
+      $display("BENCH FAIL dce_lane: %0d errors in %0d tiles", errors, tiles);
       $fatal(1, "FAIL dce_lane: %0d errors in %0d tiles", errors, tiles);
     end
-    $display("PASS dce_lane: %0d tiles of %s", tiles, folder);
+    $display("PASS dce_lane: %0d tiles of %s, read latency %0d", tiles, folder, latency);
+    $display("BENCH PASS");
     $finish;
   end
 
