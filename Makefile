@@ -26,6 +26,7 @@ include flow/lane/lane.mk
 -include flow/eco/eco.mk
 -include tools/sim.mk
 include flow/common/checks.mk
+include flow/common/unit.mk
 ifneq ($(strip $(GRADE)),)
 include flow/grade/grade.mk
 endif
@@ -42,12 +43,13 @@ help:
 # Continuous integration: the function checks of both levels, the lane's flow
 # through placement with its checks, the early constraint runs of both levels
 # and the project's own quick checks. .ci/run calls the steps one by one.
-# The base's bench runs on the base RTL, and the patched bench with mutants
-# and coverage on the patched copy of revision 2. The 1.1875 GHz grade adds
-# its early checks (ci-grade); it has no RTL patch of its own, so its bench,
-# mutants and coverage are those of the same revision-2 copy (function-eco).
+# The base's bench runs on the base RTL and the base lane's mutants at 16
+# stages. The revision-2 copy's bench runs as it is; its mutants and coverage
+# are taken on the eight-stage derivative's copy, which holds revision 2 as
+# well and makes live the logic that 16 stages leave dead (ci-c8). The
+# 1.1875 GHz grade adds its early checks (ci-grade).
 CI_STEPS := model-test function-top function-eco function-lane ci-lane top-synth top-early-synth check-xprop \
-  check-scan-lane ci-grade
+  check-scan-lane check-unit ci-grade ci-c8
 
 .PHONY: ci model-test function-top function-eco function-lane top-early-synth
 ci: $(CI_STEPS)
@@ -59,7 +61,7 @@ function-top:
 	signoff run signoff/handsaw_dce.toml --only lock,design,bench -j $(THREADS) --out build/signoff/ci_handsaw_dce
 
 function-eco: eco-src
-	signoff run signoff/$(ECO).toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/ci_$(ECO)
+	signoff run signoff/$(ECO).toml --only lock,design,bench -j $(THREADS) --out build/signoff/ci_$(ECO)
 
 function-lane:
 	signoff run signoff/dce_lane.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci_dce_lane
@@ -70,12 +72,17 @@ top-early-synth: $(TOP_BUILD)/synth/$(TOP).v
 # Early checks of the 1.1875 GHz grade: its top synthesized under the 842 ps
 # constraints, the 1.2 lane's netlist under the grade's lane constraints, and
 # the grade's bench at 842 ps. The grade's own patch touches the bench only
-# (eco/bench_period.1188.patch), so the grade's RTL is the revision-2 copy's,
-# whose mutants and coverage function-eco runs.
+# (eco/bench_period.1188.patch), so the grade's RTL is the revision-2 copy's.
 .PHONY: ci-grade
 ci-grade: lane-synth
 	! grep -l '^+++ b/rtl/' $(wildcard eco/*.1188.patch) /dev/null
 	$(MAKE) --no-print-directory GRADE=1188 grade-early grade-bench
+
+# The eight-stage derivative: its bench, mutants and coverage on its copy,
+# and the early checks of both levels' synthesized netlists
+.PHONY: ci-c8
+ci-c8:
+	$(MAKE) --no-print-directory DERIVATIVE=c8 derivative-function derivative-early
 
 .PHONY: print-ci-steps
 print-ci-steps:

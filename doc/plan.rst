@@ -788,3 +788,88 @@ IR drop                                          lane 1%, top 2%, with the SRAMs
                                                  with the clock (1.12 and 2.24 mW)
 CI                                               ``.ci/run`` under 1,200 s on a clean checkout
 ================================================ ===============================================
+
+Release 1.5: the eight-stage derivative
+---------------------------------------
+
+Release 1.5 is a derivative of the release 1.3 product for taps that need
+less than the full rate, laid out and signed off as ``dce_lane_c8`` and
+``handsaw_dce_c8`` (``make ... DERIVATIVE=c8``, with the settings in
+``flow/derivative/c8.mk``). It has the same function (revision 2), ports,
+clocks, modes, port budgets and kit, with ``CORDIC_STAGES`` at 8. Each
+vector goes round the eight stages twice, so the results stay bit for bit
+those of the model, and only the band and ramp phases take longer (Tile
+sequence and cycle budget, above). ``PARAMS`` reads 8.
+
+The derivative's copy of the RTL and bench is the checkout with revision 2's
+patches and ``eco/cordic_stages.c8.patch``, which sets the constant in the
+lane's package and changes nothing else. Both levels are synthesized from
+that copy with the base's settings and laid out with the 1.2 flow, stage by
+stage, in outlines that the 1.2 rules derive from the new netlists. The
+16-stage part and the 1.1875 GHz grade are built as before.
+
+Lane outline
+~~~~~~~~~~~~
+
+The rule is the one of the 1.2 lane (Floorplan, above). The 850 ps synthesis
+of the copy has 21,530 cells and 5,658 flops, against 23,357 and 6,191 at 16
+stages, and the floorplan stage counts 3,332.6 um2 of cells beside the ten
+SRAMs' 2,949.4 um2. At 54% the core needs 6,282.0 / 0.54 = 11,633.3 um2. At
+the 1.2 aspect of 1.26 it is 121.068 x 96.120 um on the site and row grid
+(11,637.1 um2, 54.0% used), and with the 1.08 um margin the die is
+123.228 x 98.280 um (12,110.8 um2), 559 um2 or 4.4% under the 1.2 lane. The
+aspect stays 1.26, inside the limit of 1.3, so that the SRAM row keeps its
+order and pairs along the north edge (its channels narrow from 8.05 to
+7.47 um) and the lane's height, which sets the band's place, shrinks with its
+width. The pins stay on M5 along the south edge in the 1.2 order, spread over
+the shorter edge.
+
+Top outline
+~~~~~~~~~~~
+
+The top is built as in 1.2 from the lane's abstract. Two lanes and the
+12 um channel give 2 x 123.228 + 12 = 258.456 um, rounded up to
+258.498 um on the site grid. The banks sit 27 um above the lower lanes on the
+2.16 um band grid, and the band stays 138.0 um tall, so the die is
+2 x 98.28 + 138.0 = 334.56 um, rounded up to 334.80 um on the row grid. The
+die is 258.498 x 334.800 um (86,545.1 um2), 3,095 um2 or 3.5% under the 1.2
+top. The band keeps its eight banks in four mirrored pairs, the 10 um
+register channels, the 2.16 um blocked gaps, the 48 um hub, the register
+strips and the fences. Only the two end strips shrink, from 19.125 to
+16.209 um, and every crossbar stage gets shorter by the same amount or
+stays as it was. The floorplan stage stops if an end strip would fall under
+16 um.
+
+The top's pins keep their edges, layers, pitches and order. The front-end
+bus stays centred on the channel, which moves 2.916 um west with the
+narrower lanes, and each ``fe_in`` pin stands above its ``fe_out`` pin. The
+integration notes give each pin group's offset from its 1.2 position
+(:doc:`integration`, The eight-stage derivative).
+
+========================== =============================== ===============================
+level                      die (width x height, area)      core (width x height, area)
+========================== =============================== ===============================
+``dce_lane_c8``            123.228 x 98.280 um, 12,110.8   121.068 x 96.120 um, 11,637.1
+``handsaw_dce_c8``         258.498 x 334.800 um, 86,545.1  258.498 x 334.800 um, 86,545.1
+========================== =============================== ===============================
+
+Targets of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================================================ ===============================================
+figure                                           1.5 target
+================================================ ===============================================
+sign-off of both levels                          PASS with the release bars
+setup at SS, both modes                          at least +30 ps at each level and flat
+hold at FF, both modes                           at least +6 ps at each level and flat
+sustained rate                                   at most 16,000 cycles a tile a lane, 6 cycles
+                                                 for every bank read; pixel rate reported
+outlines                                         lane at 54% starting utilization, aspect at
+                                                 most 1.3; top channels at most 12 um
+cells                                            block at most 140,000 placed, spares included
+standard-cell power at the workload              at most 64 mW, SRAMs apart
+SLVT                                             at most 28% of each level's standard cells
+IR drop                                          lane 1%, top 2%
+spares                                           the 1.2 grid and mix, revision ties kept
+CI                                               ``.ci/run`` under 1,200 s on a clean checkout
+================================================ ===============================================
