@@ -31,6 +31,22 @@ dce_lane_1188,setup_slack_ns,0.03012
 dce_lane_1188,synth_cells,23357
 dce_lane_1188,timed_endpoints,28372
 dce_lane_1188,wire_length_um,184392
+dce_lane_c8,bench_cordic_stages,8
+dce_lane_c8,bench_read_latency_max,6
+dce_lane_c8,bench_read_latency_min,6
+dce_lane_c8,bench_tile_cycles,13033
+dce_lane_c8,cell_area_um2,4233
+dce_lane_c8,core_area_um2,7289.5
+dce_lane_c8,die_area_um2,12110.8
+dce_lane_c8,excepted_endpoints,0
+dce_lane_c8,exceptions,4
+dce_lane_c8,hold_slack_ns,0.010204
+dce_lane_c8,period_ns,0.941
+dce_lane_c8,power_mw,74.6602
+dce_lane_c8,setup_slack_ns,0.024046
+dce_lane_c8,synth_cells,21530
+dce_lane_c8,timed_endpoints,26240
+dce_lane_c8,wire_length_um,175614
 handsaw_dce,bench_cordic_stages,16
 handsaw_dce,bench_read_latency_max,6
 handsaw_dce,bench_read_latency_min,6
@@ -69,6 +85,25 @@ handsaw_dce_1188,synth_cells,21568
 handsaw_dce_1188,tile_cycle_margin,2143
 handsaw_dce_1188,timed_endpoints,35972
 handsaw_dce_1188,wire_length_um,876820
+handsaw_dce_c8,bench_cordic_stages,8
+handsaw_dce_c8,bench_read_latency_max,6
+handsaw_dce_c8,bench_read_latency_min,6
+handsaw_dce_c8,bench_tile_cycles,13033
+handsaw_dce_c8,cell_area_um2,5459.52
+handsaw_dce_c8,core_area_um2,35734.8
+handsaw_dce_c8,die_area_um2,86545.1
+handsaw_dce_c8,excepted_endpoints,104
+handsaw_dce_c8,exceptions,12
+handsaw_dce_c8,hold_slack_ns,0.010189
+handsaw_dce_c8,max_delays_ns,7.823
+handsaw_dce_c8,period_ns,0.941
+handsaw_dce_c8,power_mw,351.445
+handsaw_dce_c8,read_latency_spread,0
+handsaw_dce_c8,setup_slack_ns,0.033641
+handsaw_dce_c8,synth_cells,21556
+handsaw_dce_c8,tile_cycle_margin,2967
+handsaw_dce_c8,timed_endpoints,35972
+handsaw_dce_c8,wire_length_um,878329
 handsaw_dce_eco1,bench_cordic_stages,16
 handsaw_dce_eco1,bench_read_latency_max,6
 handsaw_dce_eco1,bench_read_latency_min,6
