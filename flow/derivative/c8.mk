@@ -41,3 +41,10 @@ override BUDGETS := build/budgets_c8
 HANDOFF_LANE_LEVEL := $(DERIVATIVE_LANE)
 HANDOFF_TOP_LEVEL  := $(DERIVATIVE_TOP)
 HANDOFF_TOP_FINAL   = $(TOP_BUILD)/final/$(TOP)
+
+# No hold repair on the top's global-route estimate, as in the 1.1875 GHz
+# grade. In the first layout (r25) that repair added 2,022 hold buffers to
+# the 2,678 of the tree stage (1.2: 615 and 1,578), and the crossbar stages
+# then kept +84 ps (lane to hub) and +80 ps (hub to lane) of hold, flat on
+# sign-off's parasitics. The repair on extracted wires after routing stays.
+override TOP_GLOBAL_ROUTE_HOLD := 0
