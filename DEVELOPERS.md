@@ -76,3 +76,24 @@ A grade's copy of the RTL and bench (`build/handsaw_dce_GRADE/src`) takes
 revision 2's patches and then `eco/*.GRADE.patch`. A patch that touches
 `rtl/` also needs its own mutants and coverage in CI (`ci-grade` refuses
 it until they are added).
+
+## Derivatives
+
+A derivative changes the RTL through a patch of its own and lays both levels
+out anew, in outlines that the floorplan rules derive from its netlists
+(`flow/derivative/DERIVATIVE.mk`, `flow/derivative/derivative.mk`).
+`DERIVATIVE=c8` is the eight-stage part of release 1.5, whose patch
+`eco/cordic_stages.c8.patch` sets `CORDIC_STAGES` to 8. Every target above
+takes it, and `GRADE` and `DERIVATIVE` can't be set together:
+
+    make signoff DERIVATIVE=c8 THREADS=8 SIGNOFF_FLAGS=--record
+    make handoff DERIVATIVE=c8
+
+Its copy (`build/handsaw_dce_c8/src`) takes revision 2's patches and then
+`eco/*.c8.patch`, and both levels are synthesized from it. CI runs the copy's
+bench, mutants and coverage and the early checks of both synthesized
+netlists (`ci-c8`). `derivative-check-pins` builds the 1.2 top's floorplan
+in the product's folders (`derivative-base`) and checks the integration
+notes' pin table against the derivative's routed top. After a change that
+moves a pin, write the table again with `scripts/pin_offsets.py` and paste
+it between its markers.
