@@ -74,6 +74,13 @@ r23  the 1.1875 GHz grade,      sign-off     lane +30.1 0         lane +8.8 187 
 r24  the 1.1875 GHz grade,      sign-off     lane +30.1 0         lane +8.8 187      0        SIGNOFF PASS at both
      release bars (1.4)                      top +22.2            top +8.0  tracks            levels, same DEFs as
                                                                                               r23
+r25  the eight-stage derivative sign-off     lane +24.0 0         lane      510      0        SIGNOFF PASS at both
+     (release 1.5), first full               top +33.6            +10.2     tracks            levels, 142,815 cells
+     pass, recording                                              top +10.2
+r26  the derivative, no hold    sign-off     lane +24.0 0         lane      489      0        SIGNOFF PASS at both
+     repair on the top's global              top +54.8            +10.2     tracks            levels, 141,146 cells,
+     route estimate, recording                                    top +8.4                    3,083 hold cells in
+                                                                                              the top (r25: 4,752)
 ==== ========================== ============ ========== ========= ========= ======== ======== =====================
 
 Overflow is the top's global route after repair, over the routing reserve
