@@ -193,3 +193,33 @@ DR-22 medium   CI took 1,036 s of its 20 minutes, and two more    The grade's ea
                it.                                                revision-2 copy's mutants and coverage serve     at 8 threads (aa5d21f)
                                                                   both grades, since their RTL is the same.
 ===== ======== ================================================== ================================================ ===========================
+
+Review of the release 1.5 plan
+------------------------------
+
+The plan for release 1.5 (:doc:`plan`, Release 1.5) was reviewed before the
+derivative's first layout. Each finding names the run or check that shows
+the fix.
+
+===== ======== ================================================== ================================================ ===========================
+id    severity failing case                                       fix                                              covered by
+===== ======== ================================================== ================================================ ===========================
+DR-23 high     CI took 836 s of its 1,200 s on a clean checkout   The eight-stage copy holds revision 2 as well,   the time of ``.ci/run`` on
+               of 1.4, 164 s of it in the grade's checks. The     so its mutants and coverage take the place of    a clean checkout:
+               derivative needs a lane synthesis, early checks    the revision-2 copy's in CI (``ci-c8``), whose   920 s (2745111), with the
+               on two new levels and mutants and coverage of its  bench still runs. The base lane's mutants stay   mutants of the base lane
+               own, and one more campaign had overrun CI in 1.1   at 16 stages. The derivative's early checks run  and of the eight-stage
+               (DR-18).                                           on its own synthesized netlists.                 top
+DR-24 high     The requirements put the outline into the locked   Two steps, as for the base: the copy, its        both outlines derived in
+               limits at RTL freeze, but the derivative's limits  synthesis, both outlines derived and a first     :doc:`plan` (Release 1.5);
+               keep 1.2's die areas as ceilings, so about 540     full pass, then the RTL freeze, at which the     ``lane-floorplan-check``
+               and 3,100 um2 would be held only by the project's  outlines join the limits; closure follows.       on the derivative's build
+               floorplan check.                                                                                    (r25, r26); the die-area goals
+                                                                                                                   at closure
+DR-25 medium   With the lane about 2.8 um narrower the channel    The front-end bus keeps its pitch, layer and     ``top-floorplan-check``
+               moves west, so all 192 front-end pins would shift  bit order, centred on the channel, each          (pin sides and order, the
+               by about 78 tracks, and the stream pins move with  ``fe_in`` pin above its ``fe_out`` pin. The      bus over the channel) and
+               the shorter band. Neighbours built for 1.2 would   integration notes give every pin group's offset  ``derivative-check-pins``
+               no longer meet the bus.                            from its 1.2 position.                           (the notes' table against
+                                                                                                                   the routed DEF), r25, r26
+===== ======== ================================================== ================================================ ===========================

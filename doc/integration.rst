@@ -126,6 +126,13 @@ hand-off                        ``make handoff``             ``make handoff DERI
                                                              in ``build/handoff_c8``
 =============================== ============================ ============================
 
+At the workload, sign-off estimates the derivative's power at 351.3 mW
+(60.0 mW of standard cells and 291.3 mW of SRAMs, against 359.2 mW in 1.2)
+with a static drop of 1.32% at the top and 0.28% in a lane (run r26,
+``runs/r25_c8_first_pass.rst``). The SRAMs' share rests on their
+typical-only views. At 1.0625 GHz a lane takes 13,033 cycles a tile, so the
+four lanes compare 334 Mpixel/s of test pixels (367 in 1.3).
+
 Every pin keeps its edge, layer, pitch and order. The front-end bus stays
 centred on the channel, which moves west with the narrower lanes, and each
 ``fe_in`` pin stands straight above its ``fe_out`` pin, so a column of

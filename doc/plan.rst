@@ -853,6 +853,19 @@ level                      die (width x height, area)      core (width x height,
 ``handsaw_dce_c8``         258.498 x 334.800 um, 86,545.1  258.498 x 334.800 um, 86,545.1
 ========================== =============================== ===============================
 
+RTL freeze of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's RTL is frozen. Its copy is the base RTL and bench with
+revision 2's patches and ``eco/cordic_stages.c8.patch``, and these patches
+are final. Both levels have been through their first full pass (runs r25 and
+r26, ``runs/r25_c8_first_pass.rst``), and the outlines in the table above
+are those of the layouts that passed sign-off there. They join the
+derivative's limits as its die-area goals for closure. A later change to the
+copy needs a reason from a report, a review finding or a failing test, goes
+into a patch of its own, keeps the model's results bit for bit, and is
+recorded in ``runs/``.
+
 Targets of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
