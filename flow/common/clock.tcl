@@ -142,3 +142,17 @@ proc report_clock_tree {name clock} {
   }
   write_clock_arrivals $clock $reports/$name.clock_arrivals.tsv
 }
+
+# Data input pins of the macros (SRAMs), clock pins left out
+proc macro_data_inputs {clock_pin_names} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      if {[[$iterm getMTerm] getName] in $clock_pin_names} continue
+      lappend pins [get_pins [$iterm getName /]]
+    }
+  }
+  return $pins
+}

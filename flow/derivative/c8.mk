@@ -48,3 +48,15 @@ HANDOFF_TOP_FINAL   = $(TOP_BUILD)/final/$(TOP)
 # then kept +84 ps (lane to hub) and +80 ps (hub to lane) of hold, flat on
 # sign-off's parasitics. The repair on extracted wires after routing stays.
 override TOP_GLOBAL_ROUTE_HOLD := 0
+
+# The lane's tree stage leaves the SRAMs' data inputs to the hold repair at
+# global route. At the tree stage the SRAMs' clock wires are estimated 20 to
+# 35 ps late at FF against their extraction (buffer B's SRAM 2: 150.7 ps
+# against 115.6), so r26's lane padded those inputs for hold they did not
+# need: 2,860 hold cells, three of them (112 ps at SS) on its worst setup
+# path. The development build with this setting kept 1,451 and reached
+# +49.1 ps of setup at sign-off. The repair on extracted wires keeps 12 ps of
+# hold instead of 7, for the few ps that flat timing loses inside a lane
+# (+9.0 ps at sign-off, against +7.1 with 7 ps).
+override LANE_MACRO_HOLD_AT_ROUTE := 1
+override LANE_ROUTED_HOLD_MARGIN := 12

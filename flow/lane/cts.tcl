@@ -39,7 +39,21 @@ estimate_parasitics -placement
 # flat timing at the top loses against the block alone.
 repair_design -slew_margin $::env(REPAIR_MARGIN) -cap_margin $::env(REPAIR_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+# With MACRO_HOLD_AT_ROUTE set, the SRAMs' data inputs are left to the repair
+# at global route. Here their clock wires are estimated up to 35 ps late at
+# FF against the extracted wires (20 ps at global route), so each input
+# would be padded for hold it does not need. The exception is taken back
+# right after the repair, and later stages read the constraints afresh.
+set macro_inputs {}
+if {[info exists ::env(MACRO_HOLD_AT_ROUTE)] && $::env(MACRO_HOLD_AT_ROUTE)} {
+  set macro_inputs [macro_data_inputs $::env(MACRO_CLOCK_PINS)]
+  puts "cts: hold of [llength $macro_inputs] SRAM data inputs left to global route"
+  set_false_path -hold -to $macro_inputs
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+if {[llength $macro_inputs]} {
+  unset_path_exceptions -hold -to $macro_inputs
+}
 global_connect
 
 detailed_placement

@@ -156,6 +156,10 @@ LANE_PORT_OFFSET     := 30
 # repair on extracted wires after routing then pads only the ends that miss
 # its own 7 ps (LANE_ROUTED_HOLD_MARGIN).
 LANE_HOLD_MARGIN     := 4
+# With LANE_MACRO_HOLD_AT_ROUTE = 1 the tree stage leaves the SRAMs' data
+# inputs to the global-route stage, whose estimate of the SRAMs' clock wires
+# is nearer the extracted one (flow/lane/cts.tcl).
+LANE_MACRO_HOLD_AT_ROUTE := 0
 
 # Scan order after the tree. A shift link between flops of one leaf net needs
 # no hold buffer, and one whose capture flop is clocked more than 5 ps after
@@ -170,7 +174,7 @@ lane_corner_views := CORNERS='$(LANE_CORNERS)' CELL_LIBS_SS='$(CELL_LIBS_SS)' \
 lane_cts_settings := CLOCK_LAYER=$(LANE_CLOCK_LAYER) CTS_BUFFERS='$(LANE_CTS_BUFFERS)' \
   CTS_ROOT_BUFFER=$(LANE_CTS_ROOT_BUFFER) CTS_MAX_SLEW=$(LANE_CTS_MAX_SLEW) \
   CTS_MAX_SKEW=$(LANE_CTS_MAX_SKEW) MACRO_CLOCK_PINS='$(LANE_MACRO_CLOCK_PINS)' MACRO_CLOCK_BUFFER=$(LANE_MACRO_CLOCK_BUFFER) \
-  MACRO_CLOCK_DEPTH=$(LANE_MACRO_CLOCK_DEPTH) \
+  MACRO_CLOCK_DEPTH=$(LANE_MACRO_CLOCK_DEPTH) MACRO_HOLD_AT_ROUTE=$(LANE_MACRO_HOLD_AT_ROUTE) \
   HOLD_MARGIN=$(LANE_HOLD_MARGIN) SCAN_CHAINS=$(LANE_SCAN_CHAINS) \
   SCAN_LINK_SKEW=$(LANE_SCAN_LINK_SKEW) SCAN_LATE_COST=$(LANE_SCAN_LATE_COST) \
   SCAN_LEAF_COST=$(LANE_SCAN_LEAF_COST) $(lane_repair_settings)
