@@ -81,6 +81,10 @@ r26  the derivative, no hold    sign-off     lane +24.0 0         lane      489 
      repair on the top's global              top +54.8            +10.2     tracks            levels, 141,146 cells,
      route estimate, recording                                    top +8.4                    3,083 hold cells in
                                                                                               the top (r25: 4,752)
+r27  the derivative's lane      sign-off     lane +49.1 0         lane +9.0 57       0        lane PASS; top FAIL
+     with SRAM-input hold at    (failed)     top +63.7            top +8.3  tracks            on one port
+     global route, recording                                                                  register's clock
+                                                                                              skew; 134,629 cells
 ==== ========================== ============ ========== ========= ========= ======== ======== =====================
 
 Overflow is the top's global route after repair, over the routing reserve

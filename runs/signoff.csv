@@ -35,18 +35,18 @@ dce_lane_c8,bench_cordic_stages,8
 dce_lane_c8,bench_read_latency_max,6
 dce_lane_c8,bench_read_latency_min,6
 dce_lane_c8,bench_tile_cycles,13033
-dce_lane_c8,cell_area_um2,4233
+dce_lane_c8,cell_area_um2,4113.6
 dce_lane_c8,core_area_um2,7289.5
 dce_lane_c8,die_area_um2,12110.8
 dce_lane_c8,excepted_endpoints,0
 dce_lane_c8,exceptions,4
-dce_lane_c8,hold_slack_ns,0.010204
+dce_lane_c8,hold_slack_ns,0.009034
 dce_lane_c8,period_ns,0.941
-dce_lane_c8,power_mw,74.6602
-dce_lane_c8,setup_slack_ns,0.024046
+dce_lane_c8,power_mw,74.3449
+dce_lane_c8,setup_slack_ns,0.049102
 dce_lane_c8,synth_cells,21530
 dce_lane_c8,timed_endpoints,26240
-dce_lane_c8,wire_length_um,175614
+dce_lane_c8,wire_length_um,172716
 handsaw_dce,bench_cordic_stages,16
 handsaw_dce,bench_read_latency_max,6
 handsaw_dce,bench_read_latency_min,6
