@@ -97,3 +97,9 @@ in the product's folders (`derivative-base`) and checks the integration
 notes' pin table against the derivative's routed top. After a change that
 moves a pin, write the table again with `scripts/pin_offsets.py` and paste
 it between its markers.
+
+The derivative's flow settings stand in `flow/derivative/c8.mk` as
+overrides of the level makefiles' values. One of them,
+`LANE_MACRO_HOLD_AT_ROUTE = 1`, makes the lane's tree stage leave the SRAMs'
+data inputs to the hold repair at global route (`flow/lane/cts.tcl`); the
+product's lane keeps 0, so its layout stays byte for byte.
