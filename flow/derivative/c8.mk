@@ -60,3 +60,11 @@ override TOP_GLOBAL_ROUTE_HOLD := 0
 # (+9.0 ps at sign-off, against +7.1 with 7 ps).
 override LANE_MACRO_HOLD_AT_ROUTE := 1
 override LANE_ROUTED_HOLD_MARGIN := 12
+
+# Clock gates whose registers come over 30 ps after the registers' mean at SS
+# move up the top's tree. In r27 the tree builder left the branch behind
+# clockgate$_146 about 120 ps late at sign-off, and one of its registers
+# ended a scan chain: sign-off's port skew read it 93.9 ps after the port
+# registers' mean against 47.1 ps. The development build with this setting
+# moved 34 gates, mostly those of bank 4's request registers.
+override TOP_GATE_BALANCE_LIMIT := 30

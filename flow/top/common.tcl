@@ -386,3 +386,75 @@ proc attach_timed_clocks {detached buffer_cell scene wire_delay leads} {
       [expr {[clock_arrival_at $pin $scene] - $aim - $shift}]]
   }
 }
+
+# Clock gates whose registers come more than limit ps after the registers'
+# mean at the scene. The tree builder hangs a gate on a leaf like any
+# register and may give its gated net a tree of its own below it, which it
+# does not balance. Each such gate's clock pin moves to the tree net whose
+# arrival, plus the wire to the gate, comes nearest to its own less the
+# lateness of its registers.
+proc balance_late_gates {root_name scene limit wire_delay} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set mean [mean_clock_arrival clk_core $scene]
+  set candidates {}
+  dict for {net depth} [clock_tree_nets $root_name] {
+    if {$depth < 2 || [string match clknet_macro_* [$net getName]]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set pin [get_pins -quiet [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    if {$pin eq ""} continue
+    set arrival [clock_arrival_at $pin $scene]
+    if {$arrival eq ""} continue
+    lassign [$driver getAvgXY] found x y
+    lappend candidates [list $net $arrival $x $y]
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set gclk [[$inst findITerm GCLK] getNet]
+    set clk [$inst findITerm CLK]
+    if {$gclk eq "NULL" || [$clk getNet] eq "NULL"} continue
+    set sum 0.0
+    set count 0
+    foreach net [dict keys [clock_tree_nets [$gclk getName]]] {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+        if {[is_tree_buffer [$iterm getInst]]} continue
+        set arrival [clock_arrival_at [get_pins -quiet [$iterm getName /]] $scene]
+        if {$arrival eq ""} continue
+        set sum [expr {$sum + $arrival}]
+        incr count
+      }
+    }
+    if {$count == 0} continue
+    set late [expr {$sum / $count - $mean}]
+    if {$late <= $limit} continue
+    set clk_pin [get_pins [$inst getName]/CLK]
+    set aim [expr {[clock_arrival_at $clk_pin $scene] - $late}]
+    lassign [$clk getAvgXY] found x y
+    set best ""
+    foreach candidate $candidates {
+      lassign $candidate net arrival cx cy
+      if {[$net getName] eq [[$clk getNet] getName]} continue
+      set distance [expr {(abs($cx - $x) + abs($cy - $y)) / double($dbu)}]
+      set miss [expr {abs($arrival + $wire_delay * $distance - $aim)}]
+      if {$best eq "" || $miss < $best_miss} {
+        set best $net
+        set best_miss $miss
+      }
+    }
+    if {$best eq ""} continue
+    puts [format "clock: gate %s, %d registers %.1f ps after the mean, from %s to %s (aim missed by %.1f ps)" \
+      [$inst getName] $count $late [[$clk getNet] getName] [$best getName] $best_miss]
+    # The gate is held with the tree; it is let go for the move only
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $clk disconnect
+    $clk connect $best
+    $inst setDoNotTouch $held
+    incr moved
+  }
+  puts "clock: $moved late gates moved up the tree"
+  if {$moved} { estimate_parasitics -placement }
+}

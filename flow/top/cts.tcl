@@ -82,6 +82,12 @@ detailed_placement
 estimate_parasitics -placement
 report_lane_clocks $::env(STAGE_DIR)/reports/6_cts.lane_clocks.rpt
 
+# With GATE_BALANCE_LIMIT set, gated branches that come more than that many
+# ps after the registers' mean at SS move up the tree
+if {[info exists ::env(GATE_BALANCE_LIMIT)] && $::env(GATE_BALANCE_LIMIT) ne ""} {
+  balance_late_gates [lindex $detached 0 1] ss $::env(GATE_BALANCE_LIMIT) $::env(MACRO_CLOCK_WIRE_DELAY)
+}
+
 # Scan order of the top's own chains on the tree's leaves, ahead of hold repair
 scan_restitch $::env(SCAN_CHAINS) ff $::env(SCAN_LINK_SKEW) $::env(SCAN_LATE_COST) $::env(SCAN_LEAF_COST) \
   $::env(STAGE_DIR)/scan_order

@@ -220,6 +220,10 @@ TOP_BANK_CLOCK_LEAD := 50
 # registers were clocked 39 ps before their aim.
 TOP_MACRO_CLOCK_TRIM := 8
 TOP_MACRO_CLOCK_DELAY_CELL := BUFx4_ASAP7_75t_L
+# Where set, a clock gate whose registers come more than this many ps after
+# the registers' mean at SS moves up the tree (balance_late_gates in
+# flow/top/common.tcl); unset at 1.0625 GHz
+TOP_GATE_BALANCE_LIMIT :=
 # An early feed for the lanes' clock buffers on the root net, and an aim for
 # the lanes' registers ahead of the top's; both unused at 1.0625 GHz
 TOP_LANE_CLOCK_ROOT_BUFFER :=
@@ -257,6 +261,7 @@ top_cts_settings := SIGNAL_LAYERS='$(TOP_SIGNAL_LAYERS)' CLOCK_LAYER=$(TOP_CLOCK
   MACRO_CLOCK_BUFFER=$(TOP_MACRO_CLOCK_BUFFER) MACRO_CLOCK_WIRE_DELAY=$(TOP_MACRO_CLOCK_WIRE_DELAY) \
   BANK_MASTER=fakeram_256x128 BANK_CLOCK_LEAD=$(TOP_BANK_CLOCK_LEAD) \
   MACRO_CLOCK_TRIM=$(TOP_MACRO_CLOCK_TRIM) MACRO_CLOCK_DELAY_CELL=$(TOP_MACRO_CLOCK_DELAY_CELL) \
+  GATE_BALANCE_LIMIT=$(TOP_GATE_BALANCE_LIMIT) \
   LANE_CLOCK_ROOT_BUFFER=$(TOP_LANE_CLOCK_ROOT_BUFFER) LANE_CLOCK_EARLY=$(TOP_LANE_CLOCK_EARLY) \
   PORT_BUFFER=$(TOP_PORT_BUFFER) REPAIR_MARGIN=$(TOP_REPAIR_MARGIN) \
   SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
