@@ -85,6 +85,9 @@ r27  the derivative's lane      sign-off     lane +49.1 0         lane +9.0 57  
      with SRAM-input hold at    (failed)     top +63.7            top +8.3  tracks            on one port
      global route, recording                                                                  register's clock
                                                                                               skew; 134,629 cells
+r28  the derivative's top with  sign-off     lane +49.1 0         lane +9.0 46       0        SIGNOFF PASS at both
+     late clock gates moved up               top +61.6            top +8.4  tracks            levels, 134,524 cells
+     the tree, recording
 ==== ========================== ============ ========== ========= ========= ======== ======== =====================
 
 Overflow is the top's global route after repair, over the routing reserve

@@ -1,5 +1,5 @@
-The derivative's lane with SRAM-input hold at global route (r27)
-================================================================
+Closure of the derivative: SRAM-input hold and late clock gates (r27, r28)
+==========================================================================
 
 The first pass (``r25_c8_first_pass.rst``) left the derivative's lane at
 +24.0 ps of setup at SS, under the release's +30 ps, and the block at
@@ -102,9 +102,8 @@ register clock pin                      5.9 ps     475.8 ps
 The tree builder hung the gate on a leaf like any register and did not
 balance the branch behind it, so its fifteen registers come about 120 ps
 after the mean. The scan stage picks the chain ends by place, before the
-tree exists. Either fix stays for closure: balance the gated branch (hang
-the gate higher in the tree), or keep chain ends off gated branches. The
-failure stands in ``signoff/pending`` with this cause.
+tree exists. The failure went into ``signoff/pending`` with this cause (sign-off
+then read the item as open), and c069b35 mends it (r28, below).
 
 ``runs/signoff.csv`` takes r27's lane rows only; the top keeps r26's rows,
 the last that passed.
@@ -167,9 +166,80 @@ open.
 Open after r27
 --------------
 
-* The top's port skew (above), in ``signoff/pending``.
+* The top's port skew (above): mended in r28.
 * The top's overflow of 49 and 57 tracks against 30 in 1.2, now with its
   cause; it depends on where the banks' clocks land.
 * The lanes' clocks come 6 to 37 ps after the top's registers (r26: within
   2 ps), from the same aim at SS.
 * The release run with the release bars.
+
+r28: late clock gates move up the tree
+--------------------------------------
+
+c069b35 adds ``balance_late_gates`` to the top's tree stage
+(``flow/top/common.tcl``), on in the derivative only
+(``TOP_GATE_BALANCE_LIMIT = 30`` in ``flow/derivative/c8.mk``). After the
+macros' clocks are hung, each clock gate whose registers come more than
+30 ps after the registers' mean at SS has its clock pin moved to the tree
+net whose arrival, plus 0.3 ps/um of wire to the gate, comes nearest to its
+own less that lateness. In r28 it moved 34 gates, most of them those of
+bank 4's request registers; ``clockgate$_146`` went from a leaf to
+``clknet_4_2__f_clk``. The 1.2 top's DEF, rebuilt with the changed scripts
+in the development build, is byte for byte the one built before them. In the
+development build sign-off (``--only clocks,slack,electrical``) then found
+the pending row with nothing under it and asked for its removal, which
+c069b35 does.
+
+r28, ``make signoff DERIVATIVE=c8 THREADS=8 SIGNOFF_FLAGS=--record`` from a
+clean clone of c069b35 with ``build/`` a link to a new, empty folder, took
+4,235 s and wrote ``runs/signoff.csv``::
+
+    SIGNOFF PASS dce_lane_c8: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS handsaw_dce_c8: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    signoff: every step passed
+
+Its lane is r27's (the same DEF), and its top the development build's.
+
+=============================================== ==================== ==================== ====================
+figure                                          1.2 (r16)            r26                  r28
+=============================================== ==================== ==================== ====================
+sign-off, lane / top                            PASS / PASS          PASS / PASS          PASS / PASS
+lane setup / hold                               +43.8 / +7.4 ps      +24.0 / +10.2 ps     +49.1 / +9.0 ps
+top setup / hold (both modes)                   +64.1 / +9.5 ps      +54.8 / +8.4 ps      +61.6 / +8.5 ps
+flat setup (func) / hold (func, shift)          +48.2 / +9.1, +9.3   +23.2 / +8.5, +8.5   +32.4 / +8.4, +8.4
+flat crossbar stages, setup / hold:             not split            +93.2 / +84.6;       +123.1 / +107.9;
+lane to hub; hub to lane                                             +289.0 / +83.5 ps    +322.0 / +59.2 ps
+top's global route, first / after repair        30 / 30              494 / 489            48 / 46
+hold cells, lane / top                          2,496 / 2,193        2,860 / 3,083        1,451 / 2,548
+placed cells, lane / top / block                28,210 / 33,322 /    26,649 / 34,550 /    25,240 / 33,564 /
+                                                146,162              141,146              134,524
+SLVT placed, lane / top                         6.2% / 2.1%          5.01% / 1.85%        5.01% / 3.44%
+SLVT routed, lane / top                         3.7% / 1.0%          2.88% / 1.17%        3.03% / 0.74%
+power, standard cells / SRAMs / block           67.9 / 291.3 /       60.0 / 291.3 /       59.5 / 291.3 /
+(estimate)                                      359.2 mW             351.3 mW             350.8 mW
+leakage at SS and 100 C, lane / top             148.6 / 158.0 uW     135.7 / 163.2 uW     134.2 / 159.8 uW
+IR drop, lane / top                             0.25% / 1.16%        0.28% / 1.32%        0.28% / 1.32%
+lanes' registers against the top's mean, SS     +20 to +52 ps (tree  -0.1 to +1.2 ps      -3.1 to +27.1 ps
+(final stage)                                   stage)
+tile cycles; bank read; pixel rate              11,857; 6; 367       13,033; 6; 334       13,033; 6; 334
+                                                Mpixel/s             Mpixel/s             Mpixel/s
+=============================================== ==================== ==================== ====================
+
+Every project check passed in r28: scan shift through all twenty chains,
+the four-state check, flat timing in four sessions, spares, SLVT, both
+floorplan checks, the crossbar stages and the pin table (10 groups). The
+worst flat setup path is the CORDIC path inside ``u_lane0`` of r27
+(+32.4 ps), the worst flat hold path a scan link from bank 4's
+``request_wdata[118]`` to its ``request_addr[2]`` (+8.4 ps). Both mutant
+campaigns leave the survivors listed in ``doc/verification.rst`` (lane 19,
+26, 90, 92, 101; top 16, 23, 97, 99). The congestion map of r28's first
+global route is ``r28_congestion.png``: up to 8 tracks a 5 um bin on the
+hub's west column, and 4 on its south edge.
+
+Open after r28:
+
+* The top's overflow, 48 and 46 tracks against 30 in 1.2. The banks' clocks
+  are still aimed at SS only.
+* The lanes' clocks come up to 27 ps after the top's registers.
+* The release run with the release bars (``SIGNOFF_FLAGS=--release``) on
+  the commit that holds r28's figures, and CI on that commit.
