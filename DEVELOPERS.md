@@ -101,5 +101,7 @@ it between its markers.
 The derivative's flow settings stand in `flow/derivative/c8.mk` as
 overrides of the level makefiles' values. One of them,
 `LANE_MACRO_HOLD_AT_ROUTE = 1`, makes the lane's tree stage leave the SRAMs'
-data inputs to the hold repair at global route (`flow/lane/cts.tcl`); the
-product's lane keeps 0, so its layout stays byte for byte.
+data inputs to the hold repair at global route (`flow/lane/cts.tcl`), and
+`TOP_GATE_BALANCE_LIMIT = 30` moves clock gates whose registers come over
+30 ps late up the top's tree (`balance_late_gates` in `flow/top/common.tcl`).
+The product keeps both off, so its layouts stay byte for byte.
