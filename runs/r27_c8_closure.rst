@@ -242,4 +242,11 @@ Open after r28:
   are still aimed at SS only.
 * The lanes' clocks come up to 27 ps after the top's registers.
 * The release run with the release bars (``SIGNOFF_FLAGS=--release``) on
-  the commit that holds r28's figures, and CI on that commit.
+  the commit that holds r28's figures.
+* CI on a clean checkout of 6212c09 (``.ci/run``, empty HOME, 8 threads,
+  nothing else on the machine) passed its 12 steps in 1,410 s, over the
+  1,200 s bar, where 2745111 had taken 920 s. Each step took 1.5 to 1.9
+  times as long (``ci-c8`` 590 s against 418, ``ci-grade`` 232 against 142,
+  ``function-lane`` 213 against 145, ``function-eco`` 121 against 63), with
+  79.7 against 45.0 minutes of CPU time; the commits between them change
+  nothing that those steps build or simulate. The cause is not found.
