@@ -249,4 +249,6 @@ Open after r28:
   times as long (``ci-c8`` 590 s against 418, ``ci-grade`` 232 against 142,
   ``function-lane`` 213 against 145, ``function-eco`` 121 against 63), with
   79.7 against 45.0 minutes of CPU time; the commits between them change
-  nothing that those steps build or simulate. The cause is not found.
+  nothing that those steps build or simulate. A second clean checkout of
+  bb97083 took 1,470 s (12 passed, ``ci-c8`` 606 s), so the slower time
+  repeats on this machine now. The cause is not found.
