@@ -42,17 +42,38 @@ help:
 
 # Continuous integration: the function checks of both levels, the lane's flow
 # through placement with its checks, the early constraint runs of both levels
-# and the project's own quick checks. .ci/run calls the steps one by one.
+# and the project's own quick checks.
 # The base's bench runs on the base RTL and the base lane's mutants at 16
 # stages. The revision-2 copy's bench runs as it is; its mutants and coverage
 # are taken on the eight-stage derivative's copy, which holds revision 2 as
 # well and makes live the logic that 16 stages leave dead (ci-c8). The
 # 1.1875 GHz grade adds its early checks (ci-grade).
-CI_STEPS := model-test function-top function-eco function-lane ci-lane top-synth top-early-synth check-xprop \
-  check-scan-lane check-unit ci-grade ci-c8
+#
+# 'make ci' runs the steps in three groups side by side
+# (scripts/ci_groups.sh): a group's steps run in order at the group's thread
+# count, 15 threads in all. Steps that share a build folder stand in one
+# group: the derivative's copy (check-unit, ci-c8), the base lane's synthesis
+# and placement (ci-lane, check-scan-lane, ci-grade) and the base top's
+# synthesis (top-synth, top-early-synth); the function group writes only
+# sign-off folders of its own and the revision-2 copy.
+CI_GROUPS := c8 function lane
+CI_GROUP_c8 := check-unit ci-c8
+CI_THREADS_c8 := 7
+CI_GROUP_function := model-test function-top function-eco function-lane check-xprop
+CI_THREADS_function := 4
+CI_GROUP_lane := ci-lane check-scan-lane top-synth top-early-synth ci-grade
+CI_THREADS_lane := 4
+CI_STEPS := $(foreach g,$(CI_GROUPS),$(CI_GROUP_$(g)))
+ifneq ($(words $(CI_STEPS)),$(words $(sort $(CI_STEPS))))
+$(error a CI step stands in two groups: $(CI_STEPS))
+endif
 
-.PHONY: ci model-test function-top function-eco function-lane top-early-synth
-ci: $(CI_STEPS)
+.PHONY: ci ci-serial model-test function-top function-eco function-lane top-early-synth
+ci:
+	@scripts/ci_groups.sh
+
+# The same steps one after another, at THREADS each
+ci-serial: $(CI_STEPS)
 
 model-test:
 	python3 -m pytest -q model
@@ -84,9 +105,13 @@ ci-grade: lane-synth
 ci-c8:
 	$(MAKE) --no-print-directory DERIVATIVE=c8 derivative-function derivative-early
 
-.PHONY: print-ci-steps
+.PHONY: print-ci-steps print-ci-groups
 print-ci-steps:
 	@echo $(CI_STEPS)
+
+# One line a group: its name, its thread count and its steps
+print-ci-groups:
+	@$(foreach g,$(CI_GROUPS),echo "$(g) $(CI_THREADS_$(g)) $(CI_GROUP_$(g))";)
 
 # Sign-off: the lane, the base top and the changed top from the checkout to
 # GDS, the sign-off command on the lane and the changed top, then the
