@@ -29,7 +29,9 @@ are built at `THREADS=4`.
 
 ## Checks while working
 
-- `make ci THREADS=8`: what CI runs.
+- `make ci`: what CI runs, in three groups side by side at 7, 4 and 4
+  threads (15 in all; `make print-ci-groups`). `make ci-serial THREADS=8`
+  runs the same steps one after another.
 - `signoff run signoff/NAME.toml --only slack,electrical,clocks --out DIR`:
   a few sign-off checks on the current layout. Give each such run its own
   `--out`, because a run empties its folder first.
