@@ -308,8 +308,16 @@ proc attach_timed_clocks {detached buffer_cell scene wire_delay leads} {
     lappend macros [list $name $buffer $x $y [get_pins $name/$pin_name] $aim]
   }
 
+  # With MACRO_CLOCK_FEED_SHARE set, a tree net feeds at most that many
+  # macros in a pass, so that the macros' long wires do not pile onto one
+  # net and make it, and its registers, late
+  set share ""
+  if {[info exists ::env(MACRO_CLOCK_FEED_SHARE)] && $::env(MACRO_CLOCK_FEED_SHARE) ne ""} {
+    set share $::env(MACRO_CLOCK_FEED_SHARE)
+  }
   set correction [dict create]
   foreach pass {1 2 3} {
+    set fed [dict create]
     foreach macro $macros {
       lassign $macro name buffer x y pin aim
       if {[dict exists $correction $name]} { set aim [expr {$aim - [dict get $correction $name]}] }
@@ -319,6 +327,7 @@ proc attach_timed_clocks {detached buffer_cell scene wire_delay leads} {
       foreach candidate $candidates {
         lassign $candidate net arrival cx cy
         if {$net in $lane_root_nets && $net ne $own_root} continue
+        if {$share ne "" && [dict exists $fed $net] && [dict get $fed $net] >= $share} continue
         set distance [expr {(abs($cx - $x) + abs($cy - $y)) / double($dbu)}]
         set miss [expr {abs($arrival + $wire_delay * $distance - $aim)}]
         if {$best eq "" || $miss < $best_miss} {
@@ -329,6 +338,7 @@ proc attach_timed_clocks {detached buffer_cell scene wire_delay leads} {
       # A lane with a root buffer of its own always takes it: it is the
       # earliest feed, and the delay buffers below bring the lane to its aim
       if {$own_root ne ""} { set best $own_root }
+      dict incr fed $best
       set input [$buffer findITerm A]
       if {[$input getNet] ne "NULL"} { $input disconnect }
       $input connect $best
@@ -344,6 +354,61 @@ proc attach_timed_clocks {detached buffer_cell scene wire_delay leads} {
       puts [format "clock: %s pass %d from %s, %+.1f ps from its aim of %.1f" $name $pass \
         [[[$buffer findITerm A] getNet] getName] [expr {[clock_arrival_at $pin $scene] - $aim}] $aim]
     }
+  }
+
+  # With MACRO_CLOCK_TRIALS set, each macro not on a root buffer of its own
+  # then tries its present feed and that many more tree nets, those whose
+  # arrival plus wire comes nearest its aim, each timed on the placed
+  # estimate, and keeps the one that brings its clock nearest the aim. A late
+  # clock counts in full and an early one by half, since the delay buffers
+  # below take out what comes early. The passes above predict each net by its
+  # driver's arrival and a wire delay per um, which for some far nets missed
+  # by over 50 ps (r28 and the development build), so their choice swung from
+  # pass to pass.
+  if {[info exists ::env(MACRO_CLOCK_TRIALS)] && $::env(MACRO_CLOCK_TRIALS) ne ""} {
+    set lane_root_nets [dict values $lane_roots]
+    foreach macro $macros {
+      lassign $macro name buffer x y pin aim
+      if {[dict exists $lane_roots $name]} continue
+      set input [$buffer findITerm A]
+      set present [$input getNet]
+      set fed [dict create]
+      foreach other $macros {
+        set other_buffer [lindex $other 1]
+        if {$other_buffer ne $buffer} { dict incr fed [[$other_buffer findITerm A] getNet] }
+      }
+      set ranked {}
+      foreach candidate $candidates {
+        lassign $candidate net arrival cx cy
+        if {$net eq $present || $net in $lane_root_nets} continue
+        if {$share ne "" && [dict exists $fed $net] && [dict get $fed $net] >= $share} continue
+        set distance [expr {(abs($cx - $x) + abs($cy - $y)) / double($dbu)}]
+        lappend ranked [list [expr {abs($arrival + $wire_delay * $distance - $aim)}] $net]
+      }
+      set tried [list $present]
+      foreach entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$::env(MACRO_CLOCK_TRIALS) - 1}]] {
+        lappend tried [lindex $entry 1]
+      }
+      set best ""
+      foreach net $tried {
+        $input disconnect
+        $input connect $net
+        estimate_parasitics -placement
+        set shift [expr {[mean_clock_arrival clk_core $scene] - $mean}]
+        set error [expr {[clock_arrival_at $pin $scene] - $aim - $shift}]
+        set cost [expr {$error >= 0 ? $error : -0.5 * $error}]
+        if {$best eq "" || $cost < $best_cost} {
+          set best $net
+          set best_cost $cost
+          set best_error $error
+        }
+      }
+      $input disconnect
+      $input connect $best
+      puts [format "clock: %s tried %d nets, from %s, %+.1f ps from its aim" $name [llength $tried] \
+        [$best getName] $best_error]
+    }
+    estimate_parasitics -placement
   }
 
   # The tree's nets lie 20 to 40 ps apart at these depths, so a macro that

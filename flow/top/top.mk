@@ -228,6 +228,14 @@ TOP_GATE_BALANCE_LIMIT :=
 # the lanes' registers ahead of the top's; both unused at 1.0625 GHz
 TOP_LANE_CLOCK_ROOT_BUFFER :=
 TOP_LANE_CLOCK_EARLY :=
+# Where set, the most macros that one tree net may feed, and how many more
+# tree nets each macro then tries on the placed estimate (attach_timed_clocks
+# in flow/top/common.tcl). Unset in every part: on the derivative they
+# brought the banks within 22 ps of their aim and took 824 hold cells out of
+# the tree stage, but the top's global route ended 90 tracks over against 48
+# (runs/r29_c8_release.rst, trial t3).
+TOP_MACRO_CLOCK_FEED_SHARE :=
+TOP_MACRO_CLOCK_TRIALS :=
 TOP_PORT_BUFFER    := BUFx4_ASAP7_75t_L
 # Slew and capacitance keep 20% of their limits in hand. At 10% the sign-off
 # extraction read two nets 2% over the 320 ps limit at SS.
@@ -263,6 +271,7 @@ top_cts_settings := SIGNAL_LAYERS='$(TOP_SIGNAL_LAYERS)' CLOCK_LAYER=$(TOP_CLOCK
   MACRO_CLOCK_TRIM=$(TOP_MACRO_CLOCK_TRIM) MACRO_CLOCK_DELAY_CELL=$(TOP_MACRO_CLOCK_DELAY_CELL) \
   GATE_BALANCE_LIMIT=$(TOP_GATE_BALANCE_LIMIT) \
   LANE_CLOCK_ROOT_BUFFER=$(TOP_LANE_CLOCK_ROOT_BUFFER) LANE_CLOCK_EARLY=$(TOP_LANE_CLOCK_EARLY) \
+  MACRO_CLOCK_FEED_SHARE=$(TOP_MACRO_CLOCK_FEED_SHARE) MACRO_CLOCK_TRIALS=$(TOP_MACRO_CLOCK_TRIALS) \
   PORT_BUFFER=$(TOP_PORT_BUFFER) REPAIR_MARGIN=$(TOP_REPAIR_MARGIN) \
   SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
   LANE_CLOCK_ARRIVALS=$(TOP_LANE_CLOCKS) STAGE_HOOKS='$(TOP_STAGE_HOOKS)' \
