@@ -88,6 +88,11 @@ r27  the derivative's lane      sign-off     lane +49.1 0         lane +9.0 57  
 r28  the derivative's top with  sign-off     lane +49.1 0         lane +9.0 46       0        SIGNOFF PASS at both
      late clock gates moved up               top +61.6            top +8.4  tracks            levels, 134,524 cells
      the tree, recording
+r29  the derivative, clean make sign-off     lane +49.1 0         lane +9.0 46       0        SIGNOFF PASS at both
+     signoff with the release                top +61.6            top +8.4  tracks            levels, same DEFs as
+     bars (release 1.5); trials                                                               r28; trials: top
+     t1 to t3 of the top's                                                                    +62.7 / +7.7 ps, 90
+     macro clocks                                                                             tracks (t3)
 ==== ========================== ============ ========== ========= ========= ======== ======== =====================
 
 Overflow is the top's global route after repair, over the routing reserve

@@ -231,7 +231,7 @@ TOP_LANE_CLOCK_EARLY :=
 # Where set, the most macros that one tree net may feed, and how many more
 # tree nets each macro then tries on the placed estimate (attach_timed_clocks
 # in flow/top/common.tcl). Unset in every part: on the derivative they
-# brought the banks within 22 ps of their aim and took 824 hold cells out of
+# brought the banks within 22 ps of their aim and took 817 hold cells out of
 # the tree stage, but the top's global route ended 90 tracks over against 48
 # (runs/r29_c8_release.rst, trial t3).
 TOP_MACRO_CLOCK_FEED_SHARE :=

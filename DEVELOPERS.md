@@ -107,3 +107,7 @@ data inputs to the hold repair at global route (`flow/lane/cts.tcl`), and
 `TOP_GATE_BALANCE_LIMIT = 30` moves clock gates whose registers come over
 30 ps late up the top's tree (`balance_late_gates` in `flow/top/common.tcl`).
 The product keeps both off, so its layouts stay byte for byte.
+`TOP_MACRO_CLOCK_FEED_SHARE` and `TOP_MACRO_CLOCK_TRIALS` (`flow/top/top.mk`)
+cap the macros that one tree net feeds and time more feeds for each macro;
+no part sets them (trials t1 to t3 in `runs/r29_c8_release.rst`), and a
+trial sets them on make's command line.
