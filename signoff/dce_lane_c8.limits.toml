@@ -29,7 +29,8 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
 
-# Outline: no larger than the 16-stage lane of release 1.2 (126.14 x 100.44 um)
+# Outline at the derivative's RTL freeze: 54% starting utilization, aspect 1.26
+# (123.228 x 98.280 um, 12,110.8 um2)
 [[goal]]
 figure = "die_area_um2"
-max = 12670
+max = 12111

@@ -122,7 +122,8 @@ figure = "read_latency_spread"
 value = "bench_read_latency_max - bench_read_latency_min"
 max = 0
 
-# Outline: no larger than the top of release 1.2 (264.33 x 339.12 um)
+# Outline at the derivative's RTL freeze: two lanes side by side with a 12 um
+# channel, over and under the bank band (258.498 x 334.800 um, 86,545.1 um2)
 [[goal]]
 figure = "die_area_um2"
-max = 89640
+max = 86546
