@@ -108,13 +108,15 @@ foreach {index place} $lane_places {
 
 # Banks. Four pairs across the band, pin edges facing a shared register
 # channel, the left bank of each pair mirrored. The hub takes the middle,
-# between the second and third pair, at a fixed width, and the ends of the
+# between the second and third pair, at a fixed width, with HUB_GAP um of
+# routing only between it and the bank on either side, and the ends of the
 # band take what the lanes' width leaves for the stream logic.
 set bank_channel $::env(BANK_CHANNEL)
 set pair_gap $::env(PAIR_GAP)
 set hub_width $::env(HUB_WIDTH)
+set hub_gap $::env(HUB_GAP)
 set pair_width [expr {2 * $bank_width + $bank_channel}]
-set end_strip [expr {($die_width - $hub_width) / 2 - 2 * $pair_width - $pair_gap}]
+set end_strip [expr {($die_width - $hub_width) / 2 - 2 * $pair_width - $pair_gap - $hub_gap}]
 if {$end_strip < $::env(END_STRIP_MIN)} {
   error "band too short for the banks: $end_strip um left at each end"
 }
@@ -135,6 +137,9 @@ foreach pair {0 1 2 3} x $pair_x {
 }
 puts [format "floorplan: banks %.3f x %.3f um at y %.3f, register channels %.3f um, hub %.3f um, ends %.3f um" \
   $bank_width $bank_height $bank_y $bank_channel $hub_width $end_strip]
+if {$hub_gap > 0} {
+  puts [format "floorplan: %.3f um between the hub and the banks beside it" $hub_gap]
+}
 foreach inst [concat [dict values $lanes] [dict values $banks]] {
   $inst setPlacementStatus FIRM
 }
@@ -163,6 +168,15 @@ foreach box $channels {
 set bank_top [expr {$bank_y + $bank_height}]
 foreach {west east} $pair_boxes {
   blockage [lindex $west 1] [expr {$bank_y - $halo}] [lindex $east 0] [expr {$bank_top + $halo}]
+}
+# The gaps between the hub and the fourth and fifth banks, as tall as the
+# banks, take no cells: the hub's wires to the west and east banks turn there
+# from the hub's own rows to the tracks over the banks and the strips.
+if {$hub_gap > 0} {
+  set west_bank_edge [lindex $pair_boxes 1 1]
+  set east_bank_edge [lindex $pair_boxes 2 0]
+  blockage $west_bank_edge [expr {$bank_y - $halo}] [expr {$west_bank_edge + $hub_gap}] [expr {$bank_top + $halo}]
+  blockage [expr {$east_bank_edge - $hub_gap}] [expr {$bank_y - $halo}] $east_bank_edge [expr {$bank_top + $halo}]
 }
 
 tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \

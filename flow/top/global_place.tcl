@@ -73,8 +73,9 @@ proc fence {name boxes insts} {
 # band, which halves the longest vertical run to a lane or a bank.
 set band_middle [expr {([[dict get $lanes 2] yMax] + [[dict get $lanes 0] yMin]) / 2}]
 set hub_half_height [expr {round($::env(HUB_HEIGHT) * $dbu / 2)}]
-set hub_west [expr {[[dict get $banks 3] xMax] + $halo}]
-set hub_east [expr {[[dict get $banks 4] xMin] - $halo}]
+set hub_gap [expr {round($::env(HUB_GAP) * $dbu)}]
+set hub_west [expr {[[dict get $banks 3] xMax] + $hub_gap + $halo}]
+set hub_east [expr {[[dict get $banks 4] xMin] - $hub_gap - $halo}]
 set column_west [[dict get $lanes 0] xMax]
 set column_east [[dict get $lanes 1] xMin]
 set widths {valid 1 write 1 addr 8 wdata 128}

@@ -50,6 +50,13 @@ TOP_HUB_WIDTH    := 48
 # registers. They take what the lanes' width leaves: 19.2 um each with the
 # 16-stage lane and 16.2 um with the eight-stage one.
 TOP_END_STRIP_MIN := 16
+# Routing-only gap between the hub and the bank on either side of it, as tall
+# as the banks, taken from the pairs' register channels. Over a bank only M5
+# to M7 are free, so every wire from the hub to the banks and register
+# channels west of it leaves the hub on M6 or by the strips; with the hub's
+# cells up to the fourth bank's edge, the turns onto those tracks crowd the
+# hub's west column. 0 places the hub against the banks, as in 1.2.
+TOP_HUB_GAP := 0
 TOP_MACRO_HALO   := 1.0
 TOP_TAP_DISTANCE := 25
 TOP_MIN_ROUTING_LAYER := M2
@@ -109,11 +116,11 @@ top_grid_settings := M7_STRAP_WIDTH=$(TOP_M7_STRAP_WIDTH) M7_STRAP_PITCH=$(TOP_M
   M7_STRAP_OFFSET=$(TOP_M7_STRAP_OFFSET) V6_CUT_PITCH=$(TOP_V6_CUT_PITCH)
 top_floorplan_settings := LANE_CHANNEL=$(TOP_LANE_CHANNEL) BAND_STRIP=$(TOP_BAND_STRIP) \
   BANK_CHANNEL=$(TOP_BANK_CHANNEL) PAIR_GAP=$(TOP_PAIR_GAP) HUB_WIDTH=$(TOP_HUB_WIDTH) \
-  END_STRIP_MIN=$(TOP_END_STRIP_MIN) \
+  HUB_GAP=$(TOP_HUB_GAP) END_STRIP_MIN=$(TOP_END_STRIP_MIN) \
   MACRO_HALO=$(TOP_MACRO_HALO) TAP_DISTANCE=$(TOP_TAP_DISTANCE) $(top_grid_settings) \
   REVISION_TIES='$(TOP_REVISION_TIES)'
 top_place_settings := PLACE_DENSITY=$(TOP_PLACE_DENSITY) PLACE_SEED=$(TOP_PLACE_SEED) \
-  HUB_PADDING=$(TOP_HUB_PADDING) HUB_REACH=$(TOP_HUB_REACH) HUB_STEPS=$(TOP_HUB_STEPS) \
+  HUB_PADDING=$(TOP_HUB_PADDING) HUB_REACH=$(TOP_HUB_REACH) HUB_STEPS=$(TOP_HUB_STEPS) HUB_GAP=$(TOP_HUB_GAP) \
   FENCE_HALO=$(TOP_FENCE_HALO) HUB_HEIGHT=$(TOP_HUB_HEIGHT) \
   SCAN_STRIP=$(TOP_SCAN_STRIP) SCAN_ENABLE_FANOUT=$(TOP_SCAN_ENABLE_FANOUT) \
   SPARE_PITCH=$(TOP_SPARE_PITCH) SPARE_DENSE='$(TOP_SPARE_DENSE)' SPARE_RING=$(TOP_SPARE_RING) \
