@@ -172,11 +172,41 @@ foreach {west east} $pair_boxes {
 # The gaps between the hub and the fourth and fifth banks, as tall as the
 # banks, take no cells: the hub's wires to the west and east banks turn there
 # from the hub's own rows to the tracks over the banks and the strips.
+# Their rows are cut as well, so that no tap or end cap lands under the
+# blockage.
+proc cut_row_span {x1 y1 x2 y2} {
+  lassign [lmap value [list $x1 $y1 $x2 $y2] { expr {round($value * $::dbu)} }] x1 y1 x2 y2
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] <= $x1 || [$box xMin] >= $x2 || [$box yMax] <= $y1 || [$box yMin] >= $y2} continue
+    set name [$row getName]
+    set site [$row getSite]
+    set step [$row getSpacing]
+    set orient [$row getOrient]
+    set count [$row getSiteCount]
+    lassign [$row getOrigin] origin_x origin_y
+    odb::dbRow_destroy $row
+    set west_sites [expr {($x1 - $origin_x) / $step}]
+    if {$west_sites > 0} {
+      odb::dbRow_create $::block ${name}_w $site $origin_x $origin_y $orient HORIZONTAL $west_sites $step
+    }
+    set east_first [expr {($x2 - $origin_x + $step - 1) / $step}]
+    if {$east_first < $count} {
+      odb::dbRow_create $::block ${name}_e $site [expr {$origin_x + $east_first * $step}] $origin_y $orient \
+        HORIZONTAL [expr {$count - $east_first}] $step
+    }
+  }
+}
 if {$hub_gap > 0} {
   set west_bank_edge [lindex $pair_boxes 1 1]
   set east_bank_edge [lindex $pair_boxes 2 0]
-  blockage $west_bank_edge [expr {$bank_y - $halo}] [expr {$west_bank_edge + $hub_gap}] [expr {$bank_top + $halo}]
-  blockage [expr {$east_bank_edge - $hub_gap}] [expr {$bank_y - $halo}] $east_bank_edge [expr {$bank_top + $halo}]
+  set gap_boxes [list \
+    [list $west_bank_edge [expr {$bank_y - $halo}] [expr {$west_bank_edge + $hub_gap}] [expr {$bank_top + $halo}]] \
+    [list [expr {$east_bank_edge - $hub_gap}] [expr {$bank_y - $halo}] $east_bank_edge [expr {$bank_top + $halo}]]]
+  foreach box $gap_boxes {
+    blockage {*}$box
+    cut_row_span {*}$box
+  }
 }
 
 tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
