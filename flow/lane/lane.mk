@@ -265,8 +265,13 @@ $(lane_final).odb: $(LANE_BUILD)/final/inputs.sha
 	cat $(@D)/reports/8_final.corners.rpt
 $(lane_final).def $(lane_final).v: $(lane_final).odb ;
 
-$(lane_final).gds: $(lane_final).def flow/common/gds_merge.py
-	klayout -zz -rd tech_file=$(KLAYOUT_TECH) -rd def_file=$< -rd design=$(LANE) \
+# The GDS is redone when the content of its inputs changes, not their dates:
+# a GDS written again differs in its time stamps, and the top's sign-off then
+# finds that no run of the lane's own judged it.
+$(LANE_BUILD)/final/gds_inputs.sha: $(lane_final).def FORCE
+	$(call hash_inputs,$< flow/common/gds_merge.py,$(KLAYOUT_TECH) $(TECH_LEF) $(CELL_LEFS) $(LANE_MACRO_LEFS) $(CELL_GDS) $(GDS_EMPTY_CELLS))
+$(lane_final).gds: $(LANE_BUILD)/final/gds_inputs.sha
+	klayout -zz -rd tech_file=$(KLAYOUT_TECH) -rd def_file=$(lane_final).def -rd design=$(LANE) \
 	  -rd lefs='$(TECH_LEF) $(CELL_LEFS) $(LANE_MACRO_LEFS)' -rd gds='$(CELL_GDS)' \
 	  -rd empty='$(GDS_EMPTY_CELLS)' -rd out=$@ -r flow/common/gds_merge.py > $(@D)/gds.log 2>&1 || { tail $(@D)/gds.log; exit 1; }
 	tail -1 $(@D)/gds.log
