@@ -215,11 +215,14 @@ DR-24 high     The requirements put the outline into the locked   Two steps, as 
                keep 1.2's die areas as ceilings, so about 540     full pass, then the RTL freeze, at which the     ``lane-floorplan-check``
                and 3,100 um2 would be held only by the project's  outlines join the limits; closure follows.       on the derivative's build
                floorplan check.                                                                                    (r25, r26); the die-area goals
-                                                                                                                   at closure
+                                                                                                                   in the locked limits, met in
+                                                                                                                   the release run r30 (12,111
+                                                                                                                   and 86,545 um2)
 DR-25 medium   With the lane about 2.8 um narrower the channel    The front-end bus keeps its pitch, layer and     ``top-floorplan-check``
                moves west, so all 192 front-end pins would shift  bit order, centred on the channel, each          (pin sides and order, the
                by about 78 tracks, and the stream pins move with  ``fe_in`` pin above its ``fe_out`` pin. The      bus over the channel) and
                the shorter band. Neighbours built for 1.2 would   integration notes give every pin group's offset  ``derivative-check-pins``
                no longer meet the bus.                            from its 1.2 position.                           (the notes' table against
-                                                                                                                   the routed DEF), r25, r26
+                                                                                                                   the routed DEF), r25, r26,
+                                                                                                                   r30 (10 groups)
 ===== ======== ================================================== ================================================ ===========================

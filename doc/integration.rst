@@ -112,26 +112,55 @@ tile takes more cycles (:doc:`plan`, Release 1.5). ``PARAMS`` reads 8, so
 software can tell the two parts apart.
 
 Both levels are laid out anew in smaller outlines, so the derivative needs a
-slot of its own on the chip:
+slot of its own on the chip. Its release run is r30 (``make signoff
+DERIVATIVE=c8 SIGNOFF_FLAGS=--release`` from a clean clone of fa625bf), whose
+DEFs are byte for byte those of the recording run r28; the figures below are
+r30's (``runs/r30_c8_release.rst``).
 
 =============================== ============================ ============================
-item                            1.3 (1.2 outline)            1.5 derivative
+item                            1.3 (1.2 outline)            1.5 derivative (r30)
 =============================== ============================ ============================
-die                             264.33 x 339.12 um, 89,640   258.50 x 334.80 um, 86,545
-lane                            126.14 x 100.44 um, 12,670   123.23 x 98.28 um, 12,111
+die                             264.33 x 339.12 um, 89,640   258.498 x 334.800 um,
+                                um2                          86,545.1 um2
+lane (die)                      126.14 x 100.44 um, 12,670   123.228 x 98.280 um,
+                                um2                          12,110.8 um2
+lane core; starting             123.98 x 98.28 um; 54%,      121.068 x 96.120 um; 54.0%,
+utilization, aspect             1.26                         1.26
 channel between the lanes       11.976 um                    12.000 um
 band                            y = 100.44 to 238.68 um      y = 98.28 to 236.52 um
+sign-off, lane / top            PASS / PASS (r21, release)   PASS / PASS (r30, release
+                                                             bars)
+setup at SS, lane / top / flat  +43.8 / +64.1 / +48.3 ps     +49.1 / +61.6 / +32.4 ps
+hold at FF, lane / top / flat,  +7.4 / +9.5 / +9.1 ps        +9.0 / +8.5 / +8.4 ps
+both modes
 timing views of the lane        ``build/dce_lane/views``     ``build/dce_lane_c8/views``
 hand-off                        ``make handoff``             ``make handoff DERIVATIVE=c8``,
                                                              in ``build/handoff_c8``
 =============================== ============================ ============================
 
-At the workload, sign-off estimates the derivative's power at 351.3 mW
-(60.0 mW of standard cells and 291.3 mW of SRAMs, against 359.2 mW in 1.2)
-with a static drop of 1.32% at the top and 0.28% in a lane (run r26,
-``runs/r25_c8_first_pass.rst``). The SRAMs' share rests on their
-typical-only views. At 1.0625 GHz a lane takes 13,033 cycles a tile, so the
-four lanes compare 334 Mpixel/s of test pixels (367 in 1.3).
+``make handoff DERIVATIVE=c8``, run on the build of the release run, gathers
+the derivative's views into ``build/handoff_c8`` with the same files, folders
+and names as the table of Hand-off views below (``dce_lane/`` and
+``handsaw_dce/``): the lane's abstract LEF and Liberty at SS, TT and FF, both
+levels' GDS, netlists and SPEF at SS, TT and FF, both modes' constraints of
+each level and the port budgets, each checked against what the derivative's
+own sign-off runs (``build/signoff/dce_lane_c8`` and
+``build/signoff/handsaw_dce_c8``) read, and ``MANIFEST`` with the sha256 of
+each. It refuses the lot if a view is missing or differs. The views are the
+1.5 part's: the module names stay ``dce_lane`` and ``handsaw_dce``, so the
+two parts' views must not share a library on the chip.
+
+At the workload, sign-off estimates the derivative's power at 350.8 mW
+(r30): 59.5 mW of standard cells (4 x 11.5 mW in the lanes and 13.5 mW in
+the top, by ``scripts/power_split.py``) and 291.3 mW of SRAMs, against
+67.9 and 291.3 mW in 1.2 (r16). The SRAMs' share rests on their
+typical-only views. Standard-cell leakage at SS and 100 C is 134.2 uW in a
+lane and 159.8 uW in the top (r30's leakage stages), 696.6 uW for the block
+against 752.4 uW in 1.2 (r16). The static drop is 1.32% at the top and
+0.28% in a lane (r30). At 1.0625 GHz a lane takes 13,033 cycles a tile
+(r30's bench; 11,857 in 1.3), 12.27 us, so the four lanes compare
+4 x 1,024 pixels every 12.27 us: 334 Mpixel/s of test pixels, against
+367 Mpixel/s in 1.3 (r19).
 
 Every pin keeps its edge, layer, pitch and order. The front-end bus stays
 centred on the channel, which moves west with the narrower lanes, and each

@@ -886,3 +886,39 @@ IR drop                                          lane 1%, top 2%
 spares                                           the 1.2 grid and mix, revision ties kept
 CI                                               ``.ci/run`` under 1,200 s on a clean checkout
 ================================================ ===============================================
+
+Closure and release of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Closure took two changes of the flow, both settings of the derivative
+alone (``flow/derivative/c8.mk``): the lane's tree stage leaves the SRAMs'
+data inputs to the hold repair at global route (r27), and the top moves clock
+gates whose registers come over 30 ps late up its tree (r28). r28 recorded
+the figures; r29 passed with the release bars on the same layouts
+(``runs/r27_c8_closure.rst``, ``runs/r29_c8_release.rst``).
+
+At the release the derivative's limits hold its frozen outlines as die-area
+goals: ``dce_lane_c8`` at most 12,111 um2 and ``handsaw_dce_c8`` at most
+86,546 um2, against 12,110.8 and 86,545.1 um2.
+
+The top's global route ends 48 tracks over the reserve at its first route
+and 46 after repair, against 30 in 1.2. Its cause, traced on r28's
+congestion report by ``scripts/overflow_nets.py``: 37 of the 48 tracks lie
+just inside the fourth bank's east edge and in the hub's west part, where
+the hub's wires to the banks and register channels west of it turn onto M6,
+the only horizontal layer over a bank, among the hub's own cells; the tracks
+over the bank are about two-thirds used. One floorplan change inside the
+frozen outline was tried for it: a routing gap between the hub and the banks
+beside it (``TOP_HUB_GAP``, 4 um, taken from the register channels, which
+narrow from 10 to 8 um so that the end strips stay). It ended the global
+route 35 and 26 tracks over, but the clock tree built on its placement
+brought the lanes to the top's mean and the register-clock branch 11 ps after
+the port registers, and the AXI4-Lite inputs then missed the release's hold
+target in the shift mode (+2.1 ps at the top, -2.9 ps flat). The change is
+not taken; the setting stays in the flow, unset in every part
+(``runs/r30_c8_release.rst``, trial t4). The same cause accounts for about
+half of the 1.2 top's overflow and about 60% of the 1.1875 GHz top's.
+
+The release run r30, from a clean clone of fa625bf, passed sign-off at both
+levels with the release bars, against the lock with the outlines in it, with
+every project step passing and both DEFs byte for byte r28's.

@@ -110,4 +110,13 @@ The product keeps both off, so its layouts stay byte for byte.
 `TOP_MACRO_CLOCK_FEED_SHARE` and `TOP_MACRO_CLOCK_TRIALS` (`flow/top/top.mk`)
 cap the macros that one tree net feeds and time more feeds for each macro;
 no part sets them (trials t1 to t3 in `runs/r29_c8_release.rst`), and a
-trial sets them on make's command line.
+trial sets them on make's command line. `TOP_HUB_GAP` (`flow/top/top.mk`)
+keeps that many um between the hub and the banks beside it free of cells,
+and the pairs move outward into the end strips' room, so a part that sets it
+narrows `TOP_BANK_CHANNEL` by half of it to keep its ends; no part sets it
+(trial t4 in `runs/r30_c8_release.rst`: `TOP_BANK_CHANNEL=8 TOP_HUB_GAP=4`).
+
+`scripts/overflow_nets.py` puts a top's global-route overflow in areas
+against the hub and the fourth bank and classes the nets named at that
+bank's east edge; give it the route stage's congestion report and the DEF
+that the route read (the tree stage's for the first route).
