@@ -206,7 +206,7 @@ id    severity failing case                                       fix           
 ===== ======== ================================================== ================================================ ===========================
 DR-23 high     CI took 836 s of its 1,200 s on a clean checkout   The eight-stage copy holds revision 2 as well,   the time of ``.ci/run`` on
                of 1.4, 164 s of it in the grade's checks. The     so its mutants and coverage take the place of    a clean checkout:
-               derivative needs a lane synthesis, early checks    the revision-2 copy's in CI (``ci-c8``), whose   498 s (9bf4f68) and 490 s (0082012), three groups side by side (one after another 920 s on 2745111 and 1,410 s on 6212c09), with the
+               derivative needs a lane synthesis, early checks    the revision-2 copy's in CI (``ci-c8``), whose   498 s (9bf4f68), 490 s (0082012) and 472 s (fa9af1a, release 1.5), three groups side by side (one after another 920 s on 2745111 and 1,410 s on 6212c09), with the
                on two new levels and mutants and coverage of its  bench still runs. The base lane's mutants stay   mutants of the base lane
                own, and one more campaign had overrun CI in 1.1   at 16 stages. The derivative's early checks run  and of the eight-stage
                (DR-18).                                           on its own synthesized netlists.                 top
