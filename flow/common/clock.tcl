@@ -3,20 +3,68 @@
 # The tree builder gives macros a tree of their own, which clocks them well before
 # the registers. We take their clock pins off the net before the tree is built and
 # hang them on the register tree afterwards.
+#
+# A macro clock pin behind a clock gate of its own stays on the gate, and the
+# gate's clock pin comes off in its place. Such an entry also names the macro
+# pin, by which the gate is placed and timed.
 proc detach_macro_clocks {pin_names} {
   set detached {}
+  set gates 0
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
       if {[[$iterm getMTerm] getName] ni $pin_names} continue
       set net [$iterm getNet]
       if {$net eq "NULL"} continue
+      set gate [macro_clock_gate $net]
+      if {$gate ne ""} {
+        set gate_clock [$gate findITerm CLK]
+        lappend detached [list $gate_clock [[$gate_clock getNet] getName] $iterm]
+        $gate_clock disconnect
+        incr gates
+        continue
+      }
       lappend detached [list $iterm [$net getName]]
       $iterm disconnect
     }
   }
-  puts "clock: [llength $detached] macro clock pins taken off the tree"
+  puts "clock: [llength $detached] macro clock pins taken off the tree, $gates of them by their gates"
   return $detached
+}
+
+# The clock gate that drives a macro clock net and nothing else, or ""
+proc macro_clock_gate {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { return "" }
+  set gate [$driver getInst]
+  if {![string match ICG* [[$gate getMaster] getName]]} { return "" }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {![[[$iterm getInst] getMaster] isBlock]} { return "" }
+  }
+  set clock [$gate findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} { return "" }
+  return $gate
+}
+
+# The macro clock pin of a detached entry, and its instance
+proc macro_entry_pin {entry} {
+  if {[llength $entry] > 2} { return [lindex $entry 2] }
+  return [lindex $entry 0]
+}
+
+# A macro's gate goes beside the clock buffer that feeds it, so that the
+# gated wire to the macro is the one the buffer drove before
+proc place_macro_gates {entries buffer} {
+  lassign [$buffer getLocation] x y
+  set x [expr {$x + [[$buffer getMaster] getWidth]}]
+  foreach entry $entries {
+    if {[llength $entry] < 3} continue
+    set gate [[lindex $entry 0] getInst]
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    set x [expr {$x + [[$gate getMaster] getWidth]}]
+  }
 }
 
 proc is_tree_buffer {inst} {
@@ -57,13 +105,12 @@ proc attach_macro_clocks {detached buffer_cell depth} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set pins {}
   foreach entry $detached {
-    lassign $entry iterm root_name
-    dict lappend pins [[$iterm getInst] getName] $entry
+    dict lappend pins [[[macro_entry_pin $entry] getInst] getName] $entry
   }
   dict for {name entries} $pins {
     set macro [$block findInst $name]
     lassign [lindex $entries 0] iterm root_name
-    lassign [$iterm getAvgXY] found x y
+    lassign [[macro_entry_pin [lindex $entries 0]] getAvgXY] found x y
     set feed ""
     set best_distance 0
     dict for {net level} [clock_tree_nets $root_name] {
@@ -94,6 +141,7 @@ proc attach_macro_clocks {detached buffer_cell depth} {
     foreach entry $entries {
       [lindex $entry 0] connect $net
     }
+    place_macro_gates $entries $buffer
     puts [format "clock: %s on %s from %s" $name [$buffer getName] [$feed getName]]
   }
 }

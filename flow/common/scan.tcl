@@ -24,6 +24,7 @@ proc scan_swap_flops {} {
   set block [ord::get_db_block]
   set swapped 0
   set clock_gates 0
+  set macro_gates 0
   set test_mode [$block findNet test_mode]
   foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
@@ -37,15 +38,33 @@ proc scan_swap_flops {} {
     } elseif {[regexp {^(DFF|SDF|DHL|DLL)} $name]} {
       error "scan: [$inst getName] is a $name, which has no scan twin"
     } elseif {[regexp {^ICG} $name]} {
-      # Inferred clock gates are held open in test mode
+      # Inferred clock gates are held open in test mode. A macro's own gate
+      # stays shut in shift, so that no write reaches an SRAM: it keeps its
+      # tie.
+      if {[drives_macro_only $inst]} {
+        incr macro_gates
+        continue
+      }
       set se [$inst findITerm SE]
       $se disconnect
       $se connect $test_mode
       incr clock_gates
     }
   }
-  puts "scan: $swapped flops swapped, $clock_gates clock gates on test_mode"
+  puts "scan: $swapped flops swapped, $clock_gates clock gates on test_mode, $macro_gates macro gates kept"
   return $swapped
+}
+
+proc drives_macro_only {inst} {
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} { return 0 }
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {![[[$iterm getInst] getMaster] isBlock]} { return 0 }
+    incr sinks
+  }
+  expr {$sinks > 0}
 }
 
 proc scan_center {inst} {

@@ -29,11 +29,20 @@ $(DERIVATIVE_LANE_JSON): $(DERIVATIVE_SRC)/patched scripts/eco_design.py
 	python3 scripts/eco_design.py --design $(DERIVATIVE_SRC)/designs/$(LANE).json --copy $(DERIVATIVE_SRC) --out $@
 
 # The 1.2 top's floorplan, which the derivative's pin offsets count from.
-# Its pins are placed there and stay fixed to the end of the flow.
+# Its pins are placed there and stay fixed to the end of the flow. A part
+# that keeps the 1.2 outlines and pins (DERIVATIVE_BASE_FINAL) takes both 1.2
+# levels to their final layouts, which its frozen checks start from.
 DERIVATIVE_BASE_PINS := build/$(TOP)/floorplan/1_floorplan.def
+DERIVATIVE_BASE_FINAL ?=
+ifeq ($(DERIVATIVE_BASE_FINAL),1)
+derivative-base:
+	$(MAKE) --no-print-directory DERIVATIVE= lane-final lane-views
+	$(MAKE) --no-print-directory DERIVATIVE= top-final
+else
 derivative-base:
 	$(MAKE) --no-print-directory DERIVATIVE= lane-views
 	$(MAKE) --no-print-directory DERIVATIVE= top-floorplan
+endif
 
 # The integration notes' pin table against the routed top's pins
 .PHONY: derivative-check-pins
@@ -80,8 +89,15 @@ derivative-check-vt: $(LANE_BUILD)/place/5_place.def $(lane_final).def $(TOP_BUI
 	  --def $(DERIVATIVE_TOP):placed=$(TOP_BUILD)/place/5_place.def --def $(DERIVATIVE_TOP):routed=$(top_final).def
 
 # Sign-off of the derivative: both levels from the checkout to GDS, both
-# sign-off runs and the project's checks
+# sign-off runs and the project's checks. A part in the 1.2 outlines builds
+# the 1.2 layouts first, and its frozen checks hold the pins that the pin
+# table checks on a part with outlines of its own.
+DERIVATIVE_CHECKS := derivative-check-scan-final derivative-check-xprop check-flat-timing \
+  check-spares derivative-check-vt lane-floorplan-check top-floorplan-check top-final-crossbar
+ifeq ($(DERIVATIVE_BASE_FINAL),1)
+override SIGNOFF_STEPS := derivative-base lane-final lane-views derivative-lane-signoff-full top-final \
+  derivative-top-signoff-full $(DERIVATIVE_CHECKS)
+else
 override SIGNOFF_STEPS := lane-final lane-views derivative-lane-signoff-full top-final \
-  derivative-top-signoff-full derivative-check-scan-final derivative-check-xprop check-flat-timing \
-  check-spares derivative-check-vt lane-floorplan-check top-floorplan-check top-final-crossbar \
-  derivative-check-pins
+  derivative-top-signoff-full $(DERIVATIVE_CHECKS) derivative-check-pins
+endif

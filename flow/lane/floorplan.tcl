@@ -45,6 +45,11 @@ set aspect $::env(CORE_ASPECT)
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set core_width [expr {round(sqrt($core_area * $aspect) / $site_width) * $site_width}]
 set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
+
+# A part that must drop into an earlier lane's place keeps that lane's core
+if {[info exists ::env(CORE_SIZE)] && $::env(CORE_SIZE) ne ""} {
+  lassign $::env(CORE_SIZE) core_width core_height
+}
 set margin $::env(CORE_MARGIN)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]

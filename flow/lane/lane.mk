@@ -23,6 +23,9 @@ LANE_CORE_MARGIN      := 1.08
 LANE_MACRO_HALO_Y     := 2.16
 LANE_TAP_DISTANCE     := 25
 LANE_PIN_LAYER        := M5
+# Core width and height in um, where a part keeps an earlier lane's outline
+# instead of taking it from its own netlist; empty for the base
+LANE_CORE_SIZE        :=
 # The lane occupies M1 to M6. M1 carries the cells' pins and rails, so signal
 # routing starts on M2, as on the top: with M1 signal routing the router left an
 # M1 patch over a V0 that the deck's V0.M1.AUX.3 rule rejects and the router's
@@ -59,6 +62,9 @@ lane_views := PLATFORM_DIR=$(PLATFORM_DIR) FLOW_COMMON=flow/common \
 lane_floorplan_settings := CORE_UTILIZATION=$(LANE_CORE_UTILIZATION) CORE_ASPECT=$(LANE_CORE_ASPECT) \
   CORE_MARGIN=$(LANE_CORE_MARGIN) MACRO_HALO_Y=$(LANE_MACRO_HALO_Y) TAP_DISTANCE=$(LANE_TAP_DISTANCE) \
   PIN_LAYER=$(LANE_PIN_LAYER)
+ifneq ($(strip $(LANE_CORE_SIZE)),)
+lane_floorplan_settings += CORE_SIZE='$(LANE_CORE_SIZE)'
+endif
 lane_place_settings := PLACE_DENSITY=$(LANE_PLACE_DENSITY) PLACE_TIMING_DRIVEN=$(LANE_PLACE_TIMING_DRIVEN) \
   SCAN_CHAINS=$(LANE_SCAN_CHAINS) SCAN_STRIP=$(LANE_SCAN_STRIP) SCAN_ENABLE_FANOUT=$(LANE_SCAN_ENABLE_FANOUT) \
   SPARE_PITCH=$(LANE_SPARE_PITCH) SPARE_DENSE='$(LANE_SPARE_DENSE)'

@@ -290,21 +290,24 @@ proc attach_timed_clocks {detached buffer_cell scene wire_delay leads} {
     }
   }
 
+  # A gated macro is timed at its own clock pin, behind its gate
   set macros {}
   foreach entry $detached {
     set iterm [lindex $entry 0]
-    set name [[$iterm getInst] getName]
-    set pin_name [[$iterm getMTerm] getName]
+    set macro_pin [macro_entry_pin $entry]
+    set name [[$macro_pin getInst] getName]
+    set pin_name [[$macro_pin getMTerm] getName]
     set suffix [regsub -all {[^A-Za-z0-9]+} $name _]
     set buffer [odb::dbInst_create $block $master clkbuf_macro_$suffix]
     set net [odb::dbNet_create $block clknet_macro_$suffix]
     $net setSigType CLOCK
-    lassign [clock_buffer_place $iterm $master] x y
+    lassign [clock_buffer_place $macro_pin $master] x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     [$buffer findITerm Y] connect $net
     $iterm connect $net
-    set aim [expr {$mean - [dict get $leads [[[$iterm getInst] getMaster] getName]]}]
+    place_macro_gates [list $entry] $buffer
+    set aim [expr {$mean - [dict get $leads [[[$macro_pin getInst] getMaster] getName]]}]
     lappend macros [list $name $buffer $x $y [get_pins $name/$pin_name] $aim]
   }
 

@@ -1,0 +1,67 @@
+# Derivative lp: the low-power revision of release 1.6 (make TARGET DERIVATIVE=lp).
+# A copy of the base RTL and bench takes revision 2's patches and the
+# revision's own (eco/*.lp.patch: the macro and register clock gates). Both
+# levels are synthesized from that copy and laid out anew in the 1.2
+# outlines, with the 1.2 pins, under the base's 941 ps constraints.
+# flow/derivative/derivative.mk adds the copy, the design descriptions,
+# sign-off and checks. Settings here are read before the level makefiles, and
+# `override` keeps them against the base's values.
+
+DERIVATIVE_LANE := dce_lane_lp
+DERIVATIVE_TOP  := handsaw_dce_lp
+
+override LANE_BUILD := build/$(DERIVATIVE_LANE)
+override TOP_BUILD  := build/$(DERIVATIVE_TOP)
+DERIVATIVE_SRC := $(TOP_BUILD)/src
+
+# Files that the revision's patch adds to the copy. Both levels read the
+# clock-gate wrappers: the macro gates' and the register gates'.
+DERIVATIVE_NEW_RTL := rtl/lane/dce_macro_clock_gate.sv
+DERIVATIVE_LANE_GATES := rtl/top/dce_clock_gate.sv rtl/lane/dce_macro_clock_gate.sv
+
+# Lane: synthesized from the copy with the base's synthesis settings, in the
+# 1.2 lane's core (123.984 x 98.280 um inside the 1.08 um margin, so the die
+# of 126.144 x 100.440 um), which the floorplan check holds to 54% starting
+# utilization within its tolerance
+override LANE_RTL := $(addprefix $(DERIVATIVE_SRC)/,$(sort $(wildcard rtl/lane/*_pkg.sv)) \
+  $(filter-out %_pkg.sv,$(sort $(wildcard rtl/lane/*.sv) $(DERIVATIVE_LANE_GATES))))
+override LANE_SRC_READY := $(DERIVATIVE_SRC)/patched
+override LANE_CORE_SIZE := 123.984 98.280
+
+# Top: synthesized from the copy, with the revision's lane views, on the 1.2
+# floorplan rules, whose outline and pins follow from the lane's outline
+override TOP_SRC       := $(DERIVATIVE_SRC)/
+override TOP_SRC_READY := $(DERIVATIVE_SRC)/patched
+override TOP_RTL       := $(sort $(wildcard rtl/top/*.sv) $(DERIVATIVE_NEW_RTL))
+
+# Checks of the revision's layouts, in a folder of their own
+override CHECKS_BUILD := build/checks_lp
+
+# Flat timing of the revision's two levels on their own sign-off parasitics,
+# with the base's constraints
+override FLAT_TOP_NETLIST     = $(TOP_BUILD)/final/$(TOP).v
+override FLAT_LANE_PARASITICS = build/signoff/$(DERIVATIVE_LANE)/parasitics
+override FLAT_TOP_PARASITICS  = build/signoff/$(DERIVATIVE_TOP)/parasitics
+
+# Hand-off of the revision's views, beside the product's
+override HANDOFF := build/handoff_lp
+override BUDGETS := build/budgets_lp
+HANDOFF_LANE_LEVEL := $(DERIVATIVE_LANE)
+HANDOFF_TOP_LEVEL  := $(DERIVATIVE_TOP)
+HANDOFF_TOP_FINAL   = $(TOP_BUILD)/final/$(TOP)
+
+# The routing gap of floorplan trial t4 between the hub and the banks beside
+# it, taken from the pairs' register channels (10 to 8 um). In t4 it brought
+# the top's global-route overflow from 48 / 46 tracks to 35 / 26.
+override TOP_HUB_GAP      := 4
+override TOP_BANK_CHANNEL := 8
+
+# Tree and repair settings of the derivative c8 (r28), whose tree kept the
+# lanes' lateness and the register clock's branch with the port registers
+override TOP_GLOBAL_ROUTE_HOLD := 0
+override LANE_MACRO_HOLD_AT_ROUTE := 1
+override LANE_ROUTED_HOLD_MARGIN := 12
+override TOP_GATE_BALANCE_LIMIT := 30
+
+# The 1.2 layouts that the frozen checks start from
+DERIVATIVE_BASE_FINAL := 1
