@@ -18,3 +18,17 @@ define run_timing
 	-$(3) FLOW_THREADS=$(THREADS) STAGE_DIR=$(2) \
 	  laypnr -exit -no_splash -threads $(THREADS) -log $(2)/log $(1) > /dev/null 2>&1
 endef
+
+# Bench runs beside a port or duty monitor, of the RTL and of netlists alike:
+# four states, specify blocks off, one seed, so that two designs run the
+# same stimulus. The simulator keeps build and output threads of its own
+# beside --threads (four busy at its peak with two), so it takes half of
+# THREADS.
+SIM_TRACE_THREADS = $(shell echo $$(( $(THREADS) > 1 ? $(THREADS) / 2 : 1 )))
+SIM_TRACE = poppy sim -nospecify --timescale 1ns/1ps --seed 1 \
+  --threads $(SIM_TRACE_THREADS) --build-threads $(SIM_TRACE_THREADS)
+
+# One run from the project's root, for a shell loop: $(1) file list, $(2) tops,
+# $(3) plusargs, $(4) log. Its status is the simulator's, which is 1 after
+# $error.
+run_bench_trace = $(SIM_TRACE) -f $(1) $(addprefix --top ,$(2)) $(3) > $(4) 2>&1
