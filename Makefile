@@ -27,6 +27,7 @@ include flow/lane/lane.mk
 -include tools/sim.mk
 include flow/common/checks.mk
 include flow/common/unit.mk
+include flow/common/trace.mk
 ifneq ($(strip $(GRADE)),)
 include flow/grade/grade.mk
 endif
