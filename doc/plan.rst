@@ -922,3 +922,187 @@ half of the 1.2 top's overflow and about 60% of the 1.1875 GHz top's.
 The release run r30, from a clean clone of fa625bf, passed sign-off at both
 levels with the release bars, against the lock with the outlines in it, with
 every project step passing and both DEFs byte for byte r28's.
+
+Release 1.6: the low-power revision
+-----------------------------------
+
+Release 1.6 is a revision of the release 1.3 product that draws less power
+and does the same thing, cycle for cycle at the ports: the same function
+(revision 2), ports, clocks, modes, port budgets, sixteen CORDIC stages and
+kit. It drops into the 1.3 part's place, so the lane keeps the 1.2 lane's
+outline and pins and the top the 1.2 top's outline, pins and pin order. Both
+levels are synthesized and laid out anew as ``dce_lane_lp`` and
+``handsaw_dce_lp`` (``make ... DERIVATIVE=lp``, settings in
+``flow/derivative/lp.mk``), from a copy made of the checkout, revision 2's
+patches and ``eco/clock_gates.lp.patch``.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off of the 1.3 layouts at the workload gives 359.2 mW: 291.3 mW in
+the SRAMs and 67.9 mW in standard cells (run r31, ``runs/r31_lp_power.rst``).
+The kit's SRAM views charge 1.345 pJ on the rising and again on the falling
+edge of every clock pin, enabled or not, so each of the 80 macro clock pins
+draws 2.86 mW at 1.0625 GHz, 228.7 mW in all. The rest is the fixed
+allowance of 2 mW a bank and 1 mW a lane SRAM (56 mW) and 6.2 mW of leakage.
+
+The workload keeps each macro port busy in this share of its cycles
+(``make macro-duty``, on the 1.3 RTL):
+
+===========================  ====  ==============  ===================
+port                         pins  access duty     clock power, gated
+===========================  ====  ==============  ===================
+bank (``ce_in``)             8     3.6 to 5.0%     1.0 mW (22.9 free)
+spectrum read (``ren_in``)   32    20.7 to 25.1%   20.9 mW (91.5 free)
+spectrum write (``wen_in``)  32    21.5 to 24.7%   21.1 mW (91.5 free)
+pixel (``ce_in``)            8     3.2%            0.7 mW (22.9 free)
+===========================  ====  ==============  ===================
+
+With each clock pin gated by its own access, the SRAMs are expected to draw
+105.9 mW: 56.0 mW of allowance, 43.7 mW of clock and 6.2 mW of leakage. The
+same model with every clock running gives 290.8 mW, within 0.2% of 1.3's
+sign-off.
+
+Of the 67.9 mW in standard cells, 16.8 mW is the clock tree (3.6 mW in each
+lane and 2.6 mW in the top) and the rest lies in the units
+(``scripts/power_units.py``, r31). In each lane the CORDIC's registers
+draw 1.6 mW, the multiplier's 0.8 mW and the butterfly's 0.7 mW; the top's
+crossbar draws 5.5 mW, nearly all of it in its multiplexers.
+
+Register gates
+~~~~~~~~~~~~~~
+
+A register group that loads on every edge gets a gate where it is at least
+16 bits, an existing valid of its unit marks the cycles whose value is used,
+its value reaches no top port while that valid is low, and its enable's 1.3
+slack covers the gate's cost. The cost is the gate's enable setup above a
+flop's and the gated branch's insertion delay, which the gate's clock pin
+does not see, 65 to 115 ps at SS. So an enable needs at least 145 ps of 1.3
+slack at the register that takes the same signal, with the reset's paths left
+out (``make DERIVATIVE=lp lp-enable-slack``). Every candidate has it; the
+least are the lane's weight floor (225 ps, ``pix_valid``), its response
+register (252 ps, ``xbar_rsp_valid``) and the top's two stream pin registers
+(168 and 176 ps, ``s_ref_tvalid`` and ``s_pix_tvalid``). The gated groups,
+with the share of workload cycles whose edge each gate passes
+(``make gate-duty``):
+
+==========================================  =============================  =========  ===========  =============
+group                                       enable                         bits       duty         1.3 slack
+==========================================  =============================  =========  ===========  =============
+CORDIC entry, 16 stages and outputs         ``in_valid``, stage valids     1,268      9.3%         447 to 761 ps
+phase fit input, partial products, product  ``pair_valid``, ``valid_1/2``  156        1.2%         601 to 603 ps
+ramp phasor delay and operands              phasor valids                  200        8.6%         668 to 760 ps
+band sizes, operands and pairs              scan and product valids        194        0.7 to 1.4%  575 to 760 ps
+subtractor input and shift decode           ``in_valid``                   123        2.1%         692 ps
+crossbar port response                      ``xbar_rsp_valid``             128        2.1%         252 ps
+pixel write data, weight floor              ``fill_here``, ``accept``      64 + 24    1.1%         225 to 459 ps
+spectrum buffers' write port registers      ``write0/1_valid``             300        43 to 54%    366 to 577 ps
+butterfly tags, load, scaled and operands   issue and stage valids         389        86%          567 to 760 ps
+address sequencer issue                     ``issuing``                    24         86%          644 ps
+multiplier stages and their tag delay       ``in_valid``, stage valids     396 + 208  95%          588 to 770 ps
+top: fill and pixel dispatch pin registers  ``accept``                     142 + 74   8.6, 4.3%    168, 176 ps
+==========================================  =============================  =========  ===========  =============
+
+That is 54 gates over 3,474 bits in each lane and 2 over 216 bits in the
+top. The butterfly's, sequencer's and multiplier's groups save only 5 to 14%
+of their clock power, since the transforms keep them busy, but they meet the
+rule and take nothing from timing or the cell budget (the first lane layout
+has fewer cells than 1.2's).
+
+These stay on the free clock:
+
+================================================  =========================================================
+group                                             reason
+================================================  =========================================================
+hub request registers of the lane ports           their valid comes over the flat lane-to-hub stage
+                                                  (+82.7 ps in 1.3), far short of a gate's cost; the lane's
+                                                  gated request register keeps their inputs quiet
+front-end pipeline ``fe_stage``, ``fe_out``       no valid, and ``fe_out`` is a port in every cycle
+register file's core-side read word               follows the counters in every cycle; ``s_axil_rdata``
+                                                  takes it whenever a read is served
+drain's return tag delay                          6 bits a stage, and it reaches ``m_spec_tuser``
+bank manager's lane inputs                        8 bits or fewer a valid, over the lane-to-hub stage
+lane groups of 3 to 22 bits                       under 16 bits for each enable (pixel address, band read
+                                                  location, spectrum read ports, grant payloads)
+================================================  =========================================================
+
+Registers that already load behind an enable, such as the hub's request and
+return registers, the banks' request and read registers and the fit's sums
+and divider, keep the gates that synthesis infers, as in 1.3.
+
+Expected power
+~~~~~~~~~~~~~~
+
+The SRAMs are expected at 105.9 mW. In standard cells the gated groups hold
+about 3,500 of each lane's 5,450 flops; at their duties the registers and the
+tree's leaves behind them save about 3.5 mW a lane after the gates' own
+power, and the top's stream gates a few tenths, so the standard cells are
+expected near 54 mW and the block near 160 mW, against the targets of 64 and
+250 mW. The first full pass measures both.
+
+Clock gates
+~~~~~~~~~~~
+
+Each SRAM clock pin has a gate of its own in the wrapper beside the macro
+(``dce_bank``, ``dce_spectrum_sram``, ``dce_pixel_sram``), the wrapper
+``dce_macro_clock_gate`` around an ``ICGx5_ASAP7_75t_L``, which drives the
+macro's clock pin of about 25 fF at the tree's slew. Its enable is the port's
+access of the same cycle, the signal that still drives the macro's
+``ce_in``, ``ren_in`` or ``wen_in``. The gate's latch takes the enable while
+the clock is low, so the macro sees a rising edge in exactly the cycles whose
+access is high. A bank read, for example, starts when ``request_valid`` rises
+after an edge; the gate opens in the low phase that follows, the next edge
+reaches the SRAM with ``ce_in`` high, and the data leave through the read
+register as before. Reads still take six cycles for all 32 lane-bank pairs.
+
+A register group's gate is the wrapper ``dce_clock_gate`` (``ICGx1``), whose
+enable is the valid that travels with the data into the group. The registers
+keep their unconditional ``always_ff`` and load on every edge the gate
+passes. Note that the enable must be the valid of the cycle that ends with
+the loading edge: the group's own registered valid would open the gate one
+edge late and lose a lone item. Three such enables are the input of an
+existing valid register, given a name so that the register and the gate read
+one net (``issuing``, ``loading``, ``pairing``).
+
+===============  ==============================  ===============  =================================  ==========================
+gate             functional mode                 scan shift       core reset ``rst_n``               register reset
+===============  ==============================  ===============  =================================  ==========================
+SRAM             open in exactly the cycles      shut             shut while the access registers    no effect
+                 whose access is high                             are held in reset, open with the
+                                                                  first access after the release
+register         open in the cycles whose        open on every    shut once the valids are held in   no effect
+                 valid is high                   edge             reset; the registers keep their
+                                                                  values
+===============  ==============================  ===============  =================================  ==========================
+
+In test mode the SRAM gates are shut, since their enable is the access
+and not ``test_mode`` and their ``SE`` is tied low, so a scan shift never
+writes a spectrum or a pixel buffer; no SRAM is on a chain. The register
+gates take ``test_mode`` on ``SE`` and pass every edge, so the chains shift
+as in 1.3. At power-up, before the reset has reached the access registers,
+the enable is the same unknown value as ``ce_in``, so no edge that a macro
+would take is lost. Nothing changes at the ports: every bench run gives the
+same value on every top port in every cycle as the 1.3 RTL
+(``make check-port-traces``).
+
+Targets of the revision
+~~~~~~~~~~~~~~~~~~~~~~~
+
+==============================  ==================================================================
+figure                          1.6 target
+==============================  ==================================================================
+sign-off                        SIGNOFF PASS for ``dce_lane_lp`` and ``handsaw_dce_lp`` with the
+                                release bars
+timing                          setup at least +30 ps at SS and hold at least +6 ps at FF in both
+                                modes, at each level and flat
+function                        1.3's at the ports, cycle for cycle; 11,857 cycles a tile; six
+                                cycles for every bank read
+footprint                       1.2's outlines (12,669.9 and 89,639.6 um2), the top's pins and pin
+                                order of 1.2, the lane's pins of 1.2; spares in 1.2's grid and mix
+power                           block at most 250 mW at the workload (1.3: 359.2 mW), standard
+                                cells at most 64 mW (67.9); leakage at SS 100 C against 1.2
+cells                           block at most 146,500 placed, spares included (1.2: 146,162)
+SLVT, IR drop                   at most 28% of cells at each level; lane 1%, top 2%
+top's global route              at most 30 tracks over the reserve
+CI                              ``.ci/run`` under 1,200 s on a clean checkout
+==============================  ==================================================================

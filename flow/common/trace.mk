@@ -226,3 +226,22 @@ check-macro-duty-script: $(DUTY_BUILD)/workload.counts scripts/macro_duty.py
 
 macro-duty: $(DUTY_BUILD)/macro_duty.txt check-macro-duty-script
 	@cat $<
+
+# Enable duty of every clock gate of the low-power copy in the workload run:
+# the share of cycles whose edge each gate passes
+GATE_DUTY_BUILD := $(DUTY_BUILD)/gates
+GATE_DUTY_PROBE := tests/trace/dce_gate_duty.sv
+.PHONY: gate-duty
+$(GATE_DUTY_BUILD)/inputs.sha: $(TRACE_LP_SRC)/patched FORCE
+	$(call hash_inputs,$(call trace_copy_files,$(TRACE_LP_SRC)) $(GATE_DUTY_PROBE) $(trace_common),$(SIM_TRACE))
+$(GATE_DUTY_BUILD)/workload.log: $(GATE_DUTY_BUILD)/inputs.sha $(TRACE_CELL_LIST)
+	$(call trace_files,$(@D),$(TRACE_LP_SRC),,$(GATE_DUTY_PROBE))
+	grep -m 1 '^[0-9]*_workload ' $(@D)/runs.txt > $(@D)/workload.txt
+	read -r name plusargs < $(@D)/workload.txt; \
+	$(call run_bench_trace,$(@D)/files.f,handsaw_dce_tb,$$plusargs,$@.new) || { tail $@.new; exit 1; }
+	grep -B1 -m 1 'BENCH PASS' $@.new > /dev/null
+	mv $@.new $@
+$(GATE_DUTY_BUILD)/gate_duty.txt: $(GATE_DUTY_BUILD)/workload.log scripts/gate_duty.py
+	python3 scripts/gate_duty.py --log $< --out $@ > /dev/null
+gate-duty: $(GATE_DUTY_BUILD)/gate_duty.txt
+	@cat $<

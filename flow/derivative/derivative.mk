@@ -101,3 +101,23 @@ else
 override SIGNOFF_STEPS := lane-final lane-views derivative-lane-signoff-full top-final \
   derivative-top-signoff-full $(DERIVATIVE_CHECKS) derivative-check-pins
 endif
+
+# Setup slack at SS of the register gates' enables on the release 1.3
+# layouts (the 1.2 lane and the revision-2 top), from their sign-off
+# parasitics in ENABLE_REFERENCE, with the reset's paths left out
+ENABLE_REFERENCE ?= build/signoff/reference_13
+ENABLE_BUILD := $(CHECKS_BUILD)/enables_13
+.PHONY: lp-enable-slack
+lp-enable-slack:
+	test -n '$(LP_LANE_ENABLES)'
+	$(call run_timing,scripts/enable_slack.tcl,$(ENABLE_BUILD)/lane,LIBS='$(CELL_LIBS_SS) $(LANE_MACRO_LIBS)' \
+	  NETLIST=build/dce_lane/final/dce_lane.v TOP=dce_lane SDC=constraints/dce_lane.func.sdc \
+	  SPEF=$(ENABLE_REFERENCE)/lane/parasitics/SS.spef CAPTURES=$(LP_LANE_ENABLES) RESET_SOURCES=rst_n \
+	  OUT=$(ENABLE_BUILD)/lane.tsv)
+	grep -q '^ENABLE done' $(ENABLE_BUILD)/lane/log || { grep ENABLE $(ENABLE_BUILD)/lane/log; exit 1; }
+	$(call run_timing,scripts/enable_slack.tcl,$(ENABLE_BUILD)/top,LIBS='$(CELL_LIBS_SS) $(TOP_BANK_LIB) build/dce_lane/views/dce_lane_SS.lib' \
+	  NETLIST=build/handsaw_dce_eco1/final/handsaw_dce.v TOP=handsaw_dce SDC=constraints/handsaw_dce.func.sdc \
+	  SPEF=$(ENABLE_REFERENCE)/top/parasitics/SS.spef CAPTURES=$(LP_TOP_ENABLES) RESET_SOURCES='u_clock_reset.*' \
+	  OUT=$(ENABLE_BUILD)/top.tsv)
+	grep -q '^ENABLE done' $(ENABLE_BUILD)/top/log || { grep ENABLE $(ENABLE_BUILD)/top/log; exit 1; }
+	cat $(ENABLE_BUILD)/lane.tsv $(ENABLE_BUILD)/top.tsv

@@ -65,3 +65,8 @@ override TOP_GATE_BALANCE_LIMIT := 30
 
 # The 1.2 layouts that the frozen checks start from
 DERIVATIVE_BASE_FINAL := 1
+
+# Enables of the register gates, timed on the release 1.3 layouts at the
+# register that takes the same signal (make lp-enable-slack)
+LP_LANE_ENABLES := flow/derivative/lp_lane_enables.txt
+LP_TOP_ENABLES  := flow/derivative/lp_top_enables.txt
