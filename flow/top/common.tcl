@@ -526,3 +526,38 @@ proc balance_late_gates {root_name scene limit wire_delay} {
   puts "clock: $moved late gates moved up the tree"
   if {$moved} { estimate_parasitics -placement }
 }
+
+# The register clock's registers against the core clock's port registers,
+# each as a mean arrival at each scene. In the shift mode both hang on the
+# one shift clock, and the AXI4-Lite inputs, timed against the mean of all
+# port registers, are captured behind the register-clock gate, so a late
+# register-clock branch costs those inputs hold.
+proc report_register_clock {file} {
+  set ports {}
+  foreach cell [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells] \
+                  [get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
+    dict set ports [get_full_name $cell] 1
+  }
+  set core_pins {}
+  foreach pin [all_registers -clock clk_core -rise_clock clk_core -edge_triggered -clock_pins] {
+    if {[dict exists $ports [get_full_name [$pin instance]]]} { lappend core_pins $pin }
+  }
+  set out [open $file w]
+  puts $out "scene\tregister_clock_mean\tcore_port_registers_mean\tregister_clock_minus_ports"
+  foreach scene [sta::scenes] {
+    set name [$scene name]
+    set sum 0.0
+    set count 0
+    foreach pin $core_pins {
+      set arrival [clock_arrival_at $pin $name]
+      if {$arrival eq ""} continue
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+    if {$count == 0} { error "clock: no core port register timed at $name" }
+    set ports_mean [expr {$sum / $count}]
+    set register_mean [mean_clock_arrival clk_reg $name]
+    puts $out [format "%s\t%.1f\t%.1f\t%+.1f" $name $register_mean $ports_mean [expr {$register_mean - $ports_mean}]]
+  }
+  close $out
+}

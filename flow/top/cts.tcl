@@ -110,4 +110,5 @@ report_stage 6_cts
 report_corners 6_cts
 report_clock_tree 6_cts clk_core
 report_lane_clocks $::env(STAGE_DIR)/reports/6_cts.lane_clocks.rpt
+report_register_clock $::env(STAGE_DIR)/reports/6_cts.register_clock.rpt
 save_stage 6_cts

@@ -294,7 +294,7 @@ $(TOP_BUILD)/cts/6_cts.odb: $(TOP_BUILD)/cts/inputs.sha
 	$(call run_stage,flow/top/cts.tcl,$(@D),$(top_views) $(top_corner_views) $(top_cts_settings) STAGE_IN=$(TOP_BUILD)/place/5_place.odb)
 	$(call check_unmatched,$(@D)/log)
 	python3 scripts/clock_tree.py $(@D)/reports/6_cts.clock_arrivals.tsv > $(@D)/reports/6_cts.clock_summary.txt
-	cat $(@D)/reports/6_cts.clock_summary.txt $(@D)/reports/6_cts.lane_clocks.rpt $(@D)/reports/6_cts.corners.rpt
+	cat $(@D)/reports/6_cts.clock_summary.txt $(@D)/reports/6_cts.lane_clocks.rpt $(@D)/reports/6_cts.register_clock.rpt $(@D)/reports/6_cts.corners.rpt
 
 # Routing. Clock nets keep to M4 and up, as the tree's estimate assumed, and
 # the lanes' abstracts close M1 to M6 over them, so only M7 crosses a lane.
