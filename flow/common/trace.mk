@@ -53,6 +53,7 @@ $(TRACE_CELL_LIST): $(TRACE_CELLS) $(trace_empty_cells)
 	mkdir -p $(@D)
 	for vt in L SL; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $^ > $(@D)/cells_$$vt.v; done
 	printf '%s\n' $^ $(@D)/cells_L.v $(@D)/cells_SL.v > $@
+$(TRACE_BUILD)/cells/cells_L.v $(TRACE_BUILD)/cells/cells_SL.v: $(TRACE_CELL_LIST) ;
 
 # File list of a copy's bench with monitors beside it: $(1) folder, $(2) copy,
 # $(3) list that stands in for the copy's RTL (empty for the RTL and the kit

@@ -56,6 +56,12 @@ derivative-early: derivative-src $(LANE_BUILD)/synth/$(LANE).v $(TOP_BUILD)/synt
 	signoff run signoff/$(DERIVATIVE_LANE).toml --early $(LANE_BUILD)/synth/$(LANE).v -j $(THREADS) --out $(LANE_BUILD)/early_synth
 	signoff run signoff/$(DERIVATIVE_TOP).toml --early $(TOP_BUILD)/synth/$(TOP).v -j $(THREADS) --out $(TOP_BUILD)/early_synth
 
+# The copy's bench alone, through the top
+.PHONY: derivative-bench
+derivative-bench: derivative-src
+	signoff run signoff/$(DERIVATIVE_TOP).toml --only lock,design,bench -j $(THREADS) \
+	  --out build/signoff/ci_bench_$(DERIVATIVE_TOP)
+
 # The copy's bench, mutants and coverage through the top
 derivative-function: derivative-src
 	signoff run signoff/$(DERIVATIVE_TOP).toml --only lock,design,bench,mutants,coverage -j $(THREADS) \
@@ -74,9 +80,14 @@ derivative-top-signoff-full: derivative-src
 derivative-check-scan-final: lane-final top-final
 	$(MAKE) --no-print-directory check-scan SCAN_LANE_NETLIST=$(lane_final).v SCAN_TOP_NETLIST=$(top_final).v
 
-derivative-check-xprop: $(DERIVATIVE_SRC)/patched $(XPROP_TB)
+# A derivative's own RTL files and the models of cells that its RTL names
+# beyond the kit's RVT ones come from its settings
+DERIVATIVE_NEW_RTL ?=
+DERIVATIVE_XPROP_CELLS ?=
+derivative-check-xprop: $(DERIVATIVE_SRC)/patched $(XPROP_TB) $(DERIVATIVE_XPROP_CELLS)
 	test -n '$(XPROP_CELLS)'
-	$(call xprop_run,$(XPROP_BUILD),$(addprefix $(DERIVATIVE_SRC)/,$(filter rtl/%,$(XPROP_RTL))) $(filter-out rtl/%,$(XPROP_RTL)))
+	$(call xprop_run,$(XPROP_BUILD),$(addprefix $(DERIVATIVE_SRC)/,$(filter rtl/%,$(XPROP_RTL)) $(DERIVATIVE_NEW_RTL)) \
+	  $(filter-out rtl/%,$(XPROP_RTL)) $(DERIVATIVE_XPROP_CELLS))
 
 # Threshold-voltage mix of each level at placement and after routing,
 # against the release's SLVT ceiling

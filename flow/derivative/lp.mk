@@ -57,7 +57,18 @@ override TOP_HUB_GAP      := 4
 override TOP_BANK_CHANNEL := 8
 
 # Tree and repair settings of the derivative c8 (r28), whose tree kept the
-# lanes' lateness and the register clock's branch with the port registers
+# lanes' lateness and the register clock's branch with the port registers.
+# The revision's lane has 205 ps of insertion at SS against the 1.2 lane's
+# 186, since its gated branches are balanced with the free ones, so no
+# register branch of the top's tree is early enough for it: on them the
+# lanes came 28 to 63 ps after the top's mean at SS. Each lane hangs from a
+# buffer of its own on the root net, as in the 1.1875 GHz grade, and is
+# trimmed to 15 ps after the mean, about where r28 left its lanes; that tree
+# kept the lanes 20 to 30 ps late, the register clock 3.6 ps ahead of the
+# core clock's port registers at FF, and 1,045 tree-stage hold cells
+# against 1,346.
+override TOP_LANE_CLOCK_ROOT_BUFFER := BUFx16f_ASAP7_75t_L
+override TOP_LANE_CLOCK_EARLY := -15
 override TOP_GLOBAL_ROUTE_HOLD := 0
 override LANE_MACRO_HOLD_AT_ROUTE := 1
 override LANE_ROUTED_HOLD_MARGIN := 12
@@ -70,3 +81,7 @@ DERIVATIVE_BASE_FINAL := 1
 # register that takes the same signal (make lp-enable-slack)
 LP_LANE_ENABLES := flow/derivative/lp_lane_enables.txt
 LP_TOP_ENABLES  := flow/derivative/lp_top_enables.txt
+
+# The SRAM gates' cell is an LVT one, whose model the four-state check takes
+# from the kit's RVT models under LVT names
+DERIVATIVE_XPROP_CELLS = $(TRACE_BUILD)/cells/cells_L.v
