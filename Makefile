@@ -60,7 +60,7 @@ help:
 CI_GROUPS := c8 function lane
 CI_GROUP_c8 := check-unit ci-c8
 CI_THREADS_c8 := 7
-CI_GROUP_function := model-test function-top function-eco function-lane check-xprop
+CI_GROUP_function := model-test function-top function-eco function-lane check-xprop ci-lp
 CI_THREADS_function := 4
 CI_GROUP_lane := ci-lane check-scan-lane top-synth top-early-synth ci-grade
 CI_THREADS_lane := 4
@@ -105,6 +105,14 @@ ci-grade: lane-synth
 .PHONY: ci-c8
 ci-c8:
 	$(MAKE) --no-print-directory DERIVATIVE=c8 derivative-function derivative-early
+
+# The low-power revision: its bench, its port traces against the revision-2
+# RTL, its four-state check, and the early checks of both levels'
+# synthesized netlists
+.PHONY: ci-lp
+ci-lp:
+	$(MAKE) --no-print-directory DERIVATIVE=lp derivative-bench derivative-check-xprop derivative-early
+	$(MAKE) --no-print-directory check-port-traces
 
 .PHONY: print-ci-steps print-ci-groups
 print-ci-steps:
