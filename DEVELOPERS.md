@@ -113,8 +113,33 @@ no part sets them (trials t1 to t3 in `runs/r29_c8_release.rst`), and a
 trial sets them on make's command line. `TOP_HUB_GAP` (`flow/top/top.mk`)
 keeps that many um between the hub and the banks beside it free of cells,
 and the pairs move outward into the end strips' room, so a part that sets it
-narrows `TOP_BANK_CHANNEL` by half of it to keep its ends; no part sets it
-(trial t4 in `runs/r30_c8_release.rst`: `TOP_BANK_CHANNEL=8 TOP_HUB_GAP=4`).
+narrows `TOP_BANK_CHANNEL` by half of it to keep its ends; the low-power
+revision sets `TOP_BANK_CHANNEL=8 TOP_HUB_GAP=4`, as trial t4 of
+`runs/r30_c8_release.rst` did.
+
+`DERIVATIVE=lp` is the low-power revision of release 1.6, whose patch
+`eco/clock_gates.lp.patch` gates the SRAM clocks and the free-running
+register groups. It keeps the 1.2 outlines and pins: the lane's core comes
+from `LANE_CORE_SIZE` instead of its netlist, and both levels' sign-off
+configurations hold ports, pins, pin order and outline to the 1.2 layouts
+of the same build (`[frozen]`), which `derivative-base` builds to their
+final stage (`DERIVATIVE_BASE_FINAL`). Its own checks:
+
+    make check-port-traces        # every bench run's top ports against the revision-2 RTL
+    make check-port-traces TRACE_CANDIDATE_NETLISTS=LIST.f TRACE_CANDIDATE_BUILD=build/trace/NAME
+    make macro-duty               # SRAM access duty of the workload, the SRAM power it implies
+    make gate-duty                # each clock gate's share of passed edges in the workload
+    make DERIVATIVE=lp lp-enable-slack   # the register gates' enables on the 1.3 layouts
+
+A netlist candidate's list names the lane's and the top's netlists and then
+the cell models of `build/trace/cells/cells.f` (`make trace-netlist-cells`).
+CI runs the copy's bench, four-state check, early checks and port traces
+(`ci-lp`). In the tree stage a macro clock pin behind its own gate stays on
+the gate, and the gate's clock pin comes off the net and goes on the macro's
+clock buffer (`detach_macro_clocks` in `flow/common/clock.tcl`); scan
+keeps such gates shut (`drives_macro_only` in `flow/common/scan.tcl`). The
+top's `6_cts.register_clock.rpt` gives the register clock's mean arrival
+against the core clock's port registers.
 
 `scripts/overflow_nets.py` puts a top's global-route overflow in areas
 against the hub and the fourth bank and classes the nets named at that
