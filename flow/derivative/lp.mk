@@ -72,6 +72,14 @@ override TOP_LANE_CLOCK_EARLY := -15
 override TOP_GLOBAL_ROUTE_HOLD := 0
 override LANE_MACRO_HOLD_AT_ROUTE := 1
 override LANE_ROUTED_HOLD_MARGIN := 12
+
+# The repair on extracted wires aims 40 ps above the release's +30 ps floor
+# of setup. In r32 the lane's SRAM write-mask paths of buffer B (launched by
+# write0_valid_q on a leaf 33 ps after the lane's mean, captured by SRAM
+# clocks 34 ps before it) kept +22.0 ps at sign-off, +13.9 ps in the flow's
+# last report, which the repair at a margin of 0 left alone.
+override LANE_ROUTED_HOOKS := tools/hooks/routed_repair_setup.tcl
+override LANE_ROUTED_SETUP_MARGIN := 40
 override TOP_GATE_BALANCE_LIMIT := 30
 
 # The 1.2 layouts that the frozen checks start from
@@ -85,3 +93,7 @@ LP_TOP_ENABLES  := flow/derivative/lp_top_enables.txt
 # The SRAM gates' cell is an LVT one, whose model the four-state check takes
 # from the kit's RVT models under LVT names
 DERIVATIVE_XPROP_CELLS = $(TRACE_BUILD)/cells/cells_L.v
+
+# Sign-off steps of the revision beyond the derivative's: the port traces of
+# its final netlists against the revision-2 RTL
+DERIVATIVE_EXTRA_STEPS := check-port-traces-lp-final

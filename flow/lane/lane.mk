@@ -206,9 +206,15 @@ LANE_ROUTE_ADJUSTMENT := 0.25
 # extracted wires as the top is, keeping 7 ps of hold.
 LANE_ROUTED_HOOKS := tools/hooks/routed_repair.tcl
 LANE_ROUTED_HOLD_MARGIN := 7
+# Setup margin of the repair on extracted wires, for a hook that takes one
+# (empty for the base's hook)
+LANE_ROUTED_SETUP_MARGIN :=
 lane_route_settings := CLOCK_LAYERS=$(LANE_CLOCK_LAYERS) ROUTE_ADJUSTMENT=$(LANE_ROUTE_ADJUSTMENT) \
   ROUTED_HOOKS='$(LANE_ROUTED_HOOKS)' ROUTED_HOLD_MARGIN=$(LANE_ROUTED_HOLD_MARGIN) \
   FILL_CELLS='$(FILL_CELLS)' CLOCK_LAYER=$(LANE_CLOCK_LAYER) HOLD_MARGIN=$(LANE_HOLD_MARGIN) $(lane_repair_settings)
+ifneq ($(strip $(LANE_ROUTED_SETUP_MARGIN)),)
+lane_route_settings += ROUTED_SETUP_MARGIN=$(LANE_ROUTED_SETUP_MARGIN)
+endif
 
 lane-route: $(LANE_BUILD)/route/7_route.odb
 
