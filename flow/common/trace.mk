@@ -246,3 +246,12 @@ $(GATE_DUTY_BUILD)/gate_duty.txt: $(GATE_DUTY_BUILD)/workload.log scripts/gate_d
 	python3 scripts/gate_duty.py --log $< --out $@ > /dev/null
 gate-duty: $(GATE_DUTY_BUILD)/gate_duty.txt
 	@cat $<
+
+# The low-power revision's netlists as candidates, synthesized or final:
+# the lane's under each lane instance and the top's, on the kit's cell models
+.PHONY: check-port-traces-lp-synth check-port-traces-lp-final
+check-port-traces-lp-synth check-port-traces-lp-final: check-port-traces-lp-%: $(TRACE_CELL_LIST)
+	mkdir -p $(TRACE_BUILD)
+	{ echo build/dce_lane_lp/$*/dce_lane.v; echo build/$(TOP)_lp/$*/$(TOP).v; cat $(TRACE_CELL_LIST); } > $(TRACE_BUILD)/lp_$*.f
+	$(MAKE) --no-print-directory check-port-traces TRACE_CANDIDATE_NETLISTS=$(TRACE_BUILD)/lp_$*.f \
+	  TRACE_CANDIDATE_BUILD=$(TRACE_BUILD)/lp_$*

@@ -105,9 +105,10 @@ derivative-check-vt: $(LANE_BUILD)/place/5_place.def $(lane_final).def $(TOP_BUI
 # table checks on a part with outlines of its own.
 DERIVATIVE_CHECKS := derivative-check-scan-final derivative-check-xprop check-flat-timing \
   check-spares derivative-check-vt lane-floorplan-check top-floorplan-check top-final-crossbar
+DERIVATIVE_EXTRA_STEPS ?=
 ifeq ($(DERIVATIVE_BASE_FINAL),1)
 override SIGNOFF_STEPS := derivative-base lane-final lane-views derivative-lane-signoff-full top-final \
-  derivative-top-signoff-full $(DERIVATIVE_CHECKS)
+  derivative-top-signoff-full $(DERIVATIVE_CHECKS) $(DERIVATIVE_EXTRA_STEPS)
 else
 override SIGNOFF_STEPS := lane-final lane-views derivative-lane-signoff-full top-final \
   derivative-top-signoff-full $(DERIVATIVE_CHECKS) derivative-check-pins
