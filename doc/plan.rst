@@ -1085,6 +1085,17 @@ would take is lost. Nothing changes at the ports: every bench run gives the
 same value on every top port in every cycle as the 1.3 RTL
 (``make check-port-traces``).
 
+RTL freeze of the revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the first full pass (r32, ``runs/r32_lp_first_pass.rst``), the
+revision's RTL is frozen as the copy that ``eco/clock_gates.lp.patch`` of
+aeeb8c2 makes: both levels signed off with nothing but the record open,
+every bench run matched 1.3 at the ports on the RTL and on both levels'
+synthesized and final netlists, and sign-off's equivalence checks passed.
+A later change to the copy needs a reason from a report, a review or a
+failing test. Closure from here changed only flow settings.
+
 Targets of the revision
 ~~~~~~~~~~~~~~~~~~~~~~~
 
