@@ -86,7 +86,10 @@ load_ff = 10.0
 # The lane alone with a behavioural crossbar whose reads take nine and ten
 # edges. The top's hub returns every read in six, so a lane there never has
 # two reads in flight and the latency monitor's second stamp stays unused.
+# The third run, at the top's six, holds every tile from the third on to the
+# revision's 11,857 cycles, because a unit that finishes a cycle early
+# changes only the timing at the ports.
 [[extra_bench]]
 top = "dce_lane_tb"
 files = ["tests/unit/dce_lane_tb.sv"]
-plusargs = ["+latency=10", "+latency=9 +case=tests/cases/dr5 +stall=30 +hold=300"]
+plusargs = ["+latency=10", "+latency=9 +case=tests/cases/dr5 +stall=30 +hold=300", "+tile_cycles=11857"]

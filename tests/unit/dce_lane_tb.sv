@@ -67,6 +67,7 @@ module dce_lane_tb;
   int          ref_delay;
   int          test_delay;
   int          latency;
+  int          tile_cycles;
   logic [31:0] count_words [1];
   logic [63:0] pix_words   [128*MAX_TILES];
   logic [127:0] ref_words  [256*MAX_TILES];
@@ -99,6 +100,12 @@ module dce_lane_tb;
     end
     if (latency < 3 || latency > 15) begin
       $fatal(1, "FAIL dce_lane: read latency %0d outside 3 to 15", latency);
+    end
+    if (!$value$plusargs("tile_cycles=%d", tile_cycles)) begin
+      tile_cycles = 0;
+    end
+    if (tile_cycles != 0 && (stall != 0 || hold != 0)) begin
+      $fatal(1, "FAIL dce_lane: the tile period is checked only without back-pressure");
     end
     $readmemh({folder, "/count.hex"}, count_words);
     tiles = int'(count_words[0]);
@@ -290,12 +297,16 @@ module dce_lane_tb;
   end
 
   // Difference stream, with random back-pressure (stall percent) and TREADY
-  // held low for hold cycles from the first beat of every tile
+  // held low for hold cycles from the first beat of every tile. From the third
+  // tile on, each tile must leave exactly tile_cycles after the one before,
+  // where that is given, because the revisions keep the product's timing at
+  // the ports cycle for cycle.
   int beats = 0;
   int tiles_out = 0;
   int last_end = 0;
   int longest = 0;
   int held = 0;
+  int periods = 0;
 
   always @(posedge clk) begin
     if (rst_n && diff_valid && beats % 256 == 0 && held < hold) begin
@@ -330,6 +341,13 @@ module dce_lane_tb;
       if (diff_last) begin
         if (tiles_out >= 2 && cycle - last_end > longest) begin
           longest <= cycle - last_end;
+        end
+        if (tiles_out >= 2 && tile_cycles != 0) begin
+          periods <= periods + 1;
+          if (cycle - last_end != tile_cycles) begin
+            $display("ERROR tile %0d out %0d cycles after the previous, expected %0d", tiles_out, cycle - last_end, tile_cycles);
+            errors <= errors + 1;
+          end
         end
         $display("tile %0d out at cycle %0d (%0d after the previous)", tiles_out, cycle, cycle - last_end);
         last_end <= cycle;
@@ -377,6 +395,10 @@ module dce_lane_tb;
     end
     if (stat_busy) begin
       $display("ERROR lane still busy");
+      errors++;
+    end
+    if (tile_cycles != 0 && periods == 0) begin
+      $display("ERROR no tile period measured in %0d tiles", tiles);
       errors++;
     end
     for (int b = 0; b < 4; b++) begin
