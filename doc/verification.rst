@@ -582,3 +582,78 @@ Not run or not reached
   was read and not run again. It shows the same differences as the top.
 * CI runs ``check-unit``. The unit testbenches of the complex multiplier,
   the shift fit and the subtractor are not part of CI.
+
+Release 1.6: the low-power revision
+-----------------------------------
+
+The revision's copy runs the locked bench and the revision-2 bench as they
+are, and ``make check-port-traces`` compares every run's top ports, cycle
+by cycle, with the 1.3 RTL (``flow/common/trace.mk``): the copy's RTL and
+both levels' synthesized and final netlists matched on all twelve runs (the
+netlists with ``scan_out`` left out and values before the resets' first
+release not judged). The comparison was seen to fail on a trace with one bit
+changed and on a copy with one port value changed in one cycle.
+
+Sign-off drew mutants on the copy in r32 at both levels; both draws passed
+their bars, and ten survived. Each was read against the RTL and, where a
+port of its level could not show it, is listed with the reason; monitors in
+a scratch copy of the lane's bench backed the readings (largest in-flight
+count 11, no port-1 write to B without one on port 0, no ramp held off with
+16 stages, no tail stamp at six-cycle reads). Mutant 92 changes only the
+timing at the ports, and the lane's extra bench now has a run that holds
+every tile from the third on to 11,857 cycles (``+tile_cycles=11857``); it
+fails at 11,856 on the unchanged copy and with the mutant made by hand. An
+extra bench counts for the mutant and coverage checks but not at a release,
+where the design's own bench gives 86.7% and 85.0% at the lane.
+
+====  =====  =======  ==========================================  ==============  ==================================================================
+No.   level  draw     change                                      verdict         test or reason
+====  =====  =======  ==========================================  ==============  ==================================================================
+14    lane   all      ``u_buffer_b.write0_valid_q`` stuck at 1    no port can     Buffer B's port-0 registers are gated by ``write0_valid`` and keep
+                      (``dce_spectrum_buffer.sv:50``)             show it         the last port-0 write, so the stuck valid rewrites that half word
+                                                                                  with the data it already holds. Port 1 writes only in the same
+                                                                                  cycle as port 0, and the reference copy rewrites all of B before B
+                                                                                  is read after a reset.
+21    lane   all      ``inflight[8]`` stuck at 0 in               no port can     The sequencer issues one butterfly a cycle into a pipeline that
+                      ``pipeline_empty`` (``dce_lane.sv:652``)    show it         never stalls, so ``inflight`` never passes the pipeline depth (11
+                                                                                  at most in every lane run) and bit 8 is always 0.
+27    lane   all      ``tile_parity`` never toggles               no port can     The control hands the next tile to the readout only after
+                      (``dce_subtractor.sv:76``)                  show it         ``diff_end``, when the last beat of the previous tile has left the
+                                                                                  port, so no older beat is queued when the next tile writes its
+                                                                                  TUSER slot, and one slot gives the same ``diff_user``.
+90    lane   control  ``u_ramp.generated[6]`` inverted in the     no port can     With sixteen CORDIC stages ``rotate_ready`` is tied high, so the
+                      hold arm of ``else if (advance)``           show it         ramp advances in every cycle that it runs. The hold arm acts only
+                      (``dce_ramp.sv:85``)                                        while the ramp is idle, and ``start`` reloads ``generated`` before
+                                                                                  it is read.
+92    lane   control  ``settle`` restarts at 1 instead of 0       new test        Third run of the lane's extra bench, ``+tile_cycles=11857``:
+                      (``dce_band_products.sv:146``)                              every tile from the third on must leave exactly 11,857 cycles after
+                                                                                  the one before. The mutant ends the normalization one cycle early
+                                                                                  with the same shifts, so the data are right and every tile leaves
+                                                                                  after 11,856 cycles.
+95    lane   control  read clock gate of ``u_buffer_a``           no port can     The SRAM's read clock then runs in every functional cycle, but the
+                      SRAM 1: ``enable`` stuck at 1 in            show it         macro reads only while ``ren_in`` is high, which is still the
+                      ``enable && !test_mode``                                    access, so the extra edges change nothing. In test mode both
+                      (``dce_macro_clock_gate.sv:13``)                            versions keep the gate shut.
+17    top    all      ``u_lane2.u_ramp.minus_dx`` loads ``-dx``   no port can     ``dx`` changes only on the edge that raises the band's ``done``, one
+                      on every edge but the start one             show it         edge before ``ramp_start``, and the band stays idle until the ramp
+                      (``dce_ramp.sv:77``)                                        and the inverse transform are over, so ``minus_dx`` holds ``-dx``
+                                                                                  whenever it is used.
+25    top    all      ``u_lane2`` latency monitor: ``bank_tail``  no port can     The tail stamp loads only when a lane has a second read accepted
+                      loaded with bank bit 1 set                  show it         before the first returns. The top's crossbar returns every read in
+                      (``dce_crossbar_port.sv:120``)                              six cycles and a lane's slot comes round every eight, so that never
+                                                                                  happens in the top (the lane's bench reaches it with reads of nine
+                                                                                  and ten).
+97    top    control  ``u_bank_manager.ref_exp`` loads on every   no port can     A lane takes ``job_ref_exp`` only in the cycle after its grant, and
+                      edge instead of on ``ref_hit``              show it         on the grant edge both versions load the claimed bank's exponent.
+                      (``dce_bank_manager.sv:233``)                               The payload reaches nothing else.
+99    top    control  ``u_lane3.u_phase_fit.load`` taken in       no port can     The divider then loads on the last IDLE edge, one cycle before
+                      IDLE instead of LOAD_X                      show it         LOAD_X, and holds through LOAD_X. The last pair reaches the sums
+                      (``dce_phase_fit.sv:185``)                                  three edges before that, and the weight floor is latched once a
+                                                                                  tile, so both loads take the same operands.
+====  =====  =======  ==========================================  ==============  ==================================================================
+
+Mutants 14 and 95 exist only because of the clock gates: with the same change
+made by hand, the revision-2 copy fails the lane bench at once and the
+revision's copy passes. The other eight read the same in revision 2 (90 as
+far as sixteen CORDIC stages go). Mutant 14 would show if ``test_mode`` rose
+for a cycle in functional operation, which the plan gives no function to.
