@@ -21,6 +21,11 @@ file mkdir $reports
 
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 read_sdc $::env(SDC)
+# Margins that a part keeps beyond the constraints while cells move to
+# higher thresholds (MARGIN_SCRIPTS), so that no swap spends them
+if {[info exists ::env(MARGIN_SCRIPTS)]} {
+  foreach script $::env(MARGIN_SCRIPTS) { source $script }
+}
 set_propagated_clock [all_clocks]
 
 # Worst slew over a list of pins

@@ -82,6 +82,16 @@ override LANE_ROUTED_HOOKS := tools/hooks/routed_repair_setup.tcl
 override LANE_ROUTED_SETUP_MARGIN := 40
 override TOP_GATE_BALANCE_LIMIT := 30
 
+# The repair on extracted wires takes the margins that flat timing needs at
+# the top's outputs (flow/top/flat_margins.tcl); r33 missed flat hold at the
+# difference stream's outputs by 4.5 ps and had +27.3 ps of setup at the
+# front-end bus
+override TOP_ROUTED_HOOKS := flow/top/flat_margins.tcl tools/hooks/routed_repair.tcl
+# and the leakage stage keeps them: with the constraints alone it moved the
+# front-end bus's output paths, which kept about 75 ps at the top, to RVT
+# cells down to its 75 ps margin, which left +27.3 ps flat
+override TOP_LEAKAGE_MARGIN_SCRIPTS := flow/top/flat_margins.tcl
+
 # The 1.2 layouts that the frozen checks start from
 DERIVATIVE_BASE_FINAL := 1
 

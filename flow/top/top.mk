@@ -350,8 +350,13 @@ TOP_LEAKAGE_MAX_SLEW := 256
 # Registers on paths under this much setup slack go to SLVT (unused at
 # 1.0625 GHz)
 TOP_FLOP_SPEEDUP_SLACK :=
+# Scripts of extra margins that the leakage stage keeps (empty for the base)
+TOP_LEAKAGE_MARGIN_SCRIPTS :=
 top_leakage_settings := LEAKAGE_SETUP_MARGIN=$(TOP_LEAKAGE_SETUP_MARGIN) LEAKAGE_MAX_SLEW=$(TOP_LEAKAGE_MAX_SLEW) \
   HOLD_MARGIN=$(TOP_HOLD_MARGIN) FLOP_SPEEDUP_SLACK=$(TOP_FLOP_SPEEDUP_SLACK)
+ifneq ($(strip $(TOP_LEAKAGE_MARGIN_SCRIPTS)),)
+top_leakage_settings += MARGIN_SCRIPTS='$(TOP_LEAKAGE_MARGIN_SCRIPTS)'
+endif
 
 .PHONY: top-leakage
 top-leakage: $(TOP_BUILD)/leakage/7_leakage.odb
