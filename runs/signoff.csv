@@ -47,6 +47,22 @@ dce_lane_c8,setup_slack_ns,0.049102
 dce_lane_c8,synth_cells,21530
 dce_lane_c8,timed_endpoints,26240
 dce_lane_c8,wire_length_um,172716
+dce_lane_lp,bench_cordic_stages,16
+dce_lane_lp,bench_read_latency_max,6
+dce_lane_lp,bench_read_latency_min,6
+dce_lane_lp,bench_tile_cycles,11857
+dce_lane_lp,cell_area_um2,4480.4
+dce_lane_lp,core_area_um2,7732.88
+dce_lane_lp,die_area_um2,12669.9
+dce_lane_lp,excepted_endpoints,0
+dce_lane_lp,exceptions,4
+dce_lane_lp,hold_slack_ns,0.010869
+dce_lane_lp,period_ns,0.941
+dce_lane_lp,power_mw,30.3573
+dce_lane_lp,setup_slack_ns,0.039698
+dce_lane_lp,synth_cells,23446
+dce_lane_lp,timed_endpoints,27262
+dce_lane_lp,wire_length_um,180841
 handsaw_dce,bench_cordic_stages,16
 handsaw_dce,bench_read_latency_max,6
 handsaw_dce,bench_read_latency_min,6
@@ -123,3 +139,22 @@ handsaw_dce_eco1,synth_cells,21588
 handsaw_dce_eco1,tile_cycle_margin,2143
 handsaw_dce_eco1,timed_endpoints,35960
 handsaw_dce_eco1,wire_length_um,857206
+handsaw_dce_lp,bench_cordic_stages,16
+handsaw_dce_lp,bench_read_latency_max,6
+handsaw_dce_lp,bench_read_latency_min,6
+handsaw_dce_lp,bench_tile_cycles,11857
+handsaw_dce_lp,cell_area_um2,5335.17
+handsaw_dce_lp,core_area_um2,36541
+handsaw_dce_lp,die_area_um2,89639.6
+handsaw_dce_lp,excepted_endpoints,104
+handsaw_dce_lp,exceptions,12
+handsaw_dce_lp,hold_slack_ns,0.008367
+handsaw_dce_lp,max_delays_ns,7.823
+handsaw_dce_lp,period_ns,0.941
+handsaw_dce_lp,power_mw,152.579
+handsaw_dce_lp,read_latency_spread,0
+handsaw_dce_lp,setup_slack_ns,0.051479
+handsaw_dce_lp,synth_cells,21592
+handsaw_dce_lp,tile_cycle_margin,2143
+handsaw_dce_lp,timed_endpoints,33856
+handsaw_dce_lp,wire_length_um,882288
