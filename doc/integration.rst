@@ -193,6 +193,61 @@ AXI4-Lite                     south 107  -3.968 to -2.944 +0.000
 
 .. pin-offsets end
 
+The low-power revision
+----------------------
+
+Release 1.6 adds ``handsaw_dce_lp``, a revision of the 1.3 top that draws
+less power and does the same thing, cycle for cycle at the ports: the
+function of revision 2 (ID 0x44434532), the same ports, clocks, modes, port
+budgets, supplies and sixteen CORDIC stages, with four ``dce_lane_lp`` lanes.
+It gates the clocks of the SRAMs and of idle register groups in its RTL
+(:doc:`plan`, Release 1.6). It drops into the 1.3 part's place: sign-off's
+frozen checks hold the top's ports, pin shapes, pin order and outline to the
+1.2 top's routed layout, and the lane's to the 1.2 lane's. The module names
+stay ``dce_lane`` and ``handsaw_dce``, so the two parts' views must not share
+a library on the chip.
+
+In scan shift (``test_mode`` high) the SRAM clocks stay stopped, so a shift
+never writes a spectrum or a pixel buffer, and the register gates pass the
+clock, so the twenty chains shift as in 1.3.
+
+Its release run is r35, whose DEFs are byte for byte those of the recording
+run r34; the figures below are r34's (``runs/r34_lp_release.rst``).
+
+=============================== ============================ ============================
+item                            1.3 (r19)                    1.6 revision (r34)
+=============================== ============================ ============================
+die, top / lane                 264.33 x 339.12 um /         the same (frozen check)
+                                126.14 x 100.44 um
+pins and pin order              1.2's                        the same (frozen check)
+sign-off, lane / top            PASS / PASS (r21, release)   PASS / PASS (r34; r35 with the release bars)
+setup at SS, lane / top / flat  +43.8 / +64.1 / +48.3 ps     +39.7 / +51.5 / +43.3 ps
+hold at FF, lane / top / flat,  +7.4 / +9.5 / +9.1 ps        +10.9 / +8.4 / +8.3 ps
+both modes
+power at the workload, block    359.2 mW                     152.6 mW
+SRAMs / standard cells          291.3 / 67.9 mW              106.3 / 46.2 mW
+leakage of standard cells at    148.6 / 158.0 uW (1.2)       158.4 / 170.1 uW
+SS, 100 C, lane / top
+IR drop, lane / top             0.25% / 1.16%                0.14% / 0.90%
+tile cycles; pixel rate         11,857; 367 Mpixel/s         11,857; 367 Mpixel/s
+timing views of the lane        ``build/dce_lane/views``     ``build/dce_lane_lp/views``
+hand-off                        ``make handoff``             ``make handoff DERIVATIVE=lp``,
+                                                             in ``build/handoff_lp``
+=============================== ============================ ============================
+
+``make handoff DERIVATIVE=lp``, run on the build of the release run, gathers
+the revision's views into ``build/handoff_lp`` with the same files, folders
+and names as the table of Hand-off views below, each checked against what
+the revision's own sign-off runs read, and ``MANIFEST`` with the sha256 of
+each; it refuses the lot if a view is missing or differs.
+
+The SRAM figures rest on the kit's typical-only views, which charge each
+clock pin 1.345 pJ on both edges whether or not the SRAM is accessed. The
+revision stops those clocks in the cycles without an access, so its saving
+of about 185 mW in the SRAMs is an estimate from those views, not a
+measurement of a memory. The standard cells save about 22 mW, most of it in
+the lanes' clock trees and the CORDIC's registers.
+
 Outline and pins
 ----------------
 
