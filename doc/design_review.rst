@@ -226,3 +226,42 @@ DR-25 medium   With the lane about 2.8 um narrower the channel    The front-end 
                                                                                                                    the routed DEF), r25, r26,
                                                                                                                    r30 (10 groups)
 ===== ======== ================================================== ================================================ ===========================
+
+Review of the release 1.6 plan
+------------------------------
+
+The plan for release 1.6 (:doc:`plan`, Release 1.6) was reviewed before the
+revision's RTL. Each finding names the run or check that shows the fix.
+
+===== ======== ================================================== ================================================ ===========================
+id    severity failing case                                       fix                                              covered by
+===== ======== ================================================== ================================================ ===========================
+DR-26 high     Gating the hub's request registers by their valid  The hub's request registers of the lane ports    the gated groups with their
+               puts a gate's clock pin at the end of the flat     keep 1.3's clocking; the lane's gated request    enables' 1.3 slack (r31,
+               lane-to-hub stage (+82.7 ps in 1.3); a gate's      register keeps their inputs quiet. A group is    ``lp-enable-slack``: least
+               enable setup and the gated branch's insertion cost gated only where its enable's 1.3 slack covers   168 ps); flat setup of the
+               65 to 115 ps, so the stage would end near -15 to   the gate's cost and the +30 ps floor, 145 ps in  lane-to-hub stage +84.2 ps
+               -30 ps.                                            all.                                             on r34's layouts (no
+                                                                                                                   crossbar stage is gated)
+DR-27 medium   The cell target was 1.2's own count, 146,162; the  The target is 1.2's count plus the counted gates cells by kind against 1.2
+               revision adds 80 SRAM gates, about 60 register     and buffers: at most 146,500 placed.             (r34, ``scripts/cell_growth
+               gates, the SRAM gates' shift hold-off and leaf                                                      .py``): lane 27,226 with
+               buffers, and removes nothing.                                                                       1,309 hold cells (2,496),
+                                                                                                                   top 34,587 with 3,034
+                                                                                                                   (2,193), block 143,491
+DR-28 medium   CI stood near its bound after 1.4 and 1.5, and the CI adds the copy's bench, four-state check,      ``.ci/run`` on a clean
+               copy brings two syntheses, early checks on two     early checks on its own netlists and port traces checkout of 2a18de9, empty
+               levels, a bench and a campaign of mutants and      against 1.3 (``ci-lp``); its mutants and         HOME, nothing else running:
+               coverage.                                          coverage would take the place of the base lane's 775 s, 13 steps passed
+                                                                  16-stage campaign only past 1,200 s.             (``ci-lp`` 303 s)
+DR-29 medium   An enable held at 1 reloads a register every       Register gates go through the clock-gate wrapper the copy's mutant draws in
+               cycle, as 1.3 did, so no run can fail on it; a     with an existing valid as the enable, and the    r32 and r34 (lane 86.7% and
+               cross-module phase enable may leave the sign-off's registers get no load condition; the internal-   85.0% by the design's own
+               proof undecided, and a test of a stopped SRAM      clock test is dropped. A survivor gets a better  bench, top 28 of 30 and 18
+               clock needs a probe inside the design.             test or is listed with its reason.               of 20): nine survivors
+                                                                                                                   listed with reasons, one
+                                                                                                                   (92) caught by a new lane
+                                                                                                                   bench run
+                                                                                                                   (:doc:`verification`,
+                                                                                                                   Release 1.6)
+===== ======== ================================================== ================================================ ===========================
