@@ -93,6 +93,23 @@ r29  the derivative, clean make sign-off     lane +49.1 0         lane +9.0 46  
      bars (release 1.5); trials                                                               r28; trials: top
      t1 to t3 of the top's                                                                    +62.7 / +7.7 ps, 90
      macro clocks                                                                             tracks (t3)
+r30  the derivative, release    sign-off     lane +49.1 0         lane +9.0 46       0        SIGNOFF PASS at both
+     run from a clean clone                  top +61.6            top +8.4  tracks            levels, same DEFs as
+     (release 1.5); trial t4 of                                                               r28
+     the hub gap
+r31  1.3's layouts, timing and  sign-off     lane +43.8 0         lane +7.4 -        -        359.2 mW, 291.3 of it
+     power again                (timing,     top +64.1            top +9.5                    in SRAMs
+                                power)
+r32  the low-power revision     sign-off     lane +22.0 0         lane      30       0        FAIL on record only;
+     (release 1.6), first full               top +57.5            +10.9 top tracks            152.0 mW
+     pass                                                         +8.3
+r33  the revision, lane's       sign-off     lane +39.7 0         lane      22       0        SIGNOFF PASS at both
+     routed setup margin,                    top +51.7            +10.9 top tracks            levels; flat hold
+     recording                                                    +8.4                        -4.5 ps
+r34  the revision, flat margins sign-off     lane +39.7 0         lane      22       0        SIGNOFF PASS at both
+     in the top's repair and                 top +51.5            +10.9 top tracks            levels, every step;
+     leakage, recording                                           +8.4                        152.6 mW, 143,491
+                                                                                              cells
 ==== ========================== ============ ========== ========= ========= ======== ======== =====================
 
 Overflow is the top's global route after repair, over the routing reserve

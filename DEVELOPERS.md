@@ -139,7 +139,13 @@ the gate, and the gate's clock pin comes off the net and goes on the macro's
 clock buffer (`detach_macro_clocks` in `flow/common/clock.tcl`); scan
 keeps such gates shut (`drives_macro_only` in `flow/common/scan.tcl`). The
 top's `6_cts.register_clock.rpt` gives the register clock's mean arrival
-against the core clock's port registers.
+against the core clock's port registers. Two settings of the revision act in
+its own stages alone: `LANE_ROUTED_SETUP_MARGIN` with
+`tools/hooks/routed_repair_setup.tcl` (a setup margin for the lane's routed
+repair, kept off the port paths so that the lane's views move little), and
+`flow/top/flat_margins.tcl` in the top's routed repair and leakage stage
+(`TOP_LEAKAGE_MARGIN_SCRIPTS`), which holds the margins that flat timing
+needs at the difference stream's and front-end bus's outputs.
 
 `scripts/overflow_nets.py` puts a top's global-route overflow in areas
 against the hub and the fourth bank and classes the nets named at that
