@@ -134,6 +134,13 @@ lane-floorplan-check: $(LANE_BUILD)/place/5_place.odb
 lane-equivalence: $(LANE_BUILD)/global_place/4_global_place.odb
 	$(call run_equivalence,$(realpath $(LANE_BUILD))/equivalence,$(LANE),$(LANE_RTL),$(<:.odb=.v),$(LANE_BUILD)/synth/hints,$(CELL_LIBS_SS) $(LANE_MACRO_LIBS),scan_out)
 
+# The routed lane's netlist against the RTL, for a part signed off without
+# a full proof of that pair
+.PHONY: lane-equivalence-final
+lane-equivalence-final:
+	test -s $(LANE_BUILD)/final/$(LANE).v
+	$(call run_equivalence,$(realpath $(LANE_BUILD))/equivalence_final,$(LANE),$(LANE_RTL),$(LANE_BUILD)/final/$(LANE).v,$(LANE_BUILD)/synth/hints,$(CELL_LIBS_SS) $(LANE_MACRO_LIBS),scan_out)
+
 # The design description for early sign-off, until designs/ holds the lane's own.
 # LANE_SIGNOFF_ARGS can point at another one.
 LANE_DESIGN_JSON  := $(firstword $(wildcard designs/$(LANE).json) build/f1/$(LANE).json)
