@@ -65,6 +65,14 @@ macros; the block keeps under the 146,500 of the target and under 1.2's
 146,162 (``scripts/cell_growth.py``: the lane's hold repair falls from 2,496
 to 1,309 cells, the top's rises from 2,193 to 3,034).
 
+Equivalence: sign-off's ``equiv`` (final netlist against the synthesized
+one) passed at both levels, and its ``rtl`` (final netlist against the
+copy's RTL) passed at both, at the lane with 246 of 20,225 compare points
+left to 20,000 random cycles. ``make DERIVATIVE=lp lane-equivalence-final``
+then proved r34's routed lane netlist equal to the copy's RTL (the
+equivalence checker's verdict EQUIVALENT, scan_en and test_mode at 0, in
+11 s); with one AND2 of that netlist made an OR2 it answered NOT-EQUIVALENT.
+
 Tree stage of the top
 ---------------------
 
