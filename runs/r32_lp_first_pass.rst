@@ -65,6 +65,8 @@ CORDIC's registers from 1.59 to 0.25 mW. Leakage of standard cells at SS and
 100 C (the leakage stages): 158.4 uW in a lane and 147.9 uW in the top (1.2:
 148.6 and 158.0).
 
+``r32_layout.png`` and ``r32_dce_lane.png`` are r32's final pictures at 40%.
+
 Tree stage of the top
 ---------------------
 

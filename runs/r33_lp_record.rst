@@ -59,3 +59,7 @@ difference stream's outputs for 50 ps more hold and the front-end bus for
 margins while it swaps cells (``TOP_LEAKAGE_MARGIN_SCRIPTS``). The margins
 act on those two buses alone and only inside the flow; the constraints and
 sign-off are unchanged.
+
+r33's layouts were laid out again in the same build for the fix, so no
+picture of r33 was kept; its lane is r34's (``dce_lane_lp.png``), and its
+top differs from r34's from the route stage on.
