@@ -220,7 +220,7 @@ item                            1.3 (r19)                    1.6 revision (r34)
 die, top / lane                 264.33 x 339.12 um /         the same (frozen check)
                                 126.14 x 100.44 um
 pins and pin order              1.2's                        the same (frozen check)
-sign-off, lane / top            PASS / PASS (r21, release)   PASS / PASS (r34; r35 with the release bars)
+sign-off, lane / top            PASS / PASS (r21, release)   PASS / PASS (r35, release bars)
 setup at SS, lane / top / flat  +43.8 / +64.1 / +48.3 ps     +39.7 / +51.5 / +43.3 ps
 hold at FF, lane / top / flat,  +7.4 / +9.5 / +9.1 ps        +10.9 / +8.4 / +8.3 ps
 both modes

@@ -108,6 +108,68 @@ control by the design's own bench, survivors 14, 21, 27, 90 and 95 (92 is
 caught). The top's: survivors 17, 25, 97 and 99. Each has its reason in
 ``doc/verification.rst`` (Release 1.6).
 
+Release run r35
+---------------
+
+r35 is ``make signoff DERIVATIVE=lp THREADS=8 SIGNOFF_FLAGS=--release`` from a
+clean clone of 2a18de9 (which holds r34's figures in ``runs/signoff.csv``),
+with ``build/`` a link to a new, empty folder. It ran uninterrupted in 4,480 s
+(05:00:17 to 06:14:57 UTC); beside it ran only short scripts, the hand-off check on
+the development build and the routed lane's equivalence proof::
+
+    SIGNOFF PASS dce_lane_lp: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS handsaw_dce_lp: 31 passed; not applicable: antenna, rebuilt, faults
+    signoff: every step passed
+
+Both levels' final DEFs are byte for byte r34's, and so are the 1.2 lane's
+and top's that the frozen checks start from (``sha256sum``)::
+
+    ad1d70ccefa6cd360c5953a170e8aaa077392fe8d0067fc112da8f04fbae2b9e  1.6 lane
+    0292d516c05d547de8edce55863e37d033ad10dab51ca80c59ed83d71e04c883  1.6 top
+    dcc7bad88cb63fef64c446d5e1a17de43cefe7d4f8de4d030281c0622d2825e8  1.2 lane
+    5a175c0abcde58701f13fd1ea6f1c0a9bec448508d5cdd6da3f0bc59f26c34d6  1.2 top
+
+Flat timing::
+
+    func setup SS      wns     43.3 ps  tns       0.0 ps  unannotated 1718/153375 (1.12%)  PASS
+    func hold FF       wns      8.3 ps  tns       0.0 ps  unannotated 1718/153375 (1.12%)  PASS
+    shift setup SS     wns   4486.2 ps  tns       0.0 ps  unannotated 1718/153375 (1.12%)  PASS
+    shift hold FF      wns      8.3 ps  tns       0.0 ps  unannotated 1718/153375 (1.12%)  PASS
+
+======================================== ======== ==========
+step                                     start    time (s)  
+======================================== ======== ==========
+derivative-base                          05:00:17 500
+lane-final                               05:08:37 186
+lane-views                               05:11:43 10
+derivative-lane-signoff-full             05:11:53 1,157
+top-final                                05:31:10 338
+derivative-top-signoff-full              05:36:48 2,040
+derivative-check-scan-final              06:10:48 36
+derivative-check-xprop                   06:11:24 0
+check-flat-timing                        06:11:24 28
+check-spares                             06:11:52 11
+derivative-check-vt                      06:12:03 3
+lane-floorplan-check                     06:12:06 1
+top-floorplan-check                      06:12:07 3
+top-final-crossbar                       06:12:10 8
+check-port-traces-lp-final               06:12:18 159
+======================================== ======== ==========
+
+Hand-off
+--------
+
+``make handoff DERIVATIVE=lp`` on r35's build gathered 20 views and
+``MANIFEST`` into ``build/handoff_lp`` (``sha256sum -c MANIFEST`` passes).
+Its head::
+
+    # dce_lane: build/signoff/dce_lane_lp/report.json says PASS (report sha256 29b16999390fd4078fa30fc03e9426527c4ab330903b0ae71181cc2f594592c3)
+    # handsaw_dce: build/signoff/handsaw_dce_lp/report.json says PASS (report sha256 6a0f80c45f96b9b412079100a2353e593dc6962b4bfff40d3bcafa19235e3dba)
+
+With the lane's TT Liberty view moved away for a moment, a second call
+stopped with ``handoff: 1 problems, nothing gathered`` and exit 2 from the
+script; the view was put back and the hand-off gathered again, as above.
+
 DEF hashes
 ----------
 
