@@ -1096,6 +1096,20 @@ synthesized and final netlists, and sign-off's equivalence checks passed.
 A later change to the copy needs a reason from a report, a review or a
 failing test. Closure from here changed only flow settings.
 
+Closure and release of the revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Closure changed flow settings of the revision alone. The lane's repair on
+extracted wires aims 40 ps of setup on the paths inside the lane (r32 had
++22.0 ps on buffer B's write masks), and the top's repair and leakage stage
+keep the margins that flat timing needs at the difference stream's and the
+front-end bus's outputs, whose budgets flat timing sets against the lanes'
+mean clock (r33 missed flat hold there by 4.5 ps). r34 recorded the figures;
+the release run r35, from a clean clone of 2a18de9, passed sign-off at both
+levels with the release bars and every project step, with both DEFs byte
+for byte r34's (``runs/r34_lp_release.rst``). The top's first global route
+ends 34 tracks over the reserve, 4 over the target, with 22 after repair.
+
 Targets of the revision
 ~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -110,6 +110,9 @@ r34  the revision, flat margins sign-off     lane +39.7 0         lane      22  
      in the top's repair and                 top +51.5            +10.9 top tracks            levels, every step;
      leakage, recording                                           +8.4                        152.6 mW, 143,491
                                                                                               cells
+r35  the revision, release run  sign-off     lane +39.7 0         lane      22       0        SIGNOFF PASS at both
+     from a clean clone                      top +51.5            +10.9 top tracks            levels, release bars,
+     (release 1.6)                                                +8.4                        same DEFs as r34
 ==== ========================== ============ ========== ========= ========= ======== ======== =====================
 
 Overflow is the top's global route after repair, over the routing reserve
