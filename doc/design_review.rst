@@ -20,8 +20,11 @@ DR-1  high     Buffer B reused on a schedule: with m_diff TREADY  B changes hand
                layout reaches bins 0 to 3 only after cycle 64.                                                     checked)
 DR-2  high     With m_spec held for 15,000 cycles, four test      The next forward transform starts only once A is bench ``dr2`` (m_spec
                banks and four unclaimed references fill the       written to its test bank. References, claimed or TREADY low 15,000 cycles
-               pool, and the next forward transform overwrote an  not, hold at most four banks. Test banks are     while s_ref fills)
-               undrained test spectrum in A.                      granted in tile order.
+               pool, and the next forward transform overwrote an  not, hold at most four banks. Test banks are     while s_ref fills; from a
+               undrained test spectrum in A.                      granted in tile order, and only to a tile whose  core reset, m_spec held
+                                                                  reference already has a bank.                    28,000 cycles, then a
+                                                                                                                   reference beat every 30
+                                                                                                                   cycles)
 DR-3  high     The register clock's phase followed the release of The chip's divider drives ``reg_phase``, which   bench ``dr3``; timing in
                rst_n: on the wrong phase an AXI4-Lite input has   enables the register-clock gate. It is           func mode with the
                941 - 940 - 28 = -27 ps, and four subsystems can   registered at its pin, with no reset and a       ``reg_phase`` budget

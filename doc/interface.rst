@@ -78,10 +78,15 @@ lane.
 Reference ``t`` (counted from 0 after the core reset) is written into bank
 ``(t + t/4) mod 8``, and the fill waits until that bank is free. With four lanes
 taking tiles in turn, every lane then reads every bank within 32 tiles. Test
-banks are the lowest-numbered free bank, and a test grant wins a bank that the
-fill wants in the same cycle. The bank manager looks at one lane in each cycle,
-in turn, for both kinds of request, so a request waits at most three cycles for
-its turn once its bank is ready.
+banks go in tile order, each to the lowest-numbered free bank, and tile ``t``
+gets one only once the fill has taken a bank for reference ``t``. A test grant
+wins a bank that the fill wants in the same cycle. The bank manager looks at one
+lane in each cycle, in turn, for both kinds of request, so a request waits at
+most three cycles for its turn once its bank is ready. A lane that holds a test
+bank therefore always has its reference in a bank and finishes the tile, so the
+banks cannot deadlock: every tile taken comes out on m_diff and m_spec, in
+order, at whatever pace the four streams allow (:doc:`plan`, Crossbar and
+banks).
 
 Register interface
 ------------------
@@ -219,7 +224,8 @@ every read and keeps the last value for each bank.
 Request and release order at the lane: a lane claims the reference of a tile
 only after its difference readout of the previous tile has left B, and it asks
 for a test bank only after its forward transform. The bank manager grants
-references when they are complete and test banks in tile order. A grant passes
+references when they are complete and test banks in tile order, to a tile whose
+reference already has a bank. A grant passes
 the lane's input register, so ``job_ref_req`` and ``job_test_req`` stay high for
 one cycle after their grant pulse, and the bank manager must not grant the same
 lane again in that cycle. ``job_test_done`` follows the last write request by

@@ -322,13 +322,36 @@ The bank manager gives every bank one owner at a time:
 * A lane claims the reference of its tile once that reference is complete,
   copies it into B and releases the bank.
 * A lane asks for a test bank after its forward transform. Test banks are
-  granted in tile order, and only from free banks. The lane writes A into it and
-  hands it over with its block exponent.
+  granted in tile order, only from free banks, and only to a tile whose
+  reference already has a bank: tile ``t`` waits until the fill has taken a bank
+  for reference ``t``. The lane writes A into it and hands it over with its
+  block exponent.
 * The drain sends test banks out on m_spec in tile order and frees them.
 
 References hold at most four banks, so at least four remain for test spectra,
-and a lane holding a test bank always finishes writing it: the pool cannot
-deadlock.
+and a lane holding a test bank has its reference in a bank, so it always
+finishes writing it: the pool cannot deadlock, whatever the pace of the
+streams. Take the oldest tile ``t`` whose test spectrum has not left on m_spec.
+Every older tile has left, so its test bank is free and its reference was
+released before its test spectrum was written.
+
+* If reference ``t`` has no bank, the fill is at ``t``. No later reference has a
+  bank, and no later tile a test bank (test banks go only to tiles whose
+  references have banks), so all eight banks are free and the fill takes bank
+  ``(t + t/4) mod 8`` once s_ref offers the reference.
+* If reference ``t`` has a bank and tile ``t`` has no test bank, no later tile has
+  one either (test banks go in tile order), so only references hold banks, at
+  most four, and tile ``t`` gets a free bank once its lane asks.
+* Once both have banks, reference ``t`` completes as s_ref delivers it; the lane
+  claims it once its previous tile's differences have left B, which needs only
+  m_diff to move; the lane copies and releases it, writes A into its test bank
+  and hands it over, and the drain takes that bank next.
+
+So tile ``t`` leaves on m_spec, and by the same step every tile after it. Each
+step waits only for the streams, which AXI4-Stream lets stall for any finite
+time. A test grant still wins a bank that the fill wants in the same cycle; it
+can do so only for a tile whose reference the fill has passed, so it delays the
+fill and never blocks it.
 
 Tiles are numbered from 0 after reset, modulo 256. Test tiles go to the enabled
 lanes round-robin, and differences leave in tile order.

@@ -31,7 +31,13 @@ run             what it shows
                 ``read_latency_min`` and ``read_latency_max`` (all 32 lane-bank
                 pairs must have been read)
 ``dr1``         m_diff TREADY low for 2,048 cycles at the start of a readout
-``dr2``         m_spec TREADY low for 15,000 cycles while s_ref keeps filling
+``dr2``         m_spec TREADY low for 15,000 cycles while s_ref keeps filling;
+                then, from a core reset, nine tiles with m_spec held 28,000
+                cycles from the first beat, so that test spectra take every free
+                bank, and from another core reset ten tiles with a reference
+                beat only every 30 cycles (``ref_period``), so that the lanes
+                ask for test banks before their references have banks; every
+                tile must come out, in order
 ``dr3``         master clock and ``reg_phase`` from one divider model; AXI4-Lite
                 outputs change only in step with the master's edges
 ``reset_core``  rst_n alone in mid-traffic and during a prefetch with 40 of 128

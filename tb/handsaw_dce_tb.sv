@@ -223,6 +223,7 @@ module handsaw_dce_tb;
   int ref_beat = 0;
   int ref_limit = 0;
   int ref_gap_pct = 0;
+  int ref_period = 0;
   bit ref_user_noise = 0;
   int ref_beats_total = 0;
   bit ref_force_offer = 0;
@@ -584,6 +585,9 @@ module handsaw_dce_tb;
       return;
     end
     offer = (ref_beat != 0 || ref_seq < ref_limit) && (ref_force_offer || $urandom_range(99) >= ref_gap_pct);
+    if (ref_period != 0 && cycle % ref_period != 0) begin
+      offer = 0;
+    end
     ref_force_offer = 0;
     ref_valid_next = offer;
     if (!offer) begin
@@ -1141,6 +1145,27 @@ module handsaw_dce_tb;
     wait_outputs(tiles);
     report_streams(tiles);
     check_tile_counters(tiles, tiles, "dr2");
+
+    // The bank pool from a core reset: m_spec held off until test spectra
+    // take every free bank, then references slower than the lanes use them.
+    // Nine and then ten tiles must come out.
+    max_cycles = cycle + 240000;
+    set_stalls(0, 0);
+    core_reset(16, tiles);
+    wait_core_ready();
+    spec_stall_length = 28000;
+    spec_stall_seq = tiles;
+    allow_tiles(tiles + 9);
+    wait_outputs(tiles + 9);
+    check_tile_counters(9, 9, "dr2 after the long m_spec stall");
+    core_reset(16, tiles + 9);
+    wait_core_ready();
+    ref_period = 30;
+    allow_tiles(tiles + 19);
+    wait_outputs(tiles + 19);
+    ref_period = 0;
+    check_tile_counters(10, 10, "dr2 with a reference beat every 30 cycles");
+    report_streams(tiles + 19);
   endtask
 
   // Run 4, register clock alignment, with accesses to every register-domain register

@@ -1,8 +1,9 @@
 // Ownership of the eight spectrum banks.
 // Every bank carries a state, a tile number and a block exponent. The fill takes
 // free banks round-robin while fewer than four banks hold references, lanes claim
-// complete references and ask for test banks in tile order, and the drain takes
-// finished test banks in tile order. Lane requests are examined one lane a cycle
+// complete references and ask for test banks in tile order, a test bank goes only
+// to a tile whose reference already has a bank, and the drain takes finished test
+// banks in tile order. Lane requests are examined one lane a cycle
 // in turn, and every grant leaves from a register.
 module dce_bank_manager (
   input  logic            clk,
@@ -129,7 +130,10 @@ module dce_bank_manager (
 
   assign ref_hit = ref_req_q[turn] && (ref_match != 8'd0);
 
-  // Test bank, lowest free bank for the next tile in order
+  // Test bank, lowest free bank for the next tile in order, once that tile's
+  // reference has a bank (the fill has passed it: test_tile differs from
+  // ref_tile). A lane that holds a test bank can then always finish writing it,
+  // so the pool cannot deadlock (doc/plan.rst, Crossbar and banks).
   always_comb begin
     test_pick = 3'd0;
     for (int b = 7; b >= 0; b--) begin
@@ -139,7 +143,7 @@ module dce_bank_manager (
     end
   end
 
-  assign test_hit = test_req_q[turn] && (test_seq_q[turn] == test_tile) && (free != 8'd0);
+  assign test_hit = test_req_q[turn] && (test_seq_q[turn] == test_tile) && (test_tile != ref_tile) && (free != 8'd0);
 
   // Fill bank; a test grant wins a tie for the same bank
   assign fill_hit = !fill_busy && (ref_count < 3'd4) && fill_candidate_found && free[fill_candidate] && !(test_hit && (test_pick == fill_candidate));
