@@ -359,10 +359,13 @@ proc eco_drive {inst name} {
   eco_fail "[$inst getName] has no output"
 }
 
-# Spare cells, by kind, nearest first
+# Spare cells, by kind, nearest first. Spares that the stage names in
+# ECO_AVOID, whose pins its scratch route found no way onto, are left out.
 
+set eco_avoid [expr {[info exists ::env(ECO_AVOID)] ? $::env(ECO_AVOID) : {}}]
 set eco_spares [dict create]
 foreach inst [$eco_block getInsts] {
+  if {[lsearch -exact $eco_avoid [$inst getName]] >= 0} continue
   if {[regexp {^spare_(\d+)_(nand2|nor2|xor2|aoi21|oai21|inv|buf|delay|flop)\d?$} [$inst getName] -> cluster kind]} {
     dict lappend eco_spares $kind $inst
   }
@@ -575,8 +578,11 @@ foreach lane {0 1 2 3} {
 
   set qn [eco_pin_net $flop QN]
   if {$form == 0} {
+    # The inverter stands by the flop, whose QN also carries its scan link,
+    # so that QN drives no long wire; the inverter drives the one to the
+    # term, through a repeater where the flop lies far from the flags
     set term [eco_take oai21 $middle "weak fit of lane $lane"]
-    set inverter [eco_take inv [eco_inst_place $term] "tile_finished\[$lane\]"]
+    set inverter [eco_take inv $here "tile_finished\[$lane\]"]
     eco_connect $inverter A $qn
     eco_connect $term A1 $x
     eco_connect $term A2 $y
@@ -749,30 +755,64 @@ eco_connect $read_gate A $select_n
 eco_connect $read_gate B $errors_2_n
 set errors_read [eco_drive $read_gate errors_2_read]
 
-# The new term joins the OR that drives core_read[2]'s D, at the input with
-# the most setup slack. Merged after the OR, on the critical input, its AOI21
-# and INV cost the read path 55 ps, from +78 to +19 ps at SS. Where the driver
-# is no plain OR, the merge goes in front of D.
+# The new term joins the OR tree that drives core_read[2]'s D, at the input
+# with the most setup slack. Merged after the OR, on the critical input, its
+# AOI21 and INV cost the read path 55 ps, from +78 to +19 ps at SS; on the
+# 1.2 top of the bank-pool repair, joined at the last OR's best input with
+# 114 ps by placement, they cost 105 ps and left -1.1 ps. So while the best
+# input has less than eco_merge_slack, the search goes on into the OR that
+# drives it, through buffers, where each net on the way has that one load,
+# and the term joins the input with the most slack seen. Where the driver
+# of D is no plain OR, the merge goes in front of D.
+set eco_merge_slack 160.0
+proc eco_or_inputs {gate} {
+  set inputs {}
+  foreach iterm [$gate getITerms] {
+    if {[$iterm isInputSignal]} { lappend inputs [[$iterm getMTerm] getName] }
+  }
+  if {[llength $inputs] >= 2 && [eco_cell_is $gate [join $inputs +]]} { return $inputs }
+  return {}
+}
+proc eco_loads {net} {
+  llength [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+}
 set read_flop [eco_inst {u_register_file.core_read[2]$_DFF_P_}]
 set read_gate [eco_driver [eco_pin_net $read_flop D]]
-set read_inputs {}
-foreach iterm [$read_gate getITerms] {
-  if {[$iterm isInputSignal]} { lappend read_inputs [[$iterm getMTerm] getName] }
-}
-if {[llength $read_inputs] >= 2 && [eco_cell_is $read_gate [join $read_inputs +]]} {
+if {[llength [eco_or_inputs $read_gate]]} {
   estimate_parasitics -placement
-  set merge_pin ""
+  set merge_at ""
   set best ""
-  foreach pin $read_inputs {
-    set slack [get_property [get_pins "[$read_gate getName]/$pin"] slack_max]
-    if {$best eq "" || $slack > $best} {
-      set best $slack
-      set merge_pin $pin
+  set gate $read_gate
+  while {$gate ne "NULL" && [llength [set inputs [eco_or_inputs $gate]]]} {
+    set pin_best ""
+    foreach pin $inputs {
+      set slack [get_property [get_pins "[$gate getName]/$pin"] slack_max]
+      if {$pin_best eq "" || $slack > $pin_slack} {
+        set pin_best $pin
+        set pin_slack $slack
+      }
+    }
+    if {$best eq "" || $pin_slack > $best} {
+      set best $pin_slack
+      set merge_at [$gate findITerm $pin_best]
+    }
+    if {$best >= $::eco_merge_slack} break
+    # Into the OR behind the best input, through buffers, while each net has one load
+    set net [[$gate findITerm $pin_best] getNet]
+    set gate NULL
+    while {[eco_loads $net] == 1} {
+      set driver [eco_driver $net]
+      if {$driver eq "NULL"} break
+      if {[eco_kind $driver] eq "buffer"} {
+        set net [lindex [eco_inputs $driver] 0]
+        continue
+      }
+      set gate $driver
+      break
     }
   }
-  set merge_at [$read_gate findITerm $merge_pin]
   puts [format "eco: core_read\[2\] term joins %s/%s (%s), %.1f ps of slack by placement" \
-    [$read_gate getName] $merge_pin [eco_master $read_gate] $best]
+    [[$merge_at getInst] getName] [[$merge_at getMTerm] getName] [eco_master [$merge_at getInst]] $best]
 } else {
   set merge_at [$read_flop findITerm D]
   puts "eco: core_read\[2\] term joins in front of D, its driver [eco_master $read_gate] being no OR"

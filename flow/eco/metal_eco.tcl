@@ -8,6 +8,9 @@ set_propagated_clock [all_clocks]
 set out $::env(STAGE_DIR)
 set reports $out/reports
 file mkdir $reports
+if {![info exists ::env(ECO_AVOID)]} {
+  file delete {*}[glob -nocomplain $out/retry_*.log]
+}
 set block [ord::get_db_block]
 
 source [file join [file dirname [info script]] wiring.tcl]
@@ -52,15 +55,58 @@ set ::env(ECO_DEF) $out/eco_patched.def
 set ::env(ECO_NETS) $out/eco_nets.txt
 set ::env(ECO_WIRES) $out/eco_wires.txt
 file delete $::env(ECO_WIRES)
-exec [info nameofexecutable] -exit -no_splash -threads $::env(FLOW_THREADS) -log $out/held_route.log \
-  [file join [file dirname [info script]] held_route.tcl] > /dev/null 2>@1
+set eco_script [info script]
+
+# A spare whose pin lies under held metal has no access point, and the
+# scratch route stops; one whose branch the router could not lay clean
+# leaves markers. The stage then starts again in a new session, from the
+# routed start, with those spares left out of the patch, up to eight of
+# them in all. Only spares that the patch uses are blamed for markers; a tie
+# net that lost pins routes to spares at rest.
+proc eco_again {spares reason} {
+  set avoid [expr {[info exists ::env(ECO_AVOID)] ? $::env(ECO_AVOID) : {}}]
+  if {![llength $spares] || [llength $avoid] + [llength $spares] > 8} {
+    error "eco: $reason, and no spare left to take out"
+  }
+  set ::env(ECO_AVOID) [concat $avoid $spares]
+  set round [llength $::env(ECO_AVOID)]
+  puts "eco: $reason at spares $spares; the stage starts again without $::env(ECO_AVOID)"
+  set out $::env(STAGE_DIR)
+  set failed [catch {exec [info nameofexecutable] -exit -no_splash -threads $::env(FLOW_THREADS) \
+    -log $out/retry_$round.log $::eco_script > /dev/null 2>@1}]
+  set handle [open $out/retry_$round.log]
+  puts [read $handle]
+  close $handle
+  if {$failed} { error "eco: the stage without $::env(ECO_AVOID) failed (retry_$round.log)" }
+  exit 0
+}
+
+if {[catch {exec [info nameofexecutable] -exit -no_splash -threads $::env(FLOW_THREADS) -log $out/held_route.log \
+       [file join [file dirname $eco_script] held_route.tcl] > /dev/null 2>@1}]} {
+  set handle [open $out/held_route.log]
+  set text [read $handle]
+  close $handle
+  eco_again [lsort -unique [lmap {match name} [regexp -all -inline {No access point for (spare_[^/ ]+)/} $text] { set name }]] \
+    "the scratch route found no access point"
+}
 
 # The scratch session reports held metal against its own obstructions, and a
 # branched net's held metal against the pins that came off for it. Those
 # markers are the session's own and are counted apart, since neither is in
-# the final layout, which is checked on its own below.
+# the final layout, which is checked on its own below. So is a marker that
+# lies between held metal alone, 0.1 um or more from any new wire: the
+# session's routing did not make it, and the final layout's own check
+# below judges that place again with every pin on its net.
+set new_boxes {}
+set handle [open $::env(ECO_WIRES)]
+while {[gets $handle line] >= 0} {
+  lassign $line name steps
+  foreach piece [wire_pieces $steps] { lappend new_boxes {*}[piece_boxes $piece] }
+}
+close $handle
 set route_markers 0
 set own_markers 0
+set held_markers 0
 set handle [open $reports/eco_route.drc.rpt]
 set sorted [open $reports/eco_route.markers.rpt w]
 puts $sorted "whose\ttype\tsources\tbox_um"
@@ -73,6 +119,9 @@ while {[gets $handle line] >= 0} {
     if {[own_marker $sources $box $eco_changes $route_pins]} {
       incr own_markers
       puts $sorted "own\t$type\t$sources\t$box"
+    } elseif {![near_boxes $box $new_boxes 0.1]} {
+      incr held_markers
+      puts $sorted "held\t$type\t$sources\t$box"
     } else {
       incr route_markers
       puts $sorted "other\t$type\t$sources\t$box"
@@ -81,7 +130,25 @@ while {[gets $handle line] >= 0} {
 }
 close $handle
 close $sorted
-puts "eco: scratch route left $route_markers markers, and $own_markers of its own"
+puts "eco: scratch route left $route_markers markers, $own_markers of its own and $held_markers between held metal alone"
+if {$route_markers} {
+  set blamed {}
+  set handle [open $reports/eco_route.markers.rpt]
+  while {[gets $handle line] >= 0} {
+    lassign [split $line \t] whose type sources
+    if {$whose ne "other"} continue
+    foreach source $sources {
+      if {![string match net:* $source]} continue
+      set name [string range $source 4 end]
+      if {![dict exists $route_pins $name]} continue
+      foreach pin [dict get $route_pins $name] {
+        if {[dict exists $eco_used [lindex $pin 0]]} { lappend blamed [lindex $pin 0] }
+      }
+    }
+  }
+  close $handle
+  eco_again [lsort -unique $blamed] "the scratch route left $route_markers markers"
+}
 
 # New wiring onto the changed nets
 set copied 0

@@ -171,6 +171,32 @@ proc piece_neighbours {boxes} {
 
 # Pieces of wiring that hang together, by their metal or through a pin, each
 # as a list of piece indices
+# A tap on a long segment is cut to 1 um of it around the point nearest the
+# pins to be routed: along the whole segment, the router joined one branch
+# to it at two places, which closed a ring with the old metal
+proc tap_window {box places} {
+  lassign $box layer x1 y1 x2 y2
+  set half [expr {[[ord::get_db_block] getDbUnitsPerMicron] / 2}]
+  set xs 0.0
+  set ys 0.0
+  foreach place $places {
+    lassign $place x y
+    set xs [expr {$xs + $x}]
+    set ys [expr {$ys + $y}]
+  }
+  set x [expr {round($xs / [llength $places])}]
+  set y [expr {round($ys / [llength $places])}]
+  if {$x2 - $x1 > 2 * $half && $x2 - $x1 >= $y2 - $y1} {
+    set x [expr {min(max($x, $x1 + $half), $x2 - $half)}]
+    return [list $layer [expr {$x - $half}] $y1 [expr {$x + $half}] $y2]
+  }
+  if {$y2 - $y1 > 2 * $half && $y2 - $y1 > $x2 - $x1} {
+    set y [expr {min(max($y, $y1 + $half), $y2 - $half)}]
+    return [list $layer $x1 [expr {$y - $half}] $x2 [expr {$y + $half}]]
+  }
+  return $box
+}
+
 proc wire_parts {pieces pins} {
   set boxes [lmap piece $pieces { piece_boxes $piece }]
   set neighbours [piece_neighbours $boxes]
@@ -255,7 +281,7 @@ proc net_taps {net} {
       }
     }
     if {$best ne ""} {
-      lappend taps $best
+      lappend taps [tap_window $best $places]
       continue
     }
     lappend dropped {*}$part
@@ -331,8 +357,9 @@ proc own_marker {sources box changes route_pins} {
 # on an old segment is dropped, an end inside an old via's pad moves to the
 # via's centre, an end inside an old segment crossing it moves to that
 # segment's centre line, a via drawn again is dropped, and a new via just
-# past the end of an old segment gets a short segment to it. All of it stays
-# within metal that is there already.
+# past the end of an old segment gets a short segment to it, unless the
+# branch draws that segment itself (twice drawn, it reads as an overlap).
+# All of it stays within metal that is there already.
 proc branch_pieces {pieces old} {
   set kept {}
   foreach piece $pieces {
@@ -344,7 +371,9 @@ proc branch_pieces {pieces old} {
       }
       if {$again} continue
       lappend kept $piece
-      lappend kept {*}[via_joins $piece $old]
+      foreach join [via_joins $piece $old] {
+        if {![segment_drawn $join $pieces]} { lappend kept $join }
+      }
       continue
     }
     if {$kind ne "segment"} {
@@ -404,6 +433,34 @@ proc branch_pieces {pieces old} {
     }
   }
   return $kept
+}
+
+# Whether a marker's box in um comes within a distance in um of any of the
+# boxes, each {layer x1 y1 x2 y2} in database units, on any layer
+proc near_boxes {box boxes distance} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [lmap value $box { expr {round($value * $dbu)} }] x1 y1 x2 y2
+  set grow [expr {round($distance * $dbu)}]
+  foreach other $boxes {
+    lassign $other layer u1 v1 u2 v2
+    if {$x1 - $grow <= $u2 && $x2 + $grow >= $u1 && $y1 - $grow <= $v2 && $y2 + $grow >= $v1} { return 1 }
+  }
+  return 0
+}
+
+# Whether a segment of the pieces on the same layer and line covers a segment
+proc segment_drawn {segment pieces} {
+  lassign $segment kind layer x1 y1 x2 y2
+  set vertical [expr {$x1 == $x2}]
+  lassign [lsort -integer [expr {$vertical ? [list $y1 $y2] : [list $x1 $x2]}]] low high
+  foreach piece $pieces {
+    lassign $piece other_kind other_layer u1 v1 u2 v2
+    if {$other_kind ne "segment" || $other_layer ne $layer} continue
+    if {$vertical ? !($u1 == $u2 && $u1 == $x1) : !($v1 == $v2 && $v1 == $y1)} continue
+    lassign [lsort -integer [expr {$vertical ? [list $v1 $v2] : [list $u1 $u2]}]] a b
+    if {$a <= $low && $high <= $b} { return 1 }
+  }
+  return 0
 }
 
 # Centre line of an old segment on a layer that crosses a branch end, along
