@@ -115,6 +115,28 @@ check-flat-timing:
 	$(call flat_session,$(FLAT_BUILD)/final,final_FF,shift:hold:FF)
 	$(call flat_verdict,$(FLAT_BUILD)/final)
 
+# Mean clock arrival at the top's port registers, core and register clock,
+# at SS, TT and FF, on the final netlists and their sign-off parasitics, as
+# flat timing links them: the figures of the integration notes' Clocks
+# tables. Each corner must report both clocks.
+PORT_CLOCKS_BUILD := $(CHECKS_BUILD)/port_clocks
+define port_clocks_session
+	$(call run_timing,scripts/port_clocks.tcl,$(PORT_CLOCKS_BUILD)/$(1),$(flat_common) \
+	  LIBS='$(call corner_libs,$(1))' SDC=$(FLAT_SDC_func) CORNER=$(1) $(call flat_final_corner,$(1)))
+
+endef
+.PHONY: port-clocks
+port-clocks:
+	rm -rf $(PORT_CLOCKS_BUILD)
+	$(foreach corner,SS TT FF,$(call port_clocks_session,$(corner)))
+	status=0; for corner in SS TT FF; do \
+	  grep -q '^PORTCLOCKS done' $(PORT_CLOCKS_BUILD)/$$corner/log || { echo "port-clocks: $$corner did not finish"; status=1; }; \
+	  for clock in clk_core clk_reg; do \
+	    grep -q "^$$clock	$$corner	" $(PORT_CLOCKS_BUILD)/$$corner/port_clocks.txt || { echo "port-clocks: no $$clock at $$corner"; status=1; }; \
+	  done; \
+	done; \
+	cat $(PORT_CLOCKS_BUILD)/*/port_clocks.txt | sort -u -r; exit $$status
+
 # Placement estimates of each level stand in for extraction
 FLAT_DRY := $(FLAT_BUILD)/dry
 flat_dry = LANE_NETLIST=$(LANE_BUILD)/place/5_place.v LANE_SPEF=$(FLAT_DRY)/$(LANE).spef \
