@@ -315,6 +315,14 @@ top_route_settings := CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) ROUTED_HOOKS='$(TOP_ROUTE
   UPPER_LAYERS=$(TOP_UPPER_LAYERS) UPPER_ADJUSTMENT=$(TOP_UPPER_ADJUSTMENT) \
   FILL_CELLS='$(FILL_CELLS)' $(top_cts_settings)
 
+# Clock leaves that routing stretched past this slew at SS (ps) take a
+# larger buffer after detailed routing (flow/top/leaf_slew.tcl, listed in
+# TOP_ROUTED_HOOKS; empty for the base: off)
+TOP_LEAF_SLEW_AIM :=
+ifneq ($(strip $(TOP_LEAF_SLEW_AIM)),)
+top_route_settings += LEAF_SLEW_AIM=$(TOP_LEAF_SLEW_AIM)
+endif
+
 top-route: $(TOP_BUILD)/route/7_route.odb
 
 $(TOP_BUILD)/route/inputs.sha: $(TOP_BUILD)/cts/6_cts.odb FORCE
