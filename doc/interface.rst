@@ -73,10 +73,16 @@ the last tile, skipping lanes that hold two tiles already (a tile is held from
 its first pixel beat until its last difference beat leaves the lane). At a tile
 boundary s_pix_tready stays low while no lane qualifies, or while 16 tiles are
 waiting to leave on m_diff. The dispatcher starts no further tile in a disabled
-lane.
+lane. After rst_n the first tile goes to the lowest-numbered enabled lane.
+
+A tile takes ``CONTROL`` and ``WEIGHT_FLOOR`` as they stand when its first beat
+is accepted. For a write whose response comes within 9 core cycles of that
+beat, either value may apply.
 
 Reference ``t`` (counted from 0 after the core reset) is written into bank
-``(t + t/4) mod 8``, and the fill waits until that bank is free. With four lanes
+``(t + t/4) mod 8``, and the fill waits until that bank is free. s_ref takes at
+most two beats of a reference before the fill has its bank, and holds TREADY
+low until it has. With four lanes
 taking tiles in turn, every lane then reads every bank within 32 tiles. Test
 banks go in tile order, each to the lowest-numbered free bank, and tile ``t``
 gets one only once the fill has taken a bank for reference ``t``. A test grant
@@ -115,8 +121,10 @@ address    name             access domain meaning
                                           (revision 2), sticky
 0x018      ``TILES_IN``     RO     core   tiles taken since core reset, 32 bits
 0x01C      ``TILES_OUT``    RO     core   tiles whose last m_diff beat has left, 32 bits
-0x020+4l   ``LANE_STATUS``  RO     core   lane l: [0] busy, [1] ``dx_low``, [2] ``dy_low`` of its last
-                                          tile, [31:16] tiles finished by the lane
+0x020+4l   ``LANE_STATUS``  RO     core   lane l: [0] busy: a tile is held, from its first pixel beat
+                                          until its last difference beat leaves the lane; [1]
+                                          ``dx_low``, [2] ``dy_low`` of its last tile, [31:16]
+                                          tiles finished by the lane
 0x040+4l   ``LANE_SHIFT``   RO     core   lane l's last fitted shift, ``dx`` [15:0], ``dy`` [31:16]
 0x100+     ``LATENCY``      RO     core   lane l, bank b at 0x100 + 32l + 4b: [3:0] cycles of the last
 32l+4b                                    read from that bank, [8] at least one read seen
@@ -127,9 +135,16 @@ Write strobes apply per byte to RW registers: ``CONTROL`` takes byte 0 and
 changes nothing. ``ERRORS`` clears the bits written as 1 under strobe 0, and an
 error in the same cycle as its clear stays set. The core reset clears every bit
 of ``ERRORS``. A read that arrives while a
-write waits for its data is served first and returns the old value. The
-counters ``TILES_IN`` and ``TILES_OUT`` show a handshake two core cycles after
-it.
+write waits for its address or its data is served first and returns the old
+value. Bits not listed read 0 and ignore writes. ``LATENCY[3:0]`` reads 0
+while ``[8]`` is 0.
+
+The counters ``TILES_IN`` and ``TILES_OUT`` show a handshake two core cycles
+after it. ``LANE_STATUS`` and ``LANE_SHIFT`` show a tile one core cycle after
+its last difference beat leaves the lane, while up to four of its m_diff beats
+may still wait in the top's output stage, so a lane can count a tile before
+``TILES_OUT`` does. A framing bit shows in ``ERRORS`` three core cycles after
+the beat at fault.
 
 Revisions
 ---------
@@ -159,8 +174,9 @@ Reset actions and minimum lengths are in :doc:`plan`. At the ports:
 * ``s_axil_aresetn`` reaches the register domain through a synchronizer, so
   ``s_axil_awready``, ``_wready``, ``_arready``, ``_bvalid`` and ``_rvalid``
   fall at the second register-clock edge of the reset and stay low until it is
-  released. An access offered in the first ``clk_reg`` cycle after the release
-  is accepted from the third edge on.
+  released. ``s_axil_awready``, ``_wready`` and ``_arready`` rise at the
+  third ``clk_reg`` edge after the release, so an access is accepted at the
+  fourth edge at the earliest.
 * ``fe_out`` follows ``fe_in`` through either reset.
 
 Lane ports

@@ -392,11 +392,16 @@ reset              minimum     what it does alone
                                one and the same tile. The register domain keeps running and keeps
                                its contents. While the core is in reset, AXI4-Lite accesses to
                                core-side registers complete with SLVERR and have no effect.
+                               rst_n clears ``TILES_IN``, ``TILES_OUT``, ``LANE_STATUS``,
+                               ``LANE_SHIFT`` and ``LATENCY`` to 0.
 ``s_axil_aresetn`` 16 cycles   Synchronized into ``clk_reg``. Clears the AXI4-Lite slave and the
                    of clk_reg  register file to defaults (all lanes disabled) and holds the
                                AXI4-Lite valid and ready outputs low while it acts. Lanes finish
                                every tile they have taken, with the configuration latched when
-                               it was taken, and the dispatcher starts no new tile.
+                               it was taken, and the dispatcher starts no new tile. It leaves
+                               the core-side registers (``ERRORS``, ``TILES_IN``,
+                               ``TILES_OUT``, ``LANE_STATUS``, ``LANE_SHIFT``, ``LATENCY``) as
+                               they are.
 ================== =========== ================================================================
 
 Each minimum covers its synchronizer, the reset pipeline to the lanes and the
@@ -1154,3 +1159,26 @@ SLVT, IR drop                   at most 28% of cells at each level; lane 1%, top
 top's global route              at most 30 tracks over the reserve
 CI                              ``.ci/run`` under 1,200 s on a clean checkout
 ==============================  ==================================================================
+
+Releases 1.2.1 to 1.6.1: the bank-pool repair
+---------------------------------------------
+
+The bank manager's grant rule of Crossbar and banks (a test bank only for a
+tile whose reference has a bank) replaces the earlier one, under which the
+pool could deadlock. It is a change of the top alone: every part takes
+``dce_bank_manager`` unpatched, no lane, port, register, constraint or budget
+changes, and the tile time stays 11,857 cycles (13,033 with eight CORDIC
+stages). Each released part is laid out once more and keeps its name with a
+``.1``:
+
+* 1.2.1: a new run of the 1.2 top in its floorplan, outline and pins.
+* 1.3.1: revision 2 made from the 1.2.1 top by metal only, with the scripted
+  change of release 1.3 (``flow/eco``), which keeps every cell and its place
+  and the layers that the frozen check names.
+* 1.4.1, 1.5.1, 1.6.1: a new run of each part's top, with the part's own
+  settings, outline, pins and frozen checks as released.
+
+Every lane's final DEF stays byte for byte its release's. Each part is signed
+off again with the release bars from a clean clone, with every project check
+of its ``make signoff``, flat timing among them; the targets of each part are
+its release's, with the global route of the top reported against them.
