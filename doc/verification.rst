@@ -21,7 +21,10 @@ Testbench runs
 --------------
 
 Each run is ``+test=NAME +seed=1`` of ``handsaw_dce_tb``, in Verilator, as the
-sign-off command runs it. Together they take about 6 s.
+sign-off command runs it. On the base RTL they run 784,522 cycles in all,
+``workload`` 286,442 and ``dr2`` 196,412 of them, and take under the 40 s
+past which sign-off notes that gate-level runs and mutants slow down; on the
+low-power copy they took 57 s and 59 s, and sign-off noted it.
 
 =============== ================================================================
 run             what it shows
@@ -663,3 +666,33 @@ made by hand, the revision-2 copy fails the lane bench at once and the
 revision's copy passes. The other eight read the same in revision 2 (90 as
 far as sixteen CORDIC stages go). Mutant 14 would show if ``test_mode`` rose
 for a cycle in functional operation, which the plan gives no function to.
+
+Releases 1.2.1 to 1.6.1: the bank-pool repair
+---------------------------------------------
+
+The locked bench's ``dr2`` run now goes on after its 15,000-cycle m_spec
+stall: a core reset and nine tiles with m_spec held 28,000 cycles from the
+first beat, then another core reset and ten tiles with a reference beat
+every 30 cycles (Testbench runs, above). Before the repair it failed on a
+clone of the earlier commit with "watchdog: no stream transfer for 40000
+cycles" two beats into reference 7 after the first core reset, with the
+other 14 runs passing; that clone is the repair's own mutant, the new term
+of the grant held at 1, and ``dr2`` is the run that catches it. With the
+repair, sign-off's bench check passes all 15 runs on the base RTL, the
+revision-2 copy, the eight-stage copy and the low-power copy, and its
+gate-level check all 24 runs on every repaired top's synthesized and final
+netlists (r36).
+
+The argument that the pool cannot deadlock is in :doc:`plan` (Crossbar and
+banks). It was reasoned through for every order of requests, not proved by a
+tool; ``dr2``'s two new parts are the cases that the fault's description
+gives, and no run searches the space of stream timings.
+
+The sign-off command's mutant draws of the repaired tops each have the four
+survivors listed under Mutants above and in Release 1.6, with the same
+reasons: the ramp's ``minus_dx`` load, the second latency stamp's bank bit,
+the bank manager's ``ref_exp`` load and the phase fit's load state. The
+repair added four lines to ``dce_bank_manager.sv``, so the ``ref_exp``
+mutant now names line 237, and the draws of 1.2.1 number its neighbours 15
+and 22 (1.3.1, 1.4.1 and 1.5.1: 16 and 23; 1.6.1: 17 and 25). No
+draw took a mutant of the new term itself.

@@ -51,7 +51,18 @@ commit afresh into a new, empty build folder and run
 
     make signoff THREADS=4 SIGNOFF_FLAGS=--release
 
-which applies the release bars, under which nothing may be open. The release is
+which applies the release bars, under which nothing may be open.
+
+A top's power counts each lane with the power of the lane's own sign-off
+run, and its levels check needs that run to have passed: sign off a lane
+before its top. A top signed off first records its power without the
+lanes; renew it once the lane has passed with
+
+    signoff run signoff/TOP.toml --only power,levels --record --out build/signoff/TOP_power
+
+(its own `--out`, since a run empties its folder). When several runs record
+at once, each writes its own rows of `runs/signoff.csv`; commit a part's rows
+only once its runs are done, and keep the others' rows as they were. The release is
 the commit of this second run. `make handoff` then gathers the hand-off views
 from its build folder. The README names each release with its commit and
 runs.
