@@ -5,9 +5,9 @@ Handsaw-DCE integration notes
    report of those layouts name their run through these two substitutions,
    which are the one place to change for a new release.
 
-.. |lane-run| replace:: r19
-.. |top-run| replace:: r19
-.. |grade-run| replace:: r23
+.. |lane-run| replace:: r37
+.. |top-run| replace:: r37
+.. |grade-run| replace:: r38
 
 The image computer carries four Handsaw-DCE subsystems, one for each sensor
 tap. Each one sits between the front end (north) and the defect classifier
@@ -19,41 +19,44 @@ These notes give what the chip's integrator must provide and what the block
 promises at its edges. Ports, registers and stream rules are in
 :doc:`Handsaw-DCE interface <interface>`.
 
-The lane's views come from its sign-off run |lane-run|, and the top's from run
-|top-run|, which signed off the top with those lane views. Both runs ended with
-``SIGNOFF PASS``. Run |top-run| was one ``make signoff`` from a clean checkout,
+These notes are of release 1.3.1, revision 2 with the bank-pool repair
+(README, Releases 1.2.1 to 1.6.1). The lane's views come from its sign-off run
+|lane-run|, and the top's from the same run, which signed off the top with
+those lane views. Run |top-run| was one ``make signoff`` from a clean clone,
 which built and signed off both levels and then ran the flat timing and scan
 checks on them. Sign-off timing uses 5% OCV (10% on the SRAMs) and 28 ps setup
-and 8 ps hold uncertainty. The top has +64.1 ps of setup slack at SS and
-+9.5 ps of hold slack at FF in both modes (|top-run|), and the lane +43.8 ps
-and +7.4 ps (|lane-run|). Timed flat, with the lane's netlist and parasitics
-under each lane instance, the block has +48.3 ps setup at SS and +9.1 ps hold
-at FF (|top-run|, on the same two layouts).
+and 8 ps hold uncertainty. The top has +58.9 ps of setup slack at SS and
++8.0 ps of hold slack at FF in the functional mode and +8.1 ps in scan shift
+(|top-run|), and the lane +43.8 ps and +7.4 ps (|lane-run|; the lane's layout
+is release 1.2's, byte for byte). Timed flat, with the lane's netlist and
+parasitics under each lane instance, the block has +49.5 ps setup at SS and
++9.4 ps hold at FF in both modes (|top-run|, on the same two layouts).
 
 Revisions and spare cells
 -------------------------
 
-Release 1.3 is revision 2 of the top, made from release 1.2 by metal only
+Release 1.3.1 is revision 2 of the top, made from release 1.2.1 by metal only
 (:doc:`Handsaw-DCE interface <interface>`, Revisions). For the integrator:
 
 * ``ID`` reads 0x44434532, and ``ERRORS[2]`` is the sticky WEAK_FIT bit.
   Software that masks ``ERRORS`` to bits 0 and 1 sees no other change.
 * Outline, pins, pin order, supply straps, the lanes, the clock tree and
-  every cell and its place are those of release 1.2. The GDS differs on M1 to
-  M4 and V1 to V3 only, where 71 nets were wired again (M4 and V3 only lose
-  shapes), and sign-off's frozen check held every other layer to 1.2's
-  routed layout (|top-run|).
+  every cell and its place are those of the 1.2 top of the same release
+  (1.2.1 for 1.3.1). The GDS differs on M1 to M4 and V1 to V3 only, where 81
+  nets were wired again (M4 and V3 only lose shapes), and sign-off's frozen
+  check held every other layer to that top's routed layout (|top-run|).
 * The hand-off views to take are the changed top's netlist, GDS and SPEF
   (``make handoff``). The lane's views are unchanged.
 * Both levels carry spare-cell clusters for later changes by metal only. The
-  top has 26 clusters of 14 cells, of which revision 2 uses 30 cells, and
+  top has 26 clusters of 14 cells, of which revision 2 uses 36 cells, and
   each lane 26 clusters, all unused. Spare gates are tied to their cluster's
   tie cells, and spare flops shift in the scan chains.
 
 The 1.1875 GHz grade
 --------------------
 
-Release 1.4 adds a second speed grade, ``handsaw_dce_1188``: the same
+Release 1.4 added, and 1.4.1 repairs, a second speed grade,
+``handsaw_dce_1188``: the same
 function (revision 2), ports, outline, pins and pin order as the 1.2 and 1.3
 tops, with four ``dce_lane_1188``. Sign-off's frozen check holds its ports,
 pin shapes, pin order and outline to the routed 1.2 top of the same build
@@ -61,7 +64,7 @@ pin shapes, pin order and outline to the routed 1.2 top of the same build
 the integrator:
 
 =============================== ===================================== =====================================
-item                            1.0625 GHz (1.3)                      1.1875 GHz (1.4)
+item                            1.0625 GHz (1.3.1)                    1.1875 GHz (1.4.1)
 =============================== ===================================== =====================================
 core clock ``clk``              941 ps                                842 ps
 register clock ``clk_reg``      1,882 ps                              1,684 ps
@@ -74,12 +77,13 @@ scan shift clock                up to 100 MHz                         up to 100 
 scan ports (functional mode)    470.5 ps                              421 ps
 ``rst_n`` / ``s_axil_aresetn``  941 / 1,882 ps                        842 / 1,684 ps
 reach
-mean clock arrival at the top's 328.4 / 246.2 / 201.8 ps              336.1 / 248.1 / 201.5 ps
+mean clock arrival at the top's 354.6 / 265.7 / 218.5 ps (|top-run|)  329.2 / 246.0 / 202.2 ps
 port registers, SS / TT / FF                                          (|grade-run|)
-``clk_reg`` port registers, SS  314.6 ps                              328.5 ps (|grade-run|)
-lanes' registers against the    +20 to +38 ps at 842 ps (s02)         -3.9 to +0.7 ps (|grade-run|)
-top's, SS, flat
-power, whole block (estimate)   359.2 mW (r19)                        403.0 mW (|grade-run|), see Power
+``clk_reg`` port registers, SS  372.8 / 273.8 / 221.1 ps              332.3 / 243.6 / 196.3 ps
+/ TT / FF                                                             (|grade-run|)
+lanes' registers against the    +20 to +38 ps at 842 ps (s02)         -0.4 to +18.3 ps (|grade-run|),
+top's, SS, flat                                                       u_lane1 over the aim of +10 ps
+power, whole block (estimate)   360.0 mW (|top-run|)                  402.2 mW (|grade-run|), see Power
                                                                       and supplies
 timing views of the lane        ``build/dce_lane/views``              ``build/dce_lane_1188/views``
 hand-off                        ``make handoff``                      ``make handoff GRADE=1188``, in
@@ -103,7 +107,7 @@ hand-off                        ``make handoff``                      ``make han
 The eight-stage derivative
 --------------------------
 
-Release 1.5 adds ``handsaw_dce_c8``, a derivative for taps that need less
+Release 1.5 added, and 1.5.1 repairs, ``handsaw_dce_c8``, a derivative for taps that need less
 than the full rate. It has the function of revision 2, the same ports,
 clocks, modes, port budgets and supplies as the 1.3 top, and four
 ``dce_lane_c8`` lanes whose CORDIC has eight stages instead of 16. Each vector
@@ -112,13 +116,15 @@ tile takes more cycles (:doc:`plan`, Release 1.5). ``PARAMS`` reads 8, so
 software can tell the two parts apart.
 
 Both levels are laid out anew in smaller outlines, so the derivative needs a
-slot of its own on the chip. Its release run is r30 (``make signoff
-DERIVATIVE=c8 SIGNOFF_FLAGS=--release`` from a clean clone of fa625bf), whose
-DEFs are byte for byte those of the recording run r28; the figures below are
-r30's (``runs/r30_c8_release.rst``).
+slot of its own on the chip. Release 1.5.1 keeps release 1.5's lane byte for
+byte and lays out its top again with the bank-pool repair, in the same
+outline and pins; its release run is r39 (``make signoff DERIVATIVE=c8
+SIGNOFF_FLAGS=--release`` from a clean clone), whose DEFs are byte for byte
+those of the recording run r36; the figures below are r36's
+(``runs/r36_bank_pool.rst``).
 
 =============================== ============================ ============================
-item                            1.3 (1.2 outline)            1.5 derivative (r30)
+item                            1.3.1 (1.2 outline)          1.5.1 derivative (r36, r39)
 =============================== ============================ ============================
 die                             264.33 x 339.12 um, 89,640   258.498 x 334.800 um,
                                 um2                          86,545.1 um2
@@ -128,11 +134,15 @@ lane core; starting             123.98 x 98.28 um; 54%,      121.068 x 96.120 um
 utilization, aspect             1.26                         1.26
 channel between the lanes       11.976 um                    12.000 um
 band                            y = 100.44 to 238.68 um      y = 98.28 to 236.52 um
-sign-off, lane / top            PASS / PASS (r21, release)   PASS / PASS (r30, release
-                                                             bars)
-setup at SS, lane / top / flat  +43.8 / +64.1 / +48.3 ps     +49.1 / +61.6 / +32.4 ps
-hold at FF, lane / top / flat,  +7.4 / +9.5 / +9.1 ps        +9.0 / +8.5 / +8.4 ps
+sign-off, lane / top            PASS / PASS (r37, release    PASS / PASS (r39, release
+                                bars)                        bars)
+setup at SS, lane / top / flat  +43.8 / +58.9 / +49.5 ps     +49.1 / +59.5 / +32.4 ps
+hold at FF, lane / top / flat,  +7.4 / +8.0 / +9.4 ps        +9.0 / +9.1 / +8.3 ps
 both modes
+mean clock at the port          354.6 / 265.7 / 218.5 ps     342.1 / 253.3 / 205.9 ps
+registers, SS / TT / FF
+register clock's port           372.8 / 273.8 / 221.1 ps     329.7 / 242.2 / 194.2 ps
+registers, SS / TT / FF
 timing views of the lane        ``build/dce_lane/views``     ``build/dce_lane_c8/views``
 hand-off                        ``make handoff``             ``make handoff DERIVATIVE=c8``,
                                                              in ``build/handoff_c8``
@@ -150,17 +160,15 @@ each. It refuses the lot if a view is missing or differs. The views are the
 1.5 part's: the module names stay ``dce_lane`` and ``handsaw_dce``, so the
 two parts' views must not share a library on the chip.
 
-At the workload, sign-off estimates the derivative's power at 350.8 mW
-(r30): 59.5 mW of standard cells (4 x 11.5 mW in the lanes and 13.5 mW in
-the top, by ``scripts/power_split.py``) and 291.3 mW of SRAMs, against
-67.9 and 291.3 mW in 1.2 (r16). The SRAMs' share rests on their
-typical-only views. Standard-cell leakage at SS and 100 C is 134.2 uW in a
-lane and 159.8 uW in the top (r30's leakage stages), 696.6 uW for the block
-against 752.4 uW in 1.2 (r16). The static drop is 1.32% at the top and
-0.28% in a lane (r30). At 1.0625 GHz a lane takes 13,033 cycles a tile
-(r30's bench; 11,857 in 1.3), 12.27 us, so the four lanes compare
-4 x 1,024 pixels every 12.27 us: 334 Mpixel/s of test pixels, against
-367 Mpixel/s in 1.3 (r19).
+At the workload, sign-off estimates the derivative's power at 350.2 mW
+(r36), of which the lanes' own runs give 4 x 74.3 mW, the same lanes as 1.5's.
+The SRAMs' share rests on their typical-only views. Standard-cell leakage at
+SS and 100 C is 134.2 uW in a lane (1.5's) and 153.9 uW in the top (r36's
+leakage stage), 690.7 uW for the block against 752.4 uW in 1.2 (r16). The
+static drop is 0.70% at the top and 0.28% in a lane (r36). At 1.0625 GHz a
+lane takes 13,033 cycles a tile (r36's bench; 11,857 in 1.3.1), 12.27 us,
+so the four lanes compare 4 x 1,024 pixels every 12.27 us: 334 Mpixel/s of
+test pixels, against 367 Mpixel/s in 1.3.1.
 
 Every pin keeps its edge, layer, pitch and order. The front-end bus stays
 centred on the channel, which moves west with the narrower lanes, and each
@@ -196,7 +204,7 @@ AXI4-Lite                     south 107  -3.968 to -2.944 +0.000
 The low-power revision
 ----------------------
 
-Release 1.6 adds ``handsaw_dce_lp``, a revision of the 1.3 top that draws
+Release 1.6 added, and 1.6.1 repairs, ``handsaw_dce_lp``, a revision of the 1.3 top that draws
 less power and does the same thing, cycle for cycle at the ports: the
 function of revision 2 (ID 0x44434532), the same ports, clocks, modes, port
 budgets, supplies and sixteen CORDIC stages, with four ``dce_lane_lp`` lanes.
@@ -211,31 +219,38 @@ In scan shift (``test_mode`` high) the SRAM clocks stay stopped, so a shift
 never writes a spectrum or a pixel buffer, and the register gates pass the
 clock, so the twenty chains shift as in 1.3.
 
-Its release run is r35, whose DEFs are byte for byte those of the recording
-run r34; the figures below are r34's (``runs/r34_lp_release.rst``).
+Release 1.6.1 keeps release 1.6's lane byte for byte and lays out its top
+again with the bank-pool repair. It was signed off from a clean clone by the
+recording run r40, without the release bars; the figures below are
+r40's (``runs/r36_bank_pool.rst``).
 
 =============================== ============================ ============================
-item                            1.3 (r19)                    1.6 revision (r34)
+item                            1.3.1 (r36, r37)             1.6.1 revision (r40)
 =============================== ============================ ============================
 die, top / lane                 264.33 x 339.12 um /         the same (frozen check)
                                 126.14 x 100.44 um
 pins and pin order              1.2's                        the same (frozen check)
-sign-off, lane / top            PASS / PASS (r21, release)   PASS / PASS (r35, release bars)
-setup at SS, lane / top / flat  +43.8 / +64.1 / +48.3 ps     +39.7 / +51.5 / +43.3 ps
-hold at FF, lane / top / flat,  +7.4 / +9.5 / +9.1 ps        +10.9 / +8.4 / +8.3 ps
+sign-off, lane / top            PASS / PASS (r37, release    PASS / PASS (r40, from a
+                                bars)                        clean clone, without the
+                                                             release bars)
+setup at SS, lane / top / flat  +43.8 / +58.9 / +49.5 ps     +39.7 / +61.1 / +48.0 ps
+hold at FF, lane / top / flat,  +7.4 / +8.0 / +9.4 ps        +10.9 / +8.0 / +3.0 ps
 both modes
-power at the workload, block    359.2 mW                     152.6 mW
-SRAMs / standard cells          291.3 / 67.9 mW              106.3 / 46.2 mW
-leakage of standard cells at    148.6 / 158.0 uW (1.2)       158.4 / 170.1 uW
+mean clock at the port          354.6 / 265.7 / 218.5 ps     343.1 / 253.9 / 206.5 ps
+registers, SS / TT / FF
+register clock's port           372.8 / 273.8 / 221.1 ps     334.5 / 248.2 / 201.8 ps
+registers, SS / TT / FF
+power at the workload, block    360.0 mW                     151.9 mW
+leakage of standard cells at    148.6 / 155.7 uW             158.4 / 158.8 uW
 SS, 100 C, lane / top
-IR drop, lane / top             0.25% / 1.16%                0.14% / 0.90%
+IR drop, lane / top             0.25% / 0.90%                0.14% / 0.86%
 tile cycles; pixel rate         11,857; 367 Mpixel/s         11,857; 367 Mpixel/s
 timing views of the lane        ``build/dce_lane/views``     ``build/dce_lane_lp/views``
 hand-off                        ``make handoff``             ``make handoff DERIVATIVE=lp``,
                                                              in ``build/handoff_lp``
 =============================== ============================ ============================
 
-``make handoff DERIVATIVE=lp``, run on the build of the release run, gathers
+``make handoff DERIVATIVE=lp``, run on the build of the recording run r40, gathers
 the revision's views into ``build/handoff_lp`` with the same files, folders
 and names as the table of Hand-off views below, each checked against what
 the revision's own sign-off runs read, and ``MANIFEST`` with the sha256 of
@@ -245,7 +260,7 @@ The SRAM figures rest on the kit's typical-only views, which charge each
 clock pin 1.345 pJ on both edges whether or not the SRAM is accessed. The
 revision stops those clocks in the cycles without an access, so its saving
 of about 185 mW in the SRAMs is an estimate from those views, not a
-measurement of a memory. The standard cells save about 22 mW, most of it in
+measurement of a memory. The standard cells save about 23 mW, most of it in
 the lanes' clock trees and the CORDIC's registers.
 
 Outline and pins
@@ -315,42 +330,59 @@ with a clock latency:
 ========== =================================== ======== ======== ======== ==========
 clock      where                               SS       TT       FF       run
 ========== =================================== ======== ======== ======== ==========
-clk_core   mean at the top's port registers    328.4 ps 246.2 ps 201.8 ps |top-run|
-clk_core   largest distance of one of them     23.0 ps  -        -        |top-run|
+clk_core   mean at the top's port registers    354.6 ps 265.7 ps 218.5 ps |top-run|
+clk_core   largest distance of one of them     43.0 ps  -        -        |top-run|
            from that mean
-clk_reg    mean at the register-clock port     314.6 ps 236.6 ps 193.5 ps |top-run|
+clk_reg    mean at the register-clock port     372.8 ps 273.8 ps 221.1 ps |top-run|
            registers
 clk_core   mean at the lane's 801 port         185.2 ps 138.3 ps 113.1 ps |lane-run|
            registers, from the lane's pin
 ========== =================================== ======== ======== ======== ==========
 
+Each released part has trees of its own, so the chip balances each to its
+own means. From each part's release run (sign-off's clocks check, the mean
+over the port registers of each clock, in ps after the ``clk`` pin):
+
+======= =========== ============================= =============================
+part    run         core clock, SS / TT / FF      register clock, SS / TT / FF
+======= =========== ============================= =============================
+1.2.1   r37         354.6 / 265.7 / 218.5         372.8 / 273.8 / 221.1
+1.3.1   r37         354.6 / 265.7 / 218.5         372.8 / 273.8 / 221.1
+1.4.1   r38         329.2 / 246.0 / 202.2         332.3 / 243.6 / 196.3
+1.5.1   r39         342.1 / 253.3 / 205.9         329.7 / 242.2 / 194.2
+1.6.1   r40         343.1 / 253.9 / 206.5         334.5 / 248.2 / 201.8
+======= =========== ============================= =============================
+
 Example at SS: if the chip's registers beside the block see a clock edge at
-time T, the block's ``clk`` pin must see it at T - 328.4 ps. An
+time T, the block's ``clk`` pin must see it at T - 354.6 ps. An
 ``m_diff_tdata`` bit then leaves its port register at T and has its 380 ps
 budget outside the block. With the pin balanced to T instead, the outputs
-would start 328 ps late and no output budget would hold.
+would start 355 ps late and no output budget would hold. The means are
+sign-off's (its clocks check, over the port registers of each clock); ``make
+port-clocks`` reads them again with the lanes' netlists linked flat, each
+level on its own sign-off parasitics, and came within 0.6 ps of them on the
+1.2.1 top.
 
 Inside, the top feeds each lane's ``clk`` pin from the tree net that arrives one
 lane insertion delay ahead of the top's registers, so that the lanes' registers
-fall near the top's. The tree's tap points leave them 32 to 50 ps after the
-top's mean at SS, since the top's registers now sit earlier on its tree than
-in 1.1 (7 to 28 ps). A lane whose pin still came more than 8 ps early gets a
+fall near the top's. The tree's tap points leave them 16 to 21 ps after the
+top's mean at SS. A lane whose pin still came more than 8 ps early gets a
 delay buffer ahead of its clock buffer (none in |top-run|). The crossbar
 stages across the lane edge absorb the rest (the flat timing's worst such
-path has 82.7 ps of setup and 30.5 ps of hold slack, |top-run|). The final
-flow report of |top-run|
-(``8_final.lane_clocks.rpt``) gives the arrival at each lane's pin and where
-the lane's registers then fall against the top's mean, which that report puts
-at 326.8 ps at SS:
+path has 109.0 ps of setup slack, lane to hub, and 54.2 ps of hold slack, hub
+to lane, |top-run|). The final flow report of the 1.2.1 top, which revision 2
+keeps as it is (``8_final.lane_clocks.rpt``), gives the arrival at each
+lane's pin and where the lane's registers then fall against the top's mean,
+which that report puts at 352.7 ps at SS:
 
 ======== ============== ==================== ============== ==============
 lane     pin at SS      lane registers       pin at TT      pin at FF
                         against the top, SS
 ======== ============== ==================== ============== ==============
-u_lane0  188.2 ps       +47.2 ps             146.2 ps       123.8 ps
-u_lane1  172.4 ps       +31.5 ps             131.4 ps       109.7 ps
-u_lane2  191.2 ps       +50.3 ps             149.1 ps       126.6 ps
-u_lane3  179.2 ps       +38.3 ps             137.7 ps       115.6 ps
+u_lane0  187.8 ps       +20.9 ps             143.6 ps       120.4 ps
+u_lane1  182.7 ps       +15.8 ps             138.8 ps       115.8 ps
+u_lane2  183.7 ps       +16.8 ps             139.6 ps       116.5 ps
+u_lane3  185.1 ps       +18.2 ps             141.0 ps       117.9 ps
 ======== ============== ==================== ============== ==============
 
 Register clock
@@ -376,9 +408,9 @@ uncertainty.
 
 AXI4-Lite is budgeted against the register clock: inputs arrive 940 ps after
 its edge at the block's register-clock port registers, and outputs must be
-captured at the next edge, 1882 ps later. Those registers see the clock
-370.6 ps after the ``clk`` pin at SS (|top-run|), 15.0 ps after the core port
-registers, and the master's registers must be balanced to that.
+captured at the next edge, 1882 ps later. Those registers see the clock at
+the register clock's mean arrival of the Clocks table above, and the
+master's registers must be balanced to it.
 
 Shift clock
 ~~~~~~~~~~~
@@ -387,7 +419,7 @@ In scan shift the same ``clk`` pin carries ``clk_shift`` at up to 100 MHz
 (10 ns), with ``scan_en`` and ``test_mode`` high. ``test_mode`` holds the
 register-clock gate and the inferred clock gates open, and one clock shifts
 all twenty chains. Each port has half the shift period outside the block. Shift
-timing at sign-off has +4.52 ns of setup slack at SS and +9.5 ps of hold slack
+timing at sign-off has +4.50 ns of setup slack at SS and +8.1 ps of hold slack
 at FF (|top-run|). In shift mode the AXI4-Lite inputs are budgeted against the
 core port registers' mean clock and captured behind the open register-clock
 gate, so the flow repairs hold in shift mode as well after routing.
@@ -470,8 +502,9 @@ After ``rst_n`` the sources and sinks must keep this order:
 
 After ``s_axil_aresetn``, ``s_axil_awready``, ``_wready``, ``_arready``,
 ``_bvalid`` and ``_rvalid`` fall at the second register-clock edge of the reset
-and stay low until the release. An access offered in the first register-clock
-cycle after the release is accepted from the third edge on. Software must then
+and stay low until the release. ``s_axil_awready``, ``_wready`` and
+``_arready`` rise at the third register-clock edge after the release, so an
+access is accepted at the fourth edge at the earliest. Software must then
 write ``CONTROL`` again, and ``WEIGHT_FLOOR`` if it should differ from the
 default 0x000100.
 
@@ -493,8 +526,8 @@ part                   power       run        note
 one lane               76.6 mW     |lane-run| estimate, 62.8 mW of it in the SRAMs
 four lanes             306.3 mW    |top-run|  estimate, each lane at 76.6 mW
 eight bank SRAMs       39.9 mW     |top-run|  estimate
-the top's cells        13.0 mW     |top-run|
-whole block            359.2 mW    |top-run|  estimate
+the top's cells        13.8 mW     |top-run|
+whole block            360.0 mW    |top-run|  estimate
 ====================== =========== ========== ==========================================
 
 At the 1.1875 GHz grade the workload runs at 842 ps, and the SRAMs'
@@ -505,9 +538,9 @@ part                   power       run          note
 ====================== =========== ============ ==========================================
 one lane               85.8 mW     |grade-run|  estimate, 70.1 mW of it in the SRAMs
 eight bank SRAMs       44.5 mW     |grade-run|  estimate
-the top's cells        15.2 mW     |grade-run|
-standard cells, block  78.0 mW     |grade-run|  67.9 mW at 1.0625 GHz
-whole block            403.0 mW    |grade-run|  estimate
+the top's cells        14.3 mW     |grade-run|
+standard cells, block  77.1 mW     |grade-run|  68.9 mW at 1.0625 GHz (1.3.1)
+whole block            402.2 mW    |grade-run|  estimate
 ====================== =========== ============ ==========================================
 
 The supply pins are the top's M7 straps (|top-run|), 0.544 um wide. Over the
@@ -536,8 +569,9 @@ cells. In the top's analysis each lane draws the 76.6 mW of its sign-off run.
 level    budget    measured, worst rail               run
 ======== ========= ================================== ==========
 lane     1%        0.25% (VSS, 1.78 mV)               |lane-run|
-top      2%        1.16% (VDD, 8.10 mV at u_lane0)    |top-run|
-both     3%        1.41%
+top      2%        0.90% (VSS, 6.30 mV at a clock     |top-run|
+                   buffer in the hub)
+both     3%        1.15%
 ======== ========= ================================== ==========
 
 Both analyses hold the supply pins at the ideal voltage along their whole
@@ -656,11 +690,13 @@ Not checked, and estimates
   it rest on the same views. These figures are estimates (|lane-run|,
   |top-run|).
 * The DRC deck ran on sampled windows, 36 of 143 in the lane (|lane-run|) and
-  184 of 918 in the top (|top-run|). 58% of the wiring that revision 2 added
-  lies in the top's windows, and 77% with a second draw on the same layout;
-  the rest was checked by the router's own rule check only. Three more draws of each level ran on the layouts of 1.1 (run
+  184 of 918 in the top (|top-run|). 57% of the wiring that revision 2 added
+  on the 1.2.1 top lies in the top's windows (``scripts/eco_drc_cover.py``,
+  r36); a second draw, which took release 1.3's share from 58% to 77%, was
+  not made on it, and the rest was checked by the router's own rule check
+  only. Three more draws of each level ran on the layouts of 1.1 (run
   r15 lists the windows). Markers in the rule classes that the kit's own
-  blocks break too (25,234 in the lane, 152,434 in the top) are not judged.
+  blocks break too (25,234 in the lane, 155,724 in the top) are not judged.
 * The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the
   cells' pins without extracting devices, and traced the lanes inside the top to
   their pins only. The kit has no antenna rules.

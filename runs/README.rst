@@ -113,6 +113,30 @@ r34  the revision, flat margins sign-off     lane +39.7 0         lane      22  
 r35  the revision, release run  sign-off     lane +39.7 0         lane      22       0        SIGNOFF PASS at both
      from a clean clone                      top +51.5            +10.9 top tracks            levels, release bars,
      (release 1.6)                                                +8.4                        same DEFs as r34
+r36  bank-pool repair, 1.2.1    sign-off     +62.4      0         +8.0      192      0        SIGNOFF PASS but
+     top laid out again,                                                                      levels (no lane run
+     development build                                                                        yet), power rerun
+     1.3.1: revision 2 by       sign-off     +58.9      0         +8.0      (1.2.1)  0        as 1.2.1; frozen 17
+     metal only on 1.2.1                                                                      items, 0 cells added
+     1.4.1 top laid out again   sign-off     +42.9      0         +8.8      133      0        as 1.2.1; lanes'
+                                                                                              clock check fails
+     1.5.1 top laid out again   sign-off     +59.5      0         +9.1      672      0        as 1.2.1
+     1.6.1 top laid out again   sign-off     see r40    see r40   see r40   103      0        clocks failed twice
+                                                                                              (slew 62.8 ps at TT);
+                                                                                              third layout in r40
+r37  1.2.1 and 1.3.1, release   sign-off     as r36     0         as r36    192      0        SIGNOFF PASS, release
+     run from a clean clone                                                                   bars, every step;
+                                                                                              DEFs r36's
+r38  1.4.1, release run         sign-off     as r36     0         as r36    133      0        SIGNOFF PASS, release
+                                                                                              bars; the lanes'
+                                                                                              clock check fails
+r39  1.5.1, release run (the    sign-off     as r36     0         as r36    672      0        SIGNOFF PASS, release
+     top's step resumed in                                                                    bars, every step;
+     the same build)                                                                          DEFs r36's
+r40  1.6.1, recording run from  sign-off     +61.1      0         +8.0      103      0        SIGNOFF PASS, every
+     a clean clone                                                                            step, no release
+                                                                                              bars; clock slew
+                                                                                              48.2 ps
 ==== ========================== ============ ========== ========= ========= ======== ======== =====================
 
 Overflow is the top's global route after repair, over the routing reserve
