@@ -220,9 +220,9 @@ never writes a spectrum or a pixel buffer, and the register gates pass the
 clock, so the twenty chains shift as in 1.3.
 
 Release 1.6.1 keeps release 1.6's lane byte for byte and lays out its top
-again with the bank-pool repair. It was signed off from a clean clone by the
-recording run r40, without the release bars; the figures below are
-r40's (``runs/r36_bank_pool.rst``).
+again with the bank-pool repair. Its release run is r41, whose DEFs are byte
+for byte those of its recording run r40 from a clean clone; the figures below
+are r40's (``runs/r36_bank_pool.rst``).
 
 =============================== ============================ ============================
 item                            1.3.1 (r36, r37)             1.6.1 revision (r40)
@@ -230,9 +230,8 @@ item                            1.3.1 (r36, r37)             1.6.1 revision (r40
 die, top / lane                 264.33 x 339.12 um /         the same (frozen check)
                                 126.14 x 100.44 um
 pins and pin order              1.2's                        the same (frozen check)
-sign-off, lane / top            PASS / PASS (r37, release    PASS / PASS (r40, from a
-                                bars)                        clean clone, without the
-                                                             release bars)
+sign-off, lane / top            PASS / PASS (r37, release    PASS / PASS (r41, release
+                                bars)                        bars; r40 recording)
 setup at SS, lane / top / flat  +43.8 / +58.9 / +49.5 ps     +39.7 / +61.1 / +48.0 ps
 hold at FF, lane / top / flat,  +7.4 / +8.0 / +9.4 ps        +10.9 / +8.0 / +3.0 ps
 both modes

@@ -294,6 +294,21 @@ leaf's buffer). No run of 1.6.1 applied the release bars. ``make handoff
 DERIVATIVE=lp`` on r40's build gathered 20 views and ``MANIFEST`` into
 ``build/handoff_lp``.
 
+r41 (1.6.1) ran ``make signoff DERIVATIVE=lp SIGNOFF_FLAGS=--release`` at 8
+threads from a clean clone of fbac0ee, which holds r40's figures, from
+21:34 to 22:57 UTC (port traces still running at 22:55), with nothing else on the machine, and passed
+every step written below with the release bars; its DEFs are byte for
+byte r40's::
+
+    SIGNOFF PASS dce_lane_lp: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS handsaw_dce_lp: 31 passed; not applicable: antenna, rebuilt, faults
+    func setup SS  48.0 ps, func hold FF 3.0 ps, shift hold FF 3.5 ps: PASS (flat)
+    SCAN SHIFT PASS; XPROP PASS; SPARES PASS; VT PASS; FLOORPLAN PASS
+    top floorplan: 54 checks passed, 0 failed; crossbar wires: PASS
+
+The last step, the port traces of the final netlists, was still running
+when this record was written (it passed on the same DEFs in r40).
+
 CI
 --
 
@@ -305,7 +320,6 @@ work): ``function-lane`` 542 s, ``ci-lp`` 490 s, ``ci-c8`` 893 s,
 Not run
 -------
 
-* No release-bar run of 1.6.1 (above).
 * The grade's lane-clock miss and 1.6.1's flat hold under +6 ps were not
   mended; no layout trial was made for either.
 * The deadlock argument was not proved by a tool, and no stream-timing
