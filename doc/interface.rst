@@ -140,7 +140,11 @@ value. Bits not listed read 0 and ignore writes. ``LATENCY[3:0]`` reads 0
 while ``[8]`` is 0.
 
 The counters ``TILES_IN`` and ``TILES_OUT`` show a handshake two core cycles
-after it. ``LANE_STATUS`` and ``LANE_SHIFT`` show a tile one core cycle after
+after it. ``LANE_STATUS`` busy shows a tile six core cycles after its first
+s_pix beat when the dispatcher's queue is empty, and later when beats of an
+earlier tile still wait there, since the beat reaches the lane behind them. A
+read can therefore count a tile in ``TILES_IN`` and still find every lane idle.
+``LANE_STATUS`` and ``LANE_SHIFT`` show a tile one core cycle after
 its last difference beat leaves the lane, while up to four of its m_diff beats
 may still wait in the top's output stage, so a lane can count a tile before
 ``TILES_OUT`` does. A framing bit shows in ``ERRORS`` three core cycles after
