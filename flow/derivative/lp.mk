@@ -92,14 +92,6 @@ override TOP_ROUTED_HOOKS := flow/top/flat_margins.tcl tools/hooks/routed_repair
 # cells down to its 75 ps margin, which left +27.3 ps flat
 override TOP_LEAKAGE_MARGIN_SCRIPTS := flow/top/flat_margins.tcl
 
-# In the top of the bank-pool repair one leaf of the tree (14 loads, two
-# spare flops at its far end) came out at 62.8 ps of slew at TT at sign-off,
-# over its 60 ps (74.1 ps at SS). After detailed routing, a leaf buffer whose
-# loads see more than 66 ps at SS on the extracted wires takes the next size
-# of the tree's buffers (flow/top/leaf_slew.tcl), ahead of the routed repair.
-override TOP_LEAF_SLEW_AIM := 66
-override TOP_ROUTED_HOOKS := flow/top/leaf_slew.tcl $(TOP_ROUTED_HOOKS)
-
 # The 1.2 layouts that the frozen checks start from
 DERIVATIVE_BASE_FINAL := 1
 

@@ -1,3 +1,5 @@
+# Not in the build since the tops are laid out from their releases' netlists; it ran in
+# the low-power top's route stage at 79acb05, whose layout needed it.
 # Clock leaves that routing stretched, after detailed routing on the
 # extracted wires. A part sets LEAF_SLEW_AIM (ps at SS): in each leaf of the
 # tree, all of whose loads are register or clock-gate clock pins, the loads

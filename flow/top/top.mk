@@ -148,11 +148,45 @@ $(TOP_BUILD)/synth/$(TOP).v: $(TOP_BUILD)/synth/inputs.sha
 	$(call run_synthesis,$(@D),$(TOP),$(top_synth_files),$(TOP_SDC),$(CELL_LIBS_SS),$(TOP_MACRO_LIBS))
 	python3 scripts/cell_counts.py $@ --macro fakeram_256x128 --macro dce_lane --out $(@D)/cell_counts.txt
 
+# The layout's netlist. Every part's top is laid out from the RTL with the
+# bank manager's test grant as it stood in release 1.2, without the term
+# test_tile != ref_tile (TOP_LAYOUT_PATCH), so that each part keeps its
+# release's placement and routes; the term goes in after routing as a
+# gate-level change (the bank_pool stage below). Sign-off's equiv and rtl
+# checks compare the final netlist with the synthesized netlist above and
+# with the RTL, which have the term. An empty TOP_LAYOUT_PATCH lays the top
+# out from the synthesized netlist itself.
+TOP_LAYOUT_PATCH := flow/top/bank_pool.layout.patch
+TOP_LAYOUT_SRC   := $(TOP_BUILD)/layout_src/
+ifneq ($(strip $(TOP_LAYOUT_PATCH)),)
+top_layout_netlist := $(TOP_BUILD)/layout_synth/$(TOP).v
+top_layout_files = $(addprefix $(TOP_LAYOUT_SRC),$(TOP_SYNTH_RTL))
+
+$(TOP_LAYOUT_SRC)inputs.sha: $(TOP_SRC_READY) FORCE
+	$(call hash_inputs,$(top_synth_files) $(TOP_LAYOUT_PATCH),$(TOP_SYNTH_RTL))
+$(TOP_LAYOUT_SRC)patched: $(TOP_LAYOUT_SRC)inputs.sha
+	rm -rf $(TOP_LAYOUT_SRC)rtl
+	set -e; for f in $(TOP_SYNTH_RTL); do mkdir -p $(TOP_LAYOUT_SRC)$$(dirname $$f); cp $(TOP_SRC)$$f $(TOP_LAYOUT_SRC)$$f; done
+	patch -p1 -s -d $(TOP_LAYOUT_SRC) < $(TOP_LAYOUT_PATCH)
+	touch $@
+
+$(TOP_BUILD)/layout_synth/inputs.sha: $(TOP_LAYOUT_SRC)patched FORCE
+	$(call hash_inputs,$(top_layout_files) $(TOP_SDC) $(TOP_LANE_LIB) tools/synth.tcl tools/tools.mk,$(CELL_LIBS_SS) $(TOP_MACRO_LIBS) $(TOP_DONT_USE) $(CLOCK_GATE) $(TOP_BLACKBOXES) $(TOP_REVISION_TIES))
+$(top_layout_netlist): export SYNTH_BLACKBOXES = $(TOP_BLACKBOXES)
+$(top_layout_netlist): DONT_USE := $(TOP_DONT_USE)
+$(top_layout_netlist): SYNTH_KEEP_CELLS := $(TOP_REVISION_TIES)
+$(top_layout_netlist): $(TOP_BUILD)/layout_synth/inputs.sha
+	$(call run_synthesis,$(@D),$(TOP),$(top_layout_files),$(TOP_SDC),$(CELL_LIBS_SS),$(TOP_MACRO_LIBS))
+	python3 scripts/cell_counts.py $@ --macro fakeram_256x128 --macro dce_lane --out $(@D)/cell_counts.txt
+else
+top_layout_netlist := $(TOP_BUILD)/synth/$(TOP).v
+endif
+
 # Floorplan: lanes, banks, keep-outs, taps and pins
-$(TOP_BUILD)/floorplan/inputs.sha: $(TOP_BUILD)/synth/$(TOP).v FORCE
+$(TOP_BUILD)/floorplan/inputs.sha: $(top_layout_netlist) FORCE
 	$(call hash_inputs,$< flow/top/floorplan.tcl $(top_common),$(top_views) $(top_floorplan_settings))
 $(TOP_BUILD)/floorplan/1_floorplan.odb: $(TOP_BUILD)/floorplan/inputs.sha
-	$(call run_stage,flow/top/floorplan.tcl,$(@D),$(top_views) $(top_floorplan_settings) NETLIST=$(TOP_BUILD)/synth/$(TOP).v)
+	$(call run_stage,flow/top/floorplan.tcl,$(@D),$(top_views) $(top_floorplan_settings) NETLIST=$(top_layout_netlist))
 	$(call check_unmatched,$(@D)/log)
 
 # Power grid
@@ -315,14 +349,6 @@ top_route_settings := CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) ROUTED_HOOKS='$(TOP_ROUTE
   UPPER_LAYERS=$(TOP_UPPER_LAYERS) UPPER_ADJUSTMENT=$(TOP_UPPER_ADJUSTMENT) \
   FILL_CELLS='$(FILL_CELLS)' $(top_cts_settings)
 
-# Clock leaves that routing stretched past this slew at SS (ps) take a
-# larger buffer after detailed routing (flow/top/leaf_slew.tcl, listed in
-# TOP_ROUTED_HOOKS; empty for the base: off)
-TOP_LEAF_SLEW_AIM :=
-ifneq ($(strip $(TOP_LEAF_SLEW_AIM)),)
-top_route_settings += LEAF_SLEW_AIM=$(TOP_LEAF_SLEW_AIM)
-endif
-
 top-route: $(TOP_BUILD)/route/7_route.odb
 
 $(TOP_BUILD)/route/inputs.sha: $(TOP_BUILD)/cts/6_cts.odb FORCE
@@ -331,6 +357,33 @@ $(TOP_BUILD)/route/7_route.odb: $(TOP_BUILD)/route/inputs.sha
 	$(call run_stage,flow/top/route.tcl,$(@D),$(top_views) $(top_corner_views) $(top_route_settings) STAGE_IN=$(TOP_BUILD)/cts/6_cts.odb)
 	$(call check_unmatched,$(@D)/log)
 	cat $(@D)/reports/7_global_route.corners.rpt $(@D)/reports/7_global_route_repaired.corners.rpt
+	grep -E 'DRT-0199' $(@D)/log | tail -1
+
+# The bank pool's grant rule as a gate-level change on the routed top
+# (flow/top/bank_pool.tcl), where the layout's netlist lacks it: 15 cells by
+# the bank manager's registers, the nets whose pins changed routed anew, then
+# the routed hooks' repair on extracted wires. The cells are LVT, since the
+# term lengthens the paths from test_req_q; the leakage stage takes back what
+# slack allows.
+TOP_BANK_MANAGER := u_bank_manager
+TOP_BANK_POOL_CELLS := BANK_POOL_XOR=XOR2x1_ASAP7_75t_L BANK_POOL_OR4=OR4x1_ASAP7_75t_L \
+  BANK_POOL_NOR2=NOR2x1_ASAP7_75t_L BANK_POOL_OR2=OR2x2_ASAP7_75t_L
+top_bank_pool_settings := BANK_MANAGER=$(TOP_BANK_MANAGER) $(TOP_BANK_POOL_CELLS) $(top_route_settings)
+ifneq ($(strip $(TOP_LAYOUT_PATCH)),)
+top_routed := $(TOP_BUILD)/bank_pool/7_bank_pool.odb
+else
+top_routed := $(TOP_BUILD)/route/7_route.odb
+endif
+
+.PHONY: top-bank-pool
+top-bank-pool: $(TOP_BUILD)/bank_pool/7_bank_pool.odb
+
+$(TOP_BUILD)/bank_pool/inputs.sha: $(TOP_BUILD)/route/7_route.odb FORCE
+	$(call hash_inputs,$(<:.odb=.def) flow/top/bank_pool.tcl $(top_common) $(top_lane_files) $(TOP_STAGE_HOOKS) $(TOP_ROUTED_HOOKS),$(top_views) $(top_corner_views) $(top_bank_pool_settings))
+$(TOP_BUILD)/bank_pool/7_bank_pool.odb: $(TOP_BUILD)/bank_pool/inputs.sha
+	$(call run_stage,flow/top/bank_pool.tcl,$(@D),$(top_views) $(top_corner_views) $(top_bank_pool_settings) STAGE_IN=$(TOP_BUILD)/route/7_route.odb)
+	$(call check_unmatched,$(@D)/log)
+	cat $(@D)/reports/7_bank_pool.changes.rpt $(@D)/reports/7_bank_pool_edit.corners.rpt $(@D)/reports/7_bank_pool.corners.rpt
 	grep -E 'DRT-0199' $(@D)/log | tail -1
 
 # Hold in scan shift on extracted wires, then fillers. The margin is the
@@ -343,10 +396,10 @@ top_shift_settings := $(top_route_settings) SDC=$(TOP_SHIFT_SDC) ROUTED_HOLD_MAR
 .PHONY: top-shift-hold
 top-shift-hold: $(TOP_BUILD)/shift_hold/7_shift_hold.odb
 
-$(TOP_BUILD)/shift_hold/inputs.sha: $(TOP_BUILD)/route/7_route.odb FORCE
+$(TOP_BUILD)/shift_hold/inputs.sha: $(top_routed) FORCE
 	$(call hash_inputs,$(<:.odb=.def) flow/common/shift_hold.tcl $(top_common) $(TOP_SHIFT_SDC) $(top_lane_files) $(TOP_STAGE_HOOKS) $(TOP_ROUTED_HOOKS),$(top_views) $(top_corner_views) $(top_shift_settings))
 $(TOP_BUILD)/shift_hold/7_shift_hold.odb: $(TOP_BUILD)/shift_hold/inputs.sha
-	$(call run_stage,flow/common/shift_hold.tcl,$(@D),$(top_views) $(top_corner_views) $(top_shift_settings) STAGE_IN=$(TOP_BUILD)/route/7_route.odb)
+	$(call run_stage,flow/common/shift_hold.tcl,$(@D),$(top_views) $(top_corner_views) $(top_shift_settings) STAGE_IN=$(top_routed))
 	$(call check_unmatched,$(@D)/log)
 	cat $(@D)/reports/7_shift_hold_before.corners.rpt $(@D)/reports/7_shift_hold_after.corners.rpt
 
