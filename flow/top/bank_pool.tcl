@@ -15,9 +15,10 @@
 #                = NOR(OR4(x[3:0]), OR4(x[7:4])),  x[i] = XOR(test_tile[i], ref_tile[i])
 #
 # from the complements of test_tile and ref_tile, whose XOR is the same. The
-# scan chain's link out of a test_req_q register (an SI pin, directly or
-# behind buffers) keeps the register's own output. 15 cells in all, placed
-# by the cells they join with every other cell held; the nets whose pins
+# OR stands after any buffers that carry QN, by the logic it feeds, since a
+# register can sit by its lane's pins far from the bank manager's logic.
+# Scan links (SI) keep the register's own output. The new cells are placed
+# by the cells they join, with every other cell held; the nets whose pins
 # changed are routed anew and every other wire stays. Then the routed hooks
 # repair on extracted wires, as the route stage does.
 # Sign-off's equiv and rtl checks compare the result with the RTL.
@@ -63,8 +64,8 @@ proc bp_net {name} {
 }
 
 # A cell of master $master named $name with its pins on the given nets
-# (pin net ...), placed at the mean of the cells it joins
-proc bp_cell {name master pins} {
+# (pin net ...), placed at the mean of the cells it joins, or of $anchors
+proc bp_cell {name master pins {anchors {}}} {
   set lib_master [[ord::get_db] findMaster $master]
   if {$lib_master eq "NULL"} { bp_fail "no cell $master" }
   if {[$::block findInst $name] ne "NULL"} { bp_fail "cell $name exists already" }
@@ -83,6 +84,15 @@ proc bp_cell {name master pins} {
     }
     $iterm connect $net
   }
+  if {[llength $anchors]} {
+    set xs {}
+    set ys {}
+    foreach o $anchors {
+      lassign [$o getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
   if {[llength $xs] == 0} { bp_fail "$name joins no placed cell" }
   set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
   set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
@@ -92,40 +102,29 @@ proc bp_cell {name master pins} {
   return $inst
 }
 
-# Readers of a register's output: every input pin on its net, and through
-# buffers the pins behind them. A buffer whose readers mix scan links (SI)
-# and logic can't be split here, and stops the stage.
+# Where a register's value meets logic: each net that carries it, from the
+# register's own output through any buffers, with the pins of logic on that
+# net. Scan links (SI) are no logic and keep the value as it is.
 proc bp_readers {net} {
+  set points {}
   set logic {}
-  set scan {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} { continue }
     set inst [$iterm getInst]
-    set pin [[$iterm getMTerm] getName]
-    if {$pin eq "SI"} {
-      lappend scan $iterm
-      continue
-    }
+    if {[[$iterm getMTerm] getName] eq "SI"} { continue }
     set lib_cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
     if {$lib_cell ne "" && [get_property $lib_cell is_buffer]} {
-      set out NULL
       foreach o [$inst getITerms] {
-        if {[$o isOutputSignal]} { set out [$o getNet] }
-      }
-      if {$out ne "NULL"} {
-        lassign [bp_readers $out] l s
-        if {[llength $l] && [llength $s]} {
-          bp_fail "buffer [$inst getName] feeds both logic and a scan link"
-        }
-        if {[llength $s]} {
-          lappend scan $iterm
-          continue
+        if {[$o isOutputSignal] && [$o getNet] ne "NULL"} {
+          set points [concat $points [bp_readers [$o getNet]]]
         }
       }
+      continue
     }
     lappend logic $iterm
   }
-  return [list $logic $scan]
+  if {[llength $logic]} { set points [linsert $points 0 [list $net $logic]] }
+  return $points
 }
 
 # The global route's incremental session records the edits that follow
@@ -148,32 +147,40 @@ bp_cell ${prefix}_or_hi $or4_cell [list A [lindex $x_nets 4] B [lindex $x_nets 5
 set eq [bp_net ${prefix}_eq]
 bp_cell ${prefix}_eq $nor2_cell [list A $lo B $hi Y $eq]
 
-# Each test_req_q register's readers take QN | eq
+# Each test_req_q register's readers take QN | eq, from an OR by them
 set moved 0
+set gates 0
 for {set l 0} {$l < 4} {incr l} {
   set q_iterm [bp_register "$bm.test_req_q\[$l\]\$_DFF_P_"]
-  set qn [$q_iterm getNet]
-  lassign [bp_readers $qn] logic scan
-  if {[llength $logic] == 0} { bp_fail "test_req_q\[$l\] has no logic reader" }
-  set gated [bp_net ${prefix}_req$l]
-  foreach iterm $logic {
-    set inst [$iterm getInst]
-    puts $log [format "test_req_q\[%d\]: %s/%s to %s" $l [$inst getName] [[$iterm getMTerm] getName] [$gated getName]]
-    $iterm disconnect
-    $iterm connect $gated
-    incr moved
+  set points [bp_readers [$q_iterm getNet]]
+  if {[llength $points] == 0} { bp_fail "test_req_q\[$l\] has no logic reader" }
+  set k 0
+  foreach point $points {
+    lassign $point net logic
+    set name ${prefix}_req$l
+    if {[llength $points] > 1} { append name _$k }
+    set gated [bp_net $name]
+    set readers {}
+    foreach iterm $logic {
+      set inst [$iterm getInst]
+      lappend readers $inst
+      puts $log [format "test_req_q\[%d\]: %s/%s from %s to %s" $l [$inst getName] \
+        [[$iterm getMTerm] getName] [$net getName] [$gated getName]]
+      $iterm disconnect
+      $iterm connect $gated
+      incr moved
+    }
+    bp_cell $name $or2_cell [list A $net B $eq Y $gated] $readers
+    incr gates
+    incr k
   }
-  foreach iterm $scan {
-    puts $log [format "test_req_q\[%d\]: %s/%s kept (scan link)" $l [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
-  }
-  bp_cell ${prefix}_req$l $or2_cell [list A $qn B $eq Y $gated]
 }
 global_connect
 puts $log "cells added: [llength $new_cells]"
 puts $log "nets added: [llength $new_nets]"
 puts $log "readers moved: $moved"
 close $log
-if {[llength $new_cells] != 15} { bp_fail "[llength $new_cells] cells added, 15 expected" }
+if {[llength $new_cells] != 11 + $gates} { bp_fail "[llength $new_cells] cells added, [expr {11 + $gates}] expected" }
 puts "bank_pool: [llength $new_cells] cells, $moved readers moved"
 
 # Legal places for the new cells alone: every other cell stays put

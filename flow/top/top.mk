@@ -360,14 +360,17 @@ $(TOP_BUILD)/route/7_route.odb: $(TOP_BUILD)/route/inputs.sha
 	grep -E 'DRT-0199' $(@D)/log | tail -1
 
 # The bank pool's grant rule as a gate-level change on the routed top
-# (flow/top/bank_pool.tcl), where the layout's netlist lacks it: 15 cells by
-# the bank manager's registers, the nets whose pins changed routed anew, then
-# the routed hooks' repair on extracted wires. The cells are LVT, since the
-# term lengthens the paths from test_req_q; the leakage stage takes back what
+# (flow/top/bank_pool.tcl), where the layout's netlist lacks it: 15 cells in
+# the bank manager's logic, the nets whose pins changed routed anew, then
+# the routed hooks' repair on extracted wires. The cells are SLVT at twice
+# the smallest drive, since the term adds four gates to the paths from
+# test_req_q. With LVT cells of the smallest drive, placed by the registers,
+# the eight-stage top kept 1.5 ps of setup at SS once repaired, where these
+# paths had 141 ps before the change. The leakage stage takes back what
 # slack allows.
 TOP_BANK_MANAGER := u_bank_manager
-TOP_BANK_POOL_CELLS := BANK_POOL_XOR=XOR2x1_ASAP7_75t_L BANK_POOL_OR4=OR4x1_ASAP7_75t_L \
-  BANK_POOL_NOR2=NOR2x1_ASAP7_75t_L BANK_POOL_OR2=OR2x2_ASAP7_75t_L
+TOP_BANK_POOL_CELLS := BANK_POOL_XOR=XOR2x2_ASAP7_75t_SL BANK_POOL_OR4=OR4x2_ASAP7_75t_SL \
+  BANK_POOL_NOR2=NOR2x2_ASAP7_75t_SL BANK_POOL_OR2=OR2x2_ASAP7_75t_SL
 top_bank_pool_settings := BANK_MANAGER=$(TOP_BANK_MANAGER) $(TOP_BANK_POOL_CELLS) $(top_route_settings)
 ifneq ($(strip $(TOP_LAYOUT_PATCH)),)
 top_routed := $(TOP_BUILD)/bank_pool/7_bank_pool.odb
