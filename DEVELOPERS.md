@@ -67,6 +67,20 @@ the commit of this second run. `make handoff` then gathers the hand-off views
 from its build folder. The README names each release with its commit and
 runs.
 
+## The tops' layout netlist
+
+Every part's top is laid out from a netlist synthesized with the bank
+manager's test grant as it stood in release 1.2
+(`flow/top/bank_pool.layout.patch`, applied to a copy in
+`build/TOP/layout_src/`), so each part keeps its release's placement and
+routes. The grant's term `test_tile != ref_tile` goes in on the routed top,
+in the stage `bank_pool` between `route` and `shift_hold`
+(`flow/top/bank_pool.tcl`, `make top-bank-pool`). `build/TOP/synth/` still
+holds the synthesized netlist of the RTL as it is, which the CI's early
+checks read and sign-off's equiv check compares the final netlist with; the
+rtl check compares it with the RTL. A change of the RTL that should be laid
+out in full empties `TOP_LAYOUT_PATCH`, which also drops the stage.
+
 ## Speed grades
 
 A speed grade lays out both levels again in build folders of their own
