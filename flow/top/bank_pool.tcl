@@ -55,6 +55,8 @@ proc bp_register {name} {
   return $iterm
 }
 
+# Nets take the prefix ${prefix}_n_ and cells ${prefix}_, since a netlist
+# can't hold a net and a cell of one name
 proc bp_net {name} {
   if {[$::block findNet $name] ne "NULL"} { bp_fail "net $name exists already" }
   set net [odb::dbNet_create $::block $name]
@@ -136,15 +138,15 @@ set x_nets {}
 for {set i 0} {$i < 8} {incr i} {
   set t [[bp_register "$bm.test_tile\[$i\]\$_DFFE_PP_"] getNet]
   set r [[bp_register "$bm.ref_tile\[$i\]\$_DFFE_PP_"] getNet]
-  set x [bp_net ${prefix}_x$i]
+  set x [bp_net ${prefix}_n_x$i]
   bp_cell ${prefix}_xor$i $xor_cell [list A $t B $r Y $x]
   lappend x_nets $x
 }
-set lo [bp_net ${prefix}_ne_lo]
-set hi [bp_net ${prefix}_ne_hi]
+set lo [bp_net ${prefix}_n_ne_lo]
+set hi [bp_net ${prefix}_n_ne_hi]
 bp_cell ${prefix}_or_lo $or4_cell [list A [lindex $x_nets 0] B [lindex $x_nets 1] C [lindex $x_nets 2] D [lindex $x_nets 3] Y $lo]
 bp_cell ${prefix}_or_hi $or4_cell [list A [lindex $x_nets 4] B [lindex $x_nets 5] C [lindex $x_nets 6] D [lindex $x_nets 7] Y $hi]
-set eq [bp_net ${prefix}_eq]
+set eq [bp_net ${prefix}_n_eq]
 bp_cell ${prefix}_eq $nor2_cell [list A $lo B $hi Y $eq]
 
 # Each test_req_q register's readers take QN | eq, from an OR by them
@@ -157,9 +159,10 @@ for {set l 0} {$l < 4} {incr l} {
   set k 0
   foreach point $points {
     lassign $point net logic
-    set name ${prefix}_req$l
-    if {[llength $points] > 1} { append name _$k }
-    set gated [bp_net $name]
+    set suffix req$l
+    if {[llength $points] > 1} { append suffix _$k }
+    set name ${prefix}_$suffix
+    set gated [bp_net ${prefix}_n_$suffix]
     set readers {}
     foreach iterm $logic {
       set inst [$iterm getInst]

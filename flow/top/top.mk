@@ -438,7 +438,9 @@ $(TOP_BUILD)/leakage/7_leakage.odb: $(TOP_BUILD)/leakage/inputs.sha
 TOP_PICTURE_WIDTH := 800
 top_final := $(TOP_BUILD)/final/$(TOP)
 
-top-final: $(top_final).gds $(top_final).png
+# Sign-off compares the final netlist with the synthesized netlist of the
+# RTL as it is, which the layout does not read
+top-final: $(top_final).gds $(top_final).png $(TOP_BUILD)/synth/$(TOP).v
 
 $(TOP_BUILD)/final/inputs.sha: $(TOP_BUILD)/leakage/7_leakage.odb FORCE
 	$(call hash_inputs,$(<:.odb=.def) flow/top/finish.tcl flow/common/clock.tcl $(top_common) $(top_lane_files),$(top_views) $(top_corner_views) $(TOP_FINAL_CORNERS))
