@@ -1168,17 +1168,34 @@ tile whose reference has a bank) replaces the earlier one, under which the
 pool could deadlock. It is a change of the top alone: every part takes
 ``dce_bank_manager`` unpatched, no lane, port, register, constraint or budget
 changes, and the tile time stays 11,857 cycles (13,033 with eight CORDIC
-stages). Each released part is laid out once more and keeps its name with a
-``.1``:
+stages). Each released part keeps its name with a ``.1``.
 
-* 1.2.1: a new run of the 1.2 top in its floorplan, outline and pins.
+We keep each part's release layout and put the new term in as a
+gate-level change after routing. Every top is laid out from a netlist
+synthesized with the grant as it stood in 1.2 (``flow/top/bank_pool.layout.patch``),
+which gives the release's placement and routes, and the stage ``bank_pool``
+(``flow/top/bank_pool.tcl``) then adds the term on the routed top. In the
+bank manager ``test_req_q`` is read only by ``test_hit``, so each reader of a
+``test_req_q`` register takes ``test_req_q[l] && (test_tile != ref_tile)``
+in place of the register's output: eight XORs of the two tile counts, two
+OR4s, a NOR2 and an OR2 for each point where the register's value meets
+logic, 15 SLVT cells in every part. Scan links keep the register's own
+output. Only the new cells are placed, only the 35 nets whose pins changed
+are routed again, and the later stages (hold in scan shift, leakage, final)
+run as before. Sign-off's equiv check compares the final netlist with the
+synthesized netlist of the RTL as it is, and its rtl check with the RTL.
+
+* 1.2.1: the 1.2 top with the change.
 * 1.3.1: revision 2 made from the 1.2.1 top by metal only, with the scripted
   change of release 1.3 (``flow/eco``), which keeps every cell and its place
   and the layers that the frozen check names.
-* 1.4.1, 1.5.1, 1.6.1: a new run of each part's top, with the part's own
-  settings, outline, pins and frozen checks as released.
+* 1.4.1, 1.5.1, 1.6.1: each part's released top with the change, with the
+  part's own settings, outline, pins and frozen checks as released.
 
-Every lane's final DEF stays byte for byte its release's. Each part is signed
-off again with the release bars from a clean clone, with every project check
-of its ``make signoff``, flat timing among them; the targets of each part are
-its release's, with the global route of the top reported against them.
+A top laid out afresh from the changed netlist would have a new placement,
+and its global route, hold cells and lane clocks would move with it, since
+a small change of the netlist moves the whole placement. Every lane's final
+DEF stays byte for byte its release's. Each part is signed off again with
+the release bars from a clean clone, with every project check of its
+``make signoff``, flat timing among them; the targets of each part are its
+release's.
