@@ -86,21 +86,21 @@ handsaw_dce_1188,bench_cordic_stages,16
 handsaw_dce_1188,bench_read_latency_max,6
 handsaw_dce_1188,bench_read_latency_min,6
 handsaw_dce_1188,bench_tile_cycles,11857
-handsaw_dce_1188,cell_area_um2,5205.96
+handsaw_dce_1188,cell_area_um2,5309.83
 handsaw_dce_1188,core_area_um2,36541
 handsaw_dce_1188,die_area_um2,89639.6
 handsaw_dce_1188,excepted_endpoints,104
 handsaw_dce_1188,exceptions,12
-handsaw_dce_1188,hold_slack_ns,0.008846
+handsaw_dce_1188,hold_slack_ns,0.007966
 handsaw_dce_1188,max_delays_ns,7.526
 handsaw_dce_1188,period_ns,0.842
-handsaw_dce_1188,power_mw,402.154
+handsaw_dce_1188,power_mw,402.996
 handsaw_dce_1188,read_latency_spread,0
-handsaw_dce_1188,setup_slack_ns,0.042916
+handsaw_dce_1188,setup_slack_ns,0.022126
 handsaw_dce_1188,synth_cells,21722
 handsaw_dce_1188,tile_cycle_margin,2143
 handsaw_dce_1188,timed_endpoints,35972
-handsaw_dce_1188,wire_length_um,869482
+handsaw_dce_1188,wire_length_um,876867
 handsaw_dce_c8,bench_cordic_stages,8
 handsaw_dce_c8,bench_read_latency_max,6
 handsaw_dce_c8,bench_read_latency_min,6
