@@ -143,18 +143,18 @@ handsaw_dce_lp,bench_cordic_stages,16
 handsaw_dce_lp,bench_read_latency_max,6
 handsaw_dce_lp,bench_read_latency_min,6
 handsaw_dce_lp,bench_tile_cycles,11857
-handsaw_dce_lp,cell_area_um2,5172.87
+handsaw_dce_lp,cell_area_um2,5337.18
 handsaw_dce_lp,core_area_um2,36541
 handsaw_dce_lp,die_area_um2,89639.6
 handsaw_dce_lp,excepted_endpoints,104
 handsaw_dce_lp,exceptions,12
-handsaw_dce_lp,hold_slack_ns,0.008027
+handsaw_dce_lp,hold_slack_ns,0.008367
 handsaw_dce_lp,max_delays_ns,7.823
 handsaw_dce_lp,period_ns,0.941
-handsaw_dce_lp,power_mw,151.901
+handsaw_dce_lp,power_mw,152.579
 handsaw_dce_lp,read_latency_spread,0
-handsaw_dce_lp,setup_slack_ns,0.061118
+handsaw_dce_lp,setup_slack_ns,0.05148
 handsaw_dce_lp,synth_cells,21605
 handsaw_dce_lp,tile_cycle_margin,2143
 handsaw_dce_lp,timed_endpoints,33856
-handsaw_dce_lp,wire_length_um,859357
+handsaw_dce_lp,wire_length_um,882473
