@@ -105,21 +105,21 @@ handsaw_dce_c8,bench_cordic_stages,8
 handsaw_dce_c8,bench_read_latency_max,6
 handsaw_dce_c8,bench_read_latency_min,6
 handsaw_dce_c8,bench_tile_cycles,13033
-handsaw_dce_c8,cell_area_um2,5237.05
+handsaw_dce_c8,cell_area_um2,5273.53
 handsaw_dce_c8,core_area_um2,35734.8
 handsaw_dce_c8,die_area_um2,86545.1
 handsaw_dce_c8,excepted_endpoints,104
 handsaw_dce_c8,exceptions,12
-handsaw_dce_c8,hold_slack_ns,0.009109
+handsaw_dce_c8,hold_slack_ns,0.008463
 handsaw_dce_c8,max_delays_ns,7.823
 handsaw_dce_c8,period_ns,0.941
-handsaw_dce_c8,power_mw,350.207
+handsaw_dce_c8,power_mw,350.754
 handsaw_dce_c8,read_latency_spread,0
-handsaw_dce_c8,setup_slack_ns,0.059464
+handsaw_dce_c8,setup_slack_ns,0.061629
 handsaw_dce_c8,synth_cells,21559
 handsaw_dce_c8,tile_cycle_margin,2967
 handsaw_dce_c8,timed_endpoints,35972
-handsaw_dce_c8,wire_length_um,856046
+handsaw_dce_c8,wire_length_um,859721
 handsaw_dce_eco1,bench_cordic_stages,16
 handsaw_dce_eco1,bench_read_latency_max,6
 handsaw_dce_eco1,bench_read_latency_min,6
