@@ -5,9 +5,9 @@ Handsaw-DCE integration notes
    report of those layouts name their run through these two substitutions,
    which are the one place to change for a new release.
 
-.. |lane-run| replace:: r37
-.. |top-run| replace:: r37
-.. |grade-run| replace:: r38
+.. |lane-run| replace:: r42
+.. |top-run| replace:: r42
+.. |grade-run| replace:: r42
 
 The image computer carries four Handsaw-DCE subsystems, one for each sensor
 tap. Each one sits between the front end (north) and the defect classifier
@@ -77,13 +77,13 @@ scan shift clock                up to 100 MHz                         up to 100 
 scan ports (functional mode)    470.5 ps                              421 ps
 ``rst_n`` / ``s_axil_aresetn``  941 / 1,882 ps                        842 / 1,684 ps
 reach
-mean clock arrival at the top's 354.6 / 265.7 / 218.5 ps (|top-run|)  329.2 / 246.0 / 202.2 ps
+mean clock arrival at the top's 328.4 / 246.2 / 201.8 ps (|top-run|)  336.1 / 248.1 / 201.5 ps
 port registers, SS / TT / FF                                          (|grade-run|)
-``clk_reg`` port registers, SS  372.8 / 273.8 / 221.1 ps              332.3 / 243.6 / 196.3 ps
+``clk_reg`` port registers, SS  314.5 / 236.6 / 193.4 ps              328.5 / 243.0 / 197.2 ps
 / TT / FF                                                             (|grade-run|)
-lanes' registers against the    +20 to +38 ps at 842 ps (s02)         -0.4 to +18.3 ps (|grade-run|),
-top's, SS, flat                                                       u_lane1 over the aim of +10 ps
-power, whole block (estimate)   360.0 mW (|top-run|)                  402.2 mW (|grade-run|), see Power
+lanes' registers against the    +20 to +38 ps at 842 ps (s02)         -3.9 to +0.7 ps (|grade-run|)
+top's, SS, flat
+power, whole block (estimate)   359.2 mW (|top-run|)                  403.0 mW (|grade-run|), see Power
                                                                       and supplies
 timing views of the lane        ``build/dce_lane/views``              ``build/dce_lane_1188/views``
 hand-off                        ``make handoff``                      ``make handoff GRADE=1188``, in
@@ -116,15 +116,12 @@ tile takes more cycles (:doc:`plan`, Release 1.5). ``PARAMS`` reads 8, so
 software can tell the two parts apart.
 
 Both levels are laid out anew in smaller outlines, so the derivative needs a
-slot of its own on the chip. Release 1.5.1 keeps release 1.5's lane byte for
-byte and lays out its top again with the bank-pool repair, in the same
-outline and pins; its release run is r39 (``make signoff DERIVATIVE=c8
-SIGNOFF_FLAGS=--release`` from a clean clone), whose DEFs are byte for byte
-those of the recording run r36; the figures below are r36's
-(``runs/r36_bank_pool.rst``).
+slot of its own on the chip. Release 1.5.1 is release 1.5's layout at both
+levels with the bank-pool term added on the routed top; the figures below
+are those of the recording run r42 (``runs/r42_release_layouts.rst``).
 
 =============================== ============================ ============================
-item                            1.3.1 (1.2 outline)          1.5.1 derivative (r36, r39)
+item                            1.3.1 (1.2 outline)          1.5.1 derivative (r42)
 =============================== ============================ ============================
 die                             264.33 x 339.12 um, 89,640   258.498 x 334.800 um,
                                 um2                          86,545.1 um2
@@ -134,14 +131,13 @@ lane core; starting             123.98 x 98.28 um; 54%,      121.068 x 96.120 um
 utilization, aspect             1.26                         1.26
 channel between the lanes       11.976 um                    12.000 um
 band                            y = 100.44 to 238.68 um      y = 98.28 to 236.52 um
-sign-off, lane / top            PASS / PASS (r37, release    PASS / PASS (r39, release
-                                bars)                        bars)
-setup at SS, lane / top / flat  +43.8 / +58.9 / +49.5 ps     +49.1 / +59.5 / +32.4 ps
-hold at FF, lane / top / flat,  +7.4 / +8.0 / +9.4 ps        +9.0 / +9.1 / +8.3 ps
+sign-off, lane / top            PASS / PASS (r42)            PASS / PASS (r42)
+setup at SS, lane / top / flat  +43.8 / +63.8 / +48.3 ps     +49.1 / +61.6 / +32.4 ps
+hold at FF, lane / top / flat,  +7.4 / +9.5 / +9.0 ps        +9.0 / +8.5 / +8.4 ps
 both modes
-mean clock at the port          354.6 / 265.7 / 218.5 ps     342.1 / 253.3 / 205.9 ps
+mean clock at the port          328.4 / 246.2 / 201.8 ps     356.3 / 262.4 / 212.8 ps
 registers, SS / TT / FF
-register clock's port           372.8 / 273.8 / 221.1 ps     329.7 / 242.2 / 194.2 ps
+register clock's port           314.5 / 236.6 / 193.4 ps     360.9 / 267.8 / 218.0 ps
 registers, SS / TT / FF
 timing views of the lane        ``build/dce_lane/views``     ``build/dce_lane_c8/views``
 hand-off                        ``make handoff``             ``make handoff DERIVATIVE=c8``,
@@ -160,13 +156,13 @@ each. It refuses the lot if a view is missing or differs. The views are the
 1.5 part's: the module names stay ``dce_lane`` and ``handsaw_dce``, so the
 two parts' views must not share a library on the chip.
 
-At the workload, sign-off estimates the derivative's power at 350.2 mW
-(r36), of which the lanes' own runs give 4 x 74.3 mW, the same lanes as 1.5's.
+At the workload, sign-off estimates the derivative's power at 350.8 mW
+(r42), of which the lanes' own runs give 4 x 74.3 mW, the same lanes as 1.5's.
 The SRAMs' share rests on their typical-only views. Standard-cell leakage at
-SS and 100 C is 134.2 uW in a lane (1.5's) and 153.9 uW in the top (r36's
-leakage stage), 690.7 uW for the block against 752.4 uW in 1.2 (r16). The
-static drop is 0.70% at the top and 0.28% in a lane (r36). At 1.0625 GHz a
-lane takes 13,033 cycles a tile (r36's bench; 11,857 in 1.3.1), 12.27 us,
+SS and 100 C is 134.2 uW in a lane (1.5's) and 160.0 uW in the top (r42's
+leakage stage), 696.8 uW for the block against 752.4 uW in 1.2 (r16). The
+static drop is 1.32% at the top and 0.28% in a lane (r42). At 1.0625 GHz a
+lane takes 13,033 cycles a tile (r42's bench; 11,857 in 1.3.1), 12.27 us,
 so the four lanes compare 4 x 1,024 pixels every 12.27 us: 334 Mpixel/s of
 test pixels, against 367 Mpixel/s in 1.3.1.
 
@@ -219,37 +215,35 @@ In scan shift (``test_mode`` high) the SRAM clocks stay stopped, so a shift
 never writes a spectrum or a pixel buffer, and the register gates pass the
 clock, so the twenty chains shift as in 1.3.
 
-Release 1.6.1 keeps release 1.6's lane byte for byte and lays out its top
-again with the bank-pool repair. Its release run is r41, whose DEFs are byte
-for byte those of its recording run r40 from a clean clone; the figures below
-are r40's (``runs/r36_bank_pool.rst``).
+Release 1.6.1 is release 1.6's layout at both levels with the bank-pool
+term added on the routed top (README, Releases 1.2.1 to 1.6.1). The figures
+below are those of the recording run r42 (``runs/r42_release_layouts.rst``).
 
 =============================== ============================ ============================
-item                            1.3.1 (r36, r37)             1.6.1 revision (r40)
+item                            1.3.1 (r42)                  1.6.1 revision (r42)
 =============================== ============================ ============================
 die, top / lane                 264.33 x 339.12 um /         the same (frozen check)
                                 126.14 x 100.44 um
 pins and pin order              1.2's                        the same (frozen check)
-sign-off, lane / top            PASS / PASS (r37, release    PASS / PASS (r41, release
-                                bars)                        bars; r40 recording)
-setup at SS, lane / top / flat  +43.8 / +58.9 / +49.5 ps     +39.7 / +61.1 / +48.0 ps
-hold at FF, lane / top / flat,  +7.4 / +8.0 / +9.4 ps        +10.9 / +8.0 / +3.0 ps
+sign-off, lane / top            PASS / PASS                  PASS / PASS
+setup at SS, lane / top / flat  +43.8 / +63.8 / +48.3 ps     +39.7 / +51.5 / +43.3 ps
+hold at FF, lane / top / flat,  +7.4 / +9.5 / +9.0 ps        +10.9 / +8.4 / +8.3 ps
 both modes
-mean clock at the port          354.6 / 265.7 / 218.5 ps     343.1 / 253.9 / 206.5 ps
+mean clock at the port          328.4 / 246.2 / 201.8 ps     403.0 / 297.0 / 240.6 ps
 registers, SS / TT / FF
-register clock's port           372.8 / 273.8 / 221.1 ps     334.5 / 248.2 / 201.8 ps
+register clock's port           314.5 / 236.6 / 193.4 ps     383.0 / 279.3 / 223.2 ps
 registers, SS / TT / FF
-power at the workload, block    360.0 mW                     151.9 mW
-leakage of standard cells at    148.6 / 155.7 uW             158.4 / 158.8 uW
+power at the workload, block    359.2 mW                     152.6 mW
+leakage of standard cells at    148.6 / 158.1 uW             158.4 / 170.2 uW
 SS, 100 C, lane / top
-IR drop, lane / top             0.25% / 0.90%                0.14% / 0.86%
+IR drop, lane / top             0.25% / 1.16%                0.14% / 0.90%
 tile cycles; pixel rate         11,857; 367 Mpixel/s         11,857; 367 Mpixel/s
 timing views of the lane        ``build/dce_lane/views``     ``build/dce_lane_lp/views``
 hand-off                        ``make handoff``             ``make handoff DERIVATIVE=lp``,
                                                              in ``build/handoff_lp``
 =============================== ============================ ============================
 
-``make handoff DERIVATIVE=lp``, run on the build of the recording run r40, gathers
+``make handoff DERIVATIVE=lp``, run on the build of a sign-off run of the part, gathers
 the revision's views into ``build/handoff_lp`` with the same files, folders
 and names as the table of Hand-off views below, each checked against what
 the revision's own sign-off runs read, and ``MANIFEST`` with the sha256 of
@@ -339,17 +333,17 @@ clk_core   mean at the lane's 801 port         185.2 ps 138.3 ps 113.1 ps |lane-
 ========== =================================== ======== ======== ======== ==========
 
 Each released part has trees of its own, so the chip balances each to its
-own means. From each part's release run (sign-off's clocks check, the mean
+own means. From each part's recording run (sign-off's clocks check, the mean
 over the port registers of each clock, in ps after the ``clk`` pin):
 
 ======= =========== ============================= =============================
 part    run         core clock, SS / TT / FF      register clock, SS / TT / FF
 ======= =========== ============================= =============================
-1.2.1   r37         354.6 / 265.7 / 218.5         372.8 / 273.8 / 221.1
-1.3.1   r37         354.6 / 265.7 / 218.5         372.8 / 273.8 / 221.1
-1.4.1   r38         329.2 / 246.0 / 202.2         332.3 / 243.6 / 196.3
-1.5.1   r39         342.1 / 253.3 / 205.9         329.7 / 242.2 / 194.2
-1.6.1   r40         343.1 / 253.9 / 206.5         334.5 / 248.2 / 201.8
+1.2.1   r42         328.4 / 246.2 / 201.8         314.4 / 236.5 / 193.4
+1.3.1   r42         328.4 / 246.2 / 201.8         314.5 / 236.6 / 193.4
+1.4.1   r42         336.1 / 248.1 / 201.5         328.5 / 243.0 / 197.2
+1.5.1   r42         356.3 / 262.4 / 212.8         360.9 / 267.8 / 218.0
+1.6.1   r42         403.0 / 297.0 / 240.6         383.0 / 279.3 / 223.2
 ======= =========== ============================= =============================
 
 Example at SS: if the chip's registers beside the block see a clock edge at
@@ -359,29 +353,30 @@ budget outside the block. With the pin balanced to T instead, the outputs
 would start 355 ps late and no output budget would hold. The means are
 sign-off's (its clocks check, over the port registers of each clock); ``make
 port-clocks`` reads them again with the lanes' netlists linked flat, each
-level on its own sign-off parasitics, and came within 0.6 ps of them on the
-1.2.1 top.
+level on its own sign-off parasitics; on the 1.4.1 and 1.6.1 tops of r42 it
+read the core clock's mean at SS 5.1 ps later and 7.6 ps earlier than
+sign-off, whose port registers differ from it by one.
 
 Inside, the top feeds each lane's ``clk`` pin from the tree net that arrives one
 lane insertion delay ahead of the top's registers, so that the lanes' registers
-fall near the top's. The tree's tap points leave them 16 to 21 ps after the
+fall near the top's. The tree's tap points leave them 31 to 51 ps after the
 top's mean at SS. A lane whose pin still came more than 8 ps early gets a
 delay buffer ahead of its clock buffer (none in |top-run|). The crossbar
-stages across the lane edge absorb the rest (the flat timing's worst such
-path has 109.0 ps of setup slack, lane to hub, and 54.2 ps of hold slack, hub
-to lane, |top-run|). The final flow report of the 1.2.1 top, which revision 2
+stages across the lane edge absorb the rest, and flat timing, which times
+them with the lanes' netlists, passes with +48.3 ps of setup and +9.0 ps of
+hold (|top-run|). The final flow report of the 1.2.1 top, which revision 2
 keeps as it is (``8_final.lane_clocks.rpt``), gives the arrival at each
 lane's pin and where the lane's registers then fall against the top's mean,
-which that report puts at 352.7 ps at SS:
+which that report puts at 326.8 ps at SS:
 
 ======== ============== ==================== ============== ==============
 lane     pin at SS      lane registers       pin at TT      pin at FF
                         against the top, SS
 ======== ============== ==================== ============== ==============
-u_lane0  187.8 ps       +20.9 ps             143.6 ps       120.4 ps
-u_lane1  182.7 ps       +15.8 ps             138.8 ps       115.8 ps
-u_lane2  183.7 ps       +16.8 ps             139.6 ps       116.5 ps
-u_lane3  185.1 ps       +18.2 ps             141.0 ps       117.9 ps
+u_lane0  188.2 ps       +47.2 ps             146.2 ps       123.8 ps
+u_lane1  172.4 ps       +31.5 ps             131.4 ps       109.7 ps
+u_lane2  191.2 ps       +50.3 ps             149.1 ps       126.6 ps
+u_lane3  179.2 ps       +38.3 ps             137.7 ps       115.6 ps
 ======== ============== ==================== ============== ==============
 
 Register clock
@@ -537,9 +532,9 @@ part                   power       run          note
 ====================== =========== ============ ==========================================
 one lane               85.8 mW     |grade-run|  estimate, 70.1 mW of it in the SRAMs
 eight bank SRAMs       44.5 mW     |grade-run|  estimate
-the top's cells        14.3 mW     |grade-run|
-standard cells, block  77.1 mW     |grade-run|  68.9 mW at 1.0625 GHz (1.3.1)
-whole block            402.2 mW    |grade-run|  estimate
+the top's cells        15.2 mW     |grade-run|
+standard cells, block  78.0 mW     |grade-run|  67.9 mW at 1.0625 GHz (1.3.1)
+whole block            403.0 mW    |grade-run|  estimate
 ====================== =========== ============ ==========================================
 
 The supply pins are the top's M7 straps (|top-run|), 0.544 um wide. Over the
@@ -689,13 +684,12 @@ Not checked, and estimates
   it rest on the same views. These figures are estimates (|lane-run|,
   |top-run|).
 * The DRC deck ran on sampled windows, 36 of 143 in the lane (|lane-run|) and
-  184 of 918 in the top (|top-run|). 57% of the wiring that revision 2 added
-  on the 1.2.1 top lies in the top's windows (``scripts/eco_drc_cover.py``,
-  r36); a second draw, which took release 1.3's share from 58% to 77%, was
-  not made on it, and the rest was checked by the router's own rule check
-  only. Three more draws of each level ran on the layouts of 1.1 (run
+  184 of 918 in the top (|top-run|). The share of the wiring that revision
+  2 added on the 1.2.1 top that lies in the top's windows was not measured
+  for r42 (``scripts/eco_drc_cover.py`` gave 58% on release 1.3's, 77% with a
+  second draw); the rest was checked by the router's own rule check only. Three more draws of each level ran on the layouts of 1.1 (run
   r15 lists the windows). Markers in the rule classes that the kit's own
-  blocks break too (25,234 in the lane, 155,724 in the top) are not judged.
+  blocks break too (25,234 in the lane, 152,436 in the top) are not judged.
 * The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the
   cells' pins without extracting devices, and traced the lanes inside the top to
   their pins only. The kit has no antenna rules.

@@ -681,7 +681,14 @@ of the grant held at 1, and ``dr2`` is the run that catches it. With the
 repair, sign-off's bench check passes all 15 runs on the base RTL, the
 revision-2 copy, the eight-stage copy and the low-power copy, and its
 gate-level check all 24 runs on every repaired top's synthesized and final
-netlists (r36).
+netlists (r42).
+
+Each repaired top is its release's layout with the grant's new term added
+by a gate-level change after routing (:doc:`plan`, Releases 1.2.1 to
+1.6.1). Sign-off's equiv check proves every output and every register's
+next state of each final netlist equal to the synthesized netlist of the
+repaired RTL (7,493 registers in the 1.2.1 top), and its rtl check compares
+it with the RTL (r42).
 
 The argument that the pool cannot deadlock is in :doc:`plan` (Crossbar and
 banks). It was reasoned through for every order of requests, not proved by a

@@ -137,10 +137,24 @@ r40  1.6.1, recording run from  sign-off     +61.1      0         +8.0      103 
      a clean clone                                                                            step, no release
                                                                                               bars; clock slew
                                                                                               48.2 ps
+r42  releases' layouts with the sign-off     +64.1      0         +9.5      30       0        SIGNOFF PASS,
+     bank-pool term after                                                                     recording, every
+     routing, 1.2.1                                                                           step; 15 cells added
+     1.3.1: revision 2 by       sign-off     +63.8      0         +9.5      (1.2.1)  0        as 1.2.1; frozen 17
+     metal only on 1.2.1                                                                      items
+     1.4.1                      sign-off     +22.1      0         +8.0      332      0        as 1.2.1; lanes'
+                                                                                              clocks -3.9 to +0.7
+     1.5.1                      sign-off     +61.6      0         +8.5      129      0        as 1.2.1
+     1.6.1                      sign-off     +51.5      0         +8.4      72       0        as 1.2.1; flat hold
+                                                                                              +8.3 ps
 ==== ========================== ============ ========== ========= ========= ======== ======== =====================
 
 Overflow is the top's global route after repair, over the routing reserve
-(from r09 on; earlier rows count edges). Function runs that decided something
+(from r09 on; earlier rows count edges). For r42 it is read from the route
+stage's report after repair; the rows of 1.4 (r23, r24), 1.5 (r28 to r30)
+and 1.6 (r34, r35) gave the router's count at the start of the repair's
+route, whose reports after repair read 332, 129 and 72 on the same layouts
+(``r42_release_layouts.rst``). Function runs that decided something
 are recorded too: ``m01_model_fit.rst``
 (the fit and the rounding of the plan) and ``b01_sustained_run.rst`` (the
 dispatcher and the bank rotation).

@@ -67,21 +67,21 @@ handsaw_dce,bench_cordic_stages,16
 handsaw_dce,bench_read_latency_max,6
 handsaw_dce,bench_read_latency_min,6
 handsaw_dce,bench_tile_cycles,11857
-handsaw_dce,cell_area_um2,5410.32
+handsaw_dce,cell_area_um2,5239.18
 handsaw_dce,core_area_um2,36541
 handsaw_dce,die_area_um2,89639.6
 handsaw_dce,excepted_endpoints,102
 handsaw_dce,exceptions,12
-handsaw_dce,hold_slack_ns,0.008046
+handsaw_dce,hold_slack_ns,0.009465
 handsaw_dce,max_delays_ns,7.823
 handsaw_dce,period_ns,0.941
-handsaw_dce,power_mw,360.04
+handsaw_dce,power_mw,359.166
 handsaw_dce,read_latency_spread,0
-handsaw_dce,setup_slack_ns,0.062412
+handsaw_dce,setup_slack_ns,0.06409
 handsaw_dce,synth_cells,21565
 handsaw_dce,tile_cycle_margin,2143
 handsaw_dce,timed_endpoints,35948
-handsaw_dce,wire_length_um,876032
+handsaw_dce,wire_length_um,856248
 handsaw_dce_1188,bench_cordic_stages,16
 handsaw_dce_1188,bench_read_latency_max,6
 handsaw_dce_1188,bench_read_latency_min,6
@@ -124,21 +124,21 @@ handsaw_dce_eco1,bench_cordic_stages,16
 handsaw_dce_eco1,bench_read_latency_max,6
 handsaw_dce_eco1,bench_read_latency_min,6
 handsaw_dce_eco1,bench_tile_cycles,11857
-handsaw_dce_eco1,cell_area_um2,5410.32
+handsaw_dce_eco1,cell_area_um2,5239.18
 handsaw_dce_eco1,core_area_um2,36541
 handsaw_dce_eco1,die_area_um2,89639.6
 handsaw_dce_eco1,excepted_endpoints,104
 handsaw_dce_eco1,exceptions,12
-handsaw_dce_eco1,hold_slack_ns,0.008046
+handsaw_dce_eco1,hold_slack_ns,0.009466
 handsaw_dce_eco1,max_delays_ns,7.823
 handsaw_dce_eco1,period_ns,0.941
-handsaw_dce_eco1,power_mw,360.042
+handsaw_dce_eco1,power_mw,359.169
 handsaw_dce_eco1,read_latency_spread,0
-handsaw_dce_eco1,setup_slack_ns,0.058906
+handsaw_dce_eco1,setup_slack_ns,0.063829
 handsaw_dce_eco1,synth_cells,21485
 handsaw_dce_eco1,tile_cycle_margin,2143
 handsaw_dce_eco1,timed_endpoints,35960
-handsaw_dce_eco1,wire_length_um,877340
+handsaw_dce_eco1,wire_length_um,857397
 handsaw_dce_lp,bench_cordic_stages,16
 handsaw_dce_lp,bench_read_latency_max,6
 handsaw_dce_lp,bench_read_latency_min,6
