@@ -22,15 +22,17 @@ promises at its edges. Ports, registers and stream rules are in
 These notes are of release 1.3.1, revision 2 with the bank-pool repair
 (README, Releases 1.2.1 to 1.6.1). The lane's views come from its sign-off run
 |lane-run|, and the top's from the same run, which signed off the top with
-those lane views. Run |top-run| was one ``make signoff`` from a clean clone,
-which built and signed off both levels and then ran the flat timing and scan
-checks on them. Sign-off timing uses 5% OCV (10% on the SRAMs) and 28 ps setup
-and 8 ps hold uncertainty. The top has +58.9 ps of setup slack at SS and
-+8.0 ps of hold slack at FF in the functional mode and +8.1 ps in scan shift
+those lane views. Run |top-run| is the recording run of the development
+build, which signed off both levels and then ran the flat timing and scan
+checks on them; the release run from a clean clone is still to come (README,
+Releases 1.2.1 to 1.6.1). Sign-off timing uses 5% OCV (10% on the SRAMs) and 28 ps setup
+and 8 ps hold uncertainty. The top has +63.8 ps of setup slack at SS and
++9.5 ps of hold slack at FF in the functional mode and in scan shift
 (|top-run|), and the lane +43.8 ps and +7.4 ps (|lane-run|; the lane's layout
 is release 1.2's, byte for byte). Timed flat, with the lane's netlist and
-parasitics under each lane instance, the block has +49.5 ps setup at SS and
-+9.4 ps hold at FF in both modes (|top-run|, on the same two layouts).
+parasitics under each lane instance, the block has +48.3 ps setup at SS and
++9.0 ps hold at FF in the functional mode and +9.3 ps in scan shift
+(|top-run|, on the same two layouts).
 
 Revisions and spare cells
 -------------------------
@@ -42,8 +44,8 @@ Release 1.3.1 is revision 2 of the top, made from release 1.2.1 by metal only
   Software that masks ``ERRORS`` to bits 0 and 1 sees no other change.
 * Outline, pins, pin order, supply straps, the lanes, the clock tree and
   every cell and its place are those of the 1.2 top of the same release
-  (1.2.1 for 1.3.1). The GDS differs on M1 to M4 and V1 to V3 only, where 81
-  nets were wired again (M4 and V3 only lose shapes), and sign-off's frozen
+  (1.2.1 for 1.3.1). The GDS differs on M1 to M4 and V1 to V3 only, where 74
+  nets were wired again, and sign-off's frozen
   check held every other layer to that top's routed layout (|top-run|).
 * The hand-off views to take are the changed top's netlist, GDS and SPEF
   (``make handoff``). The lane's views are unchanged.
@@ -520,8 +522,8 @@ part                   power       run        note
 one lane               76.6 mW     |lane-run| estimate, 62.8 mW of it in the SRAMs
 four lanes             306.3 mW    |top-run|  estimate, each lane at 76.6 mW
 eight bank SRAMs       39.9 mW     |top-run|  estimate
-the top's cells        13.8 mW     |top-run|
-whole block            360.0 mW    |top-run|  estimate
+the top's cells        12.9 mW     |top-run|
+whole block            359.2 mW    |top-run|  estimate
 ====================== =========== ========== ==========================================
 
 At the 1.1875 GHz grade the workload runs at 842 ps, and the SRAMs'
