@@ -144,8 +144,20 @@ Standard-cell power at the workload (the tops' cells and four lanes'):
 67.9 mW in 1.2.1 (1.2: 67.9), 67.9 mW in 1.3.1 (1.3: 67.9), 78.0 mW in 1.4.1,
 59.5 mW in 1.5.1 and 46.2 mW in 1.6.1, the releases' figures.
 
+Final DEFs of r42 (``sha256sum``; every lane's is its release's)::
+
+    c87a4b85dd6a3ebeb51f48e4b42ff6aca797a3bec357f6dacf67413cbb3e976a  1.2.1 top
+    c3908af2a652513c8dba614188ca362f20d3731c5d9003c2e1b2d2faf7cf691c  1.3.1 changed top
+    03b13d77d0bcc680efc74cf504340a4ecb4b46151ed98735ab0f11289de14153  1.4.1 top
+    6f5615fce264eb50f710583a5eb664da8a41ac07ae0f0384d9bc4f597c931c86  1.5.1 top
+    c6e0636c23224613c044699ef54404f8730221fb0444ea590bec51dbd2e50348  1.6.1 top
+
 Release runs
 ------------
+
+The clean clones of r43 and r44 laid out their tops byte for byte r42's
+(1.4.1 ``03b13d77``, 1.6.1 ``c6e0636c``), and r44's lane byte for byte
+1.6's (``ad1d70cc``).
 
 The release runs start from a clean clone of the commit that holds a
 part's r42 figures in ``runs/signoff.csv``. r43 (1.4.1, ``make signoff
