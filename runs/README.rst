@@ -147,6 +147,8 @@ r42  releases' layouts with the sign-off     +64.1      0         +9.5      30  
      1.5.1                      sign-off     +61.6      0         +8.5      129      0        as 1.2.1
      1.6.1                      sign-off     +51.5      0         +8.4      72       0        as 1.2.1; flat hold
                                                                                               +8.3 ps
+r44  1.6.1, release run from a  sign-off     +51.5      0         +8.4      72       0        SIGNOFF PASS, release
+     clean clone                                                                              bars, every step
 ==== ========================== ============ ========== ========= ========= ======== ======== =====================
 
 Overflow is the top's global route after repair, over the routing reserve

@@ -165,7 +165,13 @@ GRADE=1188 THREADS=4 SIGNOFF_FLAGS=--release`` from e15df78) and r44 (1.6.1,
 ``make signoff DERIVATIVE=lp THREADS=8 SIGNOFF_FLAGS=--release`` from
 386284a) were started at 19:22 UTC beside the last r42 runs; r44's lane
 passed sign-off with the release bars (``SIGNOFF PASS dce_lane_lp: 30
-passed``), and neither run had finished when this record was written. The
+passed``). r44 ended at 21:42:24 UTC with every step passed::
+
+    SIGNOFF PASS dce_lane_lp: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS handsaw_dce_lp: 31 passed; not applicable: antenna, rebuilt, faults
+    signoff: every step passed
+
+r43 had not finished when this record was written. The
 release runs of 1.2.1, 1.3.1 and 1.5.1 were not started.
 
 Not checked here: the CI's time on an idle machine (no idle machine while
